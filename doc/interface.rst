@@ -431,6 +431,11 @@ agree again:
   ``a`` is behind ``b``) drops that whole segment and looks again;
 * when the numbers are equal, work restarts with that segment.
 
+The two input streams must flow independently. The band store holds 64
+lines of input blocks and the parameter store 32 records, so a sender
+that holds back the records of a segment until its samples are accepted
+(or the reverse) can stop both streams for good.
+
 After ``rst_n`` the block starts in resynchronisation, so the first
 segment that it processes is one that starts a frame. Every segment of a
 frame is therefore filtered with the frame values that were loaded for
@@ -537,12 +542,14 @@ Where requests meet
 Resets
 ------
 
-Each reset enters a synchroniser, so it may be asserted at any time and
-takes effect at once on the port handshakes of its domain: from the
-first rising edge of its clock after the reset is seen, every ready and
-valid output of that domain is 0, and no transfer completes on that edge
-or later until the reset has ended. The domain's logic enters reset one
-cycle after its ports are closed.
+Each reset enters a synchroniser, so it may be asserted at any time. A
+transfer on the first rising edge of the domain's clock after the reset
+falls still completes normally, because its ready and valid were set
+before. Just after that edge every ready and valid output of the domain
+falls to 0, on the clock edge and never between edges, and no transfer
+completes until the reset has ended. The domain's logic enters reset one
+cycle after its ports are closed, so the last accepted transfer is
+discarded with the rest of the state.
 
 .. list-table::
    :header-rows: 1
