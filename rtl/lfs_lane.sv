@@ -1,0 +1,272 @@
+// Filter lane: deblocking and CDEF of one stitch block at a time.
+module lfs_lane
+  import lfs_pkg::*;
+#(
+  parameter int LANE      = 0,
+  parameter int LANE_BITS = 3
+) (
+  input  logic                 clk,
+  input  logic                 rst,
+  input  logic                 scan_en,
+  input  logic                 stall_req,
+  input  logic [2:0]           sharpness,
+  input  logic [1:0]           damping_minus_3,
+  output logic                 ready,
+  output logic                 empty,
+  input  logic                 issue_valid,
+  input  logic [71:0]          issue_slot,
+  input  logic [8:0]           issue_present,
+  input  logic                 bcast_valid,
+  input  logic [LANE_BITS-1:0] bcast_lane,
+  input  logic [1:0]           bcast_index,
+  input  logic [127:0]         bcast_word,
+  output logic                 rd_req,
+  output logic [7:0]           rd_slot,
+  input  logic                 rd_gnt,
+  input  logic                 rd_valid,
+  input  logic [959:0]         rd_data,
+  output logic                 out_valid,
+  output logic [6:0]           out_index0,
+  output logic [6:0]           out_index1,
+  output logic [19:0]          out_data,
+  output logic                 out_last
+);
+
+  // STALL
+  // The lane's own copy of the stall; every enable below is gated by it.
+  logic stall_q;
+  logic go;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stall_q <= 1'b0;
+    end else begin
+      stall_q <= stall_req;
+    end
+  end
+
+  assign go = !stall_q;
+
+  // FRAME VALUES
+  // Stable while the lane holds a block, so a copy that loads every cycle
+  // is exact; it keeps the core-wide wires off the filters' first stage.
+  logic [2:0] frame_sharpness;
+  logic [1:0] frame_damping;
+
+  always_ff @(posedge clk) begin
+    frame_sharpness <= sharpness;
+    frame_damping   <= damping_minus_3;
+  end
+
+  // STAGE SIGNALS
+  logic                      hp_active;
+  logic [5:0]                hp_mode;
+  logic                      hp_busy;
+  logic                      hp_done;
+  logic                      hp_feed;
+  logic                      hp_valid;
+  logic [3:0]                hp_index;
+  logic                      ring_shift;
+  logic [4:0]                hp_step;
+  logic                      dir_ready;
+  logic                      dir_now;
+  logic                      cdef_start;
+  logic                      cdef_active;
+  logic [5:0]                cdef_count;
+  logic                      ctrl_busy;
+  logic                      front_active;
+  logic [11:0][9:0]          hp_column;
+  logic                      chroma_shift;
+  logic [1:0][7:0][4:0][9:0] chroma_window;
+
+  // LOAD
+  logic                  load_busy;
+  logic                  vp_start_ok;
+  logic                  vp_begin;
+  logic                  vp_last;
+  logic [1:0][21:0][9:0] luma_rows;
+  logic [21:0][9:0]      luma_column;
+  logic [1:0][9:0][9:0]  chroma_column;
+  logic [1:0][9:0][9:0]  chroma_rows;
+  logic [2:0][5:0]       luma_level;
+  logic [2:0][1:0]       luma_size;
+  logic [3:0][5:0]       chroma_level;
+  logic [3:0][1:0]       chroma_size;
+  logic                  vp_write;
+  logic [3:0]            vp_write_index;
+  logic                  vp_inflight;
+  logic [12:0]           block_cdef;
+  logic [8:0]            block_present;
+
+  lfs_lane_load #(
+    .LANE      (LANE),
+    .LANE_BITS (LANE_BITS)
+  ) u_load (
+    .clk            (clk),
+    .rst            (rst),
+    .scan_en        (scan_en),
+    .go             (go),
+    .busy           (load_busy),
+    .issue_valid    (issue_valid),
+    .issue_slot     (issue_slot),
+    .issue_present  (issue_present),
+    .bcast_valid    (bcast_valid),
+    .bcast_lane     (bcast_lane),
+    .bcast_index    (bcast_index),
+    .bcast_word     (bcast_word),
+    .rd_req         (rd_req),
+    .rd_slot        (rd_slot),
+    .rd_gnt         (rd_gnt),
+    .rd_valid       (rd_valid),
+    .rd_data        (rd_data),
+    .vp_start_ok    (vp_start_ok),
+    .vp_begin       (vp_begin),
+    .vp_last        (vp_last),
+    .vp_write       (vp_write),
+    .vp_write_index (vp_write_index),
+    .vp_inflight    (vp_inflight),
+    .hp_mode        (hp_mode),
+    .hp_load        (hp_feed && go),
+    .hp_step        (hp_step),
+    .luma_column    (luma_column),
+    .chroma_column  (chroma_column),
+    .luma_rows      (luma_rows),
+    .chroma_rows    (chroma_rows),
+    .luma_level     (luma_level),
+    .luma_size      (luma_size),
+    .chroma_level   (chroma_level),
+    .chroma_size    (chroma_size),
+    .block_cdef     (block_cdef),
+    .block_present  (block_present)
+  );
+
+  // SEQUENCING
+  lfs_lane_ctrl u_ctrl (
+    .clk          (clk),
+    .rst          (rst),
+    .go           (go),
+    .vp_begin     (vp_begin),
+    .vp_last      (vp_last),
+    .vp_start_ok  (vp_start_ok),
+    .hp_active    (hp_active),
+    .hp_mode      (hp_mode),
+    .hp_busy      (hp_busy),
+    .hp_done      (hp_done),
+    .hp_feed      (hp_feed),
+    .hp_valid     (hp_valid),
+    .hp_index     (hp_index),
+    .ring_shift   (ring_shift),
+    .hp_step      (hp_step),
+    .dir_ready    (dir_ready),
+    .dir_now      (dir_now),
+    .cdef_start   (cdef_start),
+    .cdef_active  (cdef_active),
+    .cdef_count   (cdef_count),
+    .busy         (ctrl_busy)
+  );
+
+  assign ready        = !load_busy && !hp_busy;
+  assign front_active = load_busy || vp_inflight || hp_active;
+
+  // DEBLOCKING
+  lfs_lane_luma u_luma (
+    .clk            (clk),
+    .rst            (rst),
+    .scan_en        (scan_en),
+    .go             (go),
+    .active         (front_active),
+    .sharpness      (frame_sharpness),
+    .rows           (luma_rows),
+    .level          (luma_level),
+    .size           (luma_size),
+    .vp_write       (vp_write),
+    .vp_write_index (vp_write_index),
+    .hp_feed        (hp_feed),
+    .next_column    (luma_column),
+    .column         (hp_column)
+  );
+
+  lfs_lane_chroma u_chroma (
+    .clk            (clk),
+    .rst            (rst),
+    .scan_en        (scan_en),
+    .go             (go),
+    .active         (front_active),
+    .sharpness      (frame_sharpness),
+    .rows           (chroma_rows),
+    .level          (chroma_level),
+    .size           (chroma_size),
+    .vp_write       (vp_write),
+    .vp_write_index (vp_write_index),
+    .ring_shift     (ring_shift),
+    .cdef_shift     (chroma_shift),
+    .next_column    (chroma_column),
+    .window         (chroma_window)
+  );
+
+  // CDEF
+  logic        store_enable;
+  logic        store_write;
+  logic [7:0]  store_address;
+  logic [63:0] store_write_data_0;
+  logic [63:0] store_write_data_1;
+  logic [63:0] store_read_data_0;
+  logic [63:0] store_read_data_1;
+  logic        cdef_busy;
+
+  lfs_lane_cdef u_cdef (
+    .clk                (clk),
+    .rst                (rst),
+    .scan_en            (scan_en),
+    .go                 (go),
+    .damping_minus_3    (frame_damping),
+    .hp_valid           (hp_valid),
+    .hp_index           (hp_index),
+    .hp_column          (hp_column),
+    .hp_done            (hp_done),
+    .block_cdef         (block_cdef),
+    .block_present      (block_present),
+    .cdef_start         (cdef_start),
+    .cdef_active        (cdef_active),
+    .cdef_count         (cdef_count),
+    .dir_ready          (dir_ready),
+    .dir_now            (dir_now),
+    .chroma_shift       (chroma_shift),
+    .chroma_window      (chroma_window),
+    .store_enable       (store_enable),
+    .store_write        (store_write),
+    .store_address      (store_address),
+    .store_write_data_0 (store_write_data_0),
+    .store_write_data_1 (store_write_data_1),
+    .store_read_data_0  (store_read_data_0),
+    .store_read_data_1  (store_read_data_1),
+    .busy               (cdef_busy),
+    .out_valid          (out_valid),
+    .out_index0         (out_index0),
+    .out_index1         (out_index1),
+    .out_data           (out_data),
+    .out_last           (out_last)
+  );
+
+  // DEBLOCK STORES
+  lfs_sram_256x64 u_dbs_0 (
+    .clk        (clk),
+    .enable     (store_enable),
+    .write      (store_write),
+    .address    (store_address),
+    .write_data (store_write_data_0),
+    .read_data  (store_read_data_0)
+  );
+
+  lfs_sram_256x64 u_dbs_1 (
+    .clk        (clk),
+    .enable     (store_enable),
+    .write      (store_write),
+    .address    (store_address),
+    .write_data (store_write_data_1),
+    .read_data  (store_read_data_1)
+  );
+
+  assign empty = !load_busy && !vp_inflight && !ctrl_busy && !cdef_busy;
+
+endmodule

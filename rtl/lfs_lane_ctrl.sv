@@ -1,0 +1,147 @@
+// Sequencing of the horizontal pass and the CDEF stage, and the hand-offs between stages.
+module lfs_lane_ctrl
+  import lfs_pkg::*;
+(
+  input  logic       clk,
+  input  logic       rst,
+  input  logic       go,
+  input  logic       vp_begin,
+  input  logic       vp_last,
+  output logic       vp_start_ok,
+  output logic       hp_active,
+  output logic [5:0] hp_mode,         // copies of hp_active for the row buffer
+  output logic       hp_busy,         // the horizontal pass still needs the record
+  output logic       hp_done,
+  output logic       hp_feed,
+  output logic       hp_valid,
+  output logic [3:0] hp_index,
+  output logic       ring_shift,
+  output logic [4:0] hp_step,
+  input  logic       dir_ready,
+  input  logic       dir_now,
+  output logic       cdef_start,
+  output logic       cdef_active,
+  output logic [5:0] cdef_count,
+  output logic       busy
+);
+
+  // A column leaves an array at step s, waits in the row buffer and enters
+  // the filters at step s + 1, and its result is out at step s + 1 + DBF_LAT.
+  // The chroma ring holds the 8 columns, the row buffer and the filters.
+  localparam int RING_STEPS = 9 + DBF_LAT;
+  localparam int FEED_STEPS = (RING_STEPS > 12) ? RING_STEPS : 12;
+  localparam int HP_STEPS   = 13 + DBF_LAT;
+  localparam int LAST_COUNT = 47;
+
+  // The chroma arrays are free for the next vertical pass as the chroma
+  // half reads its last taps: rows -2 and -1 last at cycle 14, the others at
+  // cycle 15. The third feed after the release writes row -2 at the end of
+  // cycle 14, the fourth row -1, and row 0 comes with the fifth feed at the
+  // earliest. Row -3, which the CDEF stage never reads, lands after the
+  // last column shift (cycle 11).
+  localparam int CHROMA_RELEASE = (DBF_LAT < 11) ? 11 - DBF_LAT : 0;
+
+  // The CDEF stage reads the deblock stores last at cycle 32. A horizontal
+  // pass that starts at cycle STORE_RELEASE or later writes its first column
+  // DBF_LAT + 2 cycles after, past that read. Without stalls the next block
+  // is never that early; a stall can compress its vertical pass, because
+  // its reads land while the lane stands still.
+  localparam int STORE_RELEASE = (DBF_LAT < 31) ? 31 - DBF_LAT : 0;
+
+  logic       hp_pending;
+  logic       cdef_pending;
+  logic       chroma_owned;
+  logic [2:0] hp_wait;
+  logic       hp_start;
+  logic       hp_end;
+  logic       cdef_end;
+
+  // HAND-OFFS
+  // The vertical pass of the next block waits for the chroma arrays. The
+  // horizontal pass starts as the last vertical results are written, unless
+  // the deblock stores are still being read, and the CDEF stage in the cycle
+  // the direction arrives.
+  logic stores_free;
+
+  assign stores_free = !cdef_active || cdef_count >= 6'(STORE_RELEASE);
+  assign vp_start_ok = !chroma_owned;
+  assign hp_start    = go && hp_pending && hp_wait == 3'd0 && !hp_active && stores_free;
+  assign hp_end      = go && hp_active && hp_step == 5'(HP_STEPS - 1);
+  assign cdef_start  = go && cdef_pending && (dir_ready || dir_now) && !cdef_active;
+  assign cdef_end    = go && cdef_active && cdef_count == 6'(LAST_COUNT);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hp_pending   <= 1'b0;
+      hp_active    <= 1'b0;
+      hp_mode      <= '0;
+      hp_step      <= 5'd0;
+      cdef_pending <= 1'b0;
+      cdef_active  <= 1'b0;
+      cdef_count   <= 6'd0;
+      chroma_owned <= 1'b0;
+      hp_wait      <= 3'd0;
+    end else begin
+      if (vp_last) begin
+        hp_pending <= 1'b1;
+      end else if (hp_start) begin
+        hp_pending <= 1'b0;
+      end
+
+      if (vp_last) begin
+        hp_wait <= 3'(DBF_LAT - 1);
+      end else if (go && hp_wait != 3'd0) begin
+        hp_wait <= hp_wait - 3'd1;
+      end
+
+      if (hp_start) begin
+        hp_active <= 1'b1;
+        hp_mode   <= '1;
+      end else if (hp_end) begin
+        hp_active <= 1'b0;
+        hp_mode   <= '0;
+      end
+
+      if (hp_start) begin
+        hp_step <= 5'd0;
+      end else if (hp_active && go) begin
+        hp_step <= hp_step + 5'd1;
+      end
+
+      if (hp_end) begin
+        cdef_pending <= 1'b1;
+      end else if (cdef_start) begin
+        cdef_pending <= 1'b0;
+      end
+
+      if (cdef_start) begin
+        cdef_active <= 1'b1;
+      end else if (cdef_end) begin
+        cdef_active <= 1'b0;
+      end
+
+      if (cdef_start) begin
+        cdef_count <= 6'd0;
+      end else if (cdef_active && go) begin
+        cdef_count <= cdef_count + 6'd1;
+      end
+
+      if (vp_begin) begin
+        chroma_owned <= 1'b1;
+      end else if (go && cdef_active && cdef_count == 6'(CHROMA_RELEASE)) begin
+        chroma_owned <= 1'b0;
+      end
+    end
+  end
+
+  // HORIZONTAL PASS STEPS
+  assign hp_feed    = hp_active && hp_step < 5'(FEED_STEPS);
+  assign hp_valid   = hp_active && hp_step > 5'(DBF_LAT) && hp_step < 5'(DBF_LAT + 13);
+  assign hp_index   = 4'(hp_step - 5'(DBF_LAT + 1));
+  assign ring_shift = hp_active && hp_step < 5'(RING_STEPS);
+
+  assign hp_busy = hp_pending || hp_active;
+  assign hp_done = hp_end;
+  assign busy    = hp_pending || hp_active || cdef_pending || cdef_active;
+
+endmodule

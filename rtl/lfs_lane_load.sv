@@ -1,0 +1,468 @@
+// Window reads, record capture and the row buffer that feeds the deblocking filters.
+module lfs_lane_load
+  import lfs_pkg::*;
+#(
+  parameter int LANE      = 0,
+  parameter int LANE_BITS = 3
+) (
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  scan_en,
+  input  logic                  go,               // lane not stalled
+  output logic                  busy,             // a block is being read or fed
+  input  logic                  issue_valid,
+  input  logic [71:0]           issue_slot,
+  input  logic [8:0]            issue_present,
+  input  logic                  bcast_valid,
+  input  logic [LANE_BITS-1:0]  bcast_lane,
+  input  logic [1:0]            bcast_index,
+  input  logic [127:0]          bcast_word,
+  output logic                  rd_req,
+  output logic [7:0]            rd_slot,
+  input  logic                  rd_gnt,
+  input  logic                  rd_valid,
+  input  logic [959:0]          rd_data,
+  input  logic                  vp_start_ok,      // the result arrays may take a new block
+  output logic                  vp_begin,
+  output logic                  vp_last,
+  output logic                  vp_write,         // results of a feed leave the filters
+  output logic [3:0]            vp_write_index,   // 4 x block row + feed step
+  output logic                  vp_inflight,
+  input  logic [5:0]            hp_mode,          // copies of the horizontal pass flag
+  input  logic                  hp_load,          // take the next column of each array
+  input  logic [4:0]            hp_step,
+  input  logic [21:0][9:0]      luma_column,      // rows -7..14
+  input  logic [1:0][9:0][9:0]  chroma_column,    // Cb and Cr, rows -3..6
+  output logic [1:0][21:0][9:0] luma_rows,        // lines across x = 0, 4, 8 start at 0, 4, 8
+  output logic [1:0][9:0][9:0]  chroma_rows,      // Cb and Cr, lines start at -4 and 0
+  output logic [2:0][5:0]       luma_level,       // edges 0, 4, 8
+  output logic [2:0][1:0]       luma_size,
+  output logic [3:0][5:0]       chroma_level,     // Cb edges 0, 4, then Cr edges 0, 4
+  output logic [3:0][1:0]       chroma_size,
+  output logic [12:0]           block_cdef,       // held until the next issue
+  output logic [8:0]            block_present
+);
+
+  logic [8:0]  present;
+  logic [71:0] slots;
+  logic        read_open;
+  logic [1:0]  issued;
+  logic [1:0]  landed;
+  logic [1:0]  row;                // block row in the row buffer
+  logic [1:0]  step;               // feed step within the block row
+  logic [2:0]  words;              // record words received
+  logic        record_ready;
+  logic        grant;
+  logic        feed;
+
+  // READ SEQUENCE
+  // The reads of a block row are requested from the cycle of the previous
+  // row's last feed on, and a grant needs the same enable as that feed, so
+  // read data can land whatever the stall does.
+  assign rd_req  = read_open && go;
+  assign rd_slot = slots[7:0];
+  assign grant   = rd_req && rd_gnt;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      busy      <= 1'b0;
+      read_open <= 1'b0;
+      issued    <= 2'd0;
+      landed    <= 2'd0;
+      row       <= 2'd0;
+      step      <= 2'd0;
+    end else begin
+      if (issue_valid) begin
+        busy <= 1'b1;
+      end else if (vp_last) begin
+        busy <= 1'b0;
+      end
+
+      if (issue_valid || (feed && step == 2'd2 && row != 2'd2)) begin
+        read_open <= 1'b1;
+        issued    <= 2'd0;
+      end else if (grant) begin
+        read_open <= (issued != 2'd2);
+        issued    <= issued + 2'd1;
+      end
+
+      if (feed && step == 2'd3) begin
+        landed <= 2'd0;
+      end else if (rd_valid) begin
+        landed <= landed + 2'd1;
+      end
+
+      if (feed) begin
+        step <= step + 2'd1;
+        if (step == 2'd3) begin
+          row <= (row == 2'd2) ? 2'd0 : row + 2'd1;
+        end
+      end
+    end
+  end
+
+  // Missing window blocks read the stitch block again, which is always sent.
+  logic [71:0] issue_slot_fixed;
+  logic        slot_clk;
+
+  always_comb begin
+    for (int k = 0; k < 9; k++) begin
+      issue_slot_fixed[8*k +: 8] = issue_present[k] ? issue_slot[8*k +: 8] : issue_slot[39:32];
+    end
+  end
+
+  lfs_clock_gate u_slot_gate (
+    .clk       (clk),
+    .enable    (issue_valid || grant || rst),
+    .scan_en   (scan_en),
+    .gated_clk (slot_clk)
+  );
+
+  // Issues come only to an idle stage and grants only to a busy one, so the
+  // stage state picks the data and issue_valid stays a light load.
+  always_ff @(posedge slot_clk) begin
+    if (busy) begin
+      slots   <= slots >> 8;
+    end else begin
+      slots   <= issue_slot_fixed;
+      present <= issue_present;
+    end
+  end
+
+  // RECORD CAPTURE
+  // Word w of the record sits in bytes 8w..8w+7; a broadcast beat carries
+  // words i and i + 4. Word 7 and the top of word 6 are unused.
+  logic             record_hit;
+  logic [55:0][7:0] record;
+
+  assign record_hit = bcast_valid && (bcast_lane == LANE_BITS'(LANE));
+
+  always_ff @(posedge clk) begin
+    if (rst || issue_valid) begin
+      words <= 3'd0;
+    end else if (record_hit) begin
+      words <= words + 3'd1;
+    end
+  end
+
+  // The edge bytes are taken at an enabled edge, so the first feed waits
+  // for one enabled cycle with the whole record present.
+  always_ff @(posedge clk) begin
+    if (rst || issue_valid) begin
+      record_ready <= 1'b0;
+    end else if (go && words == 3'd4) begin
+      record_ready <= 1'b1;
+    end
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_record
+    logic            record_clk;
+    logic [7:0][7:0] low;
+
+    lfs_clock_gate u_gate (
+      .clk       (clk),
+      .enable    ((record_hit && bcast_index == 2'(i)) || rst),
+      .scan_en   (scan_en),
+      .gated_clk (record_clk)
+    );
+
+    always_ff @(posedge record_clk) begin
+      low <= bcast_word[63:0];
+    end
+
+    assign record[8*i +: 8] = low;
+
+    if (i < 3) begin : g_high
+      logic [7:0][7:0] high;
+
+      always_ff @(posedge record_clk) begin
+        high <= bcast_word[127:64];
+      end
+
+      assign record[32 + 8*i +: 8] = high;
+    end
+  end
+
+  assign block_cdef    = {record[55][4:0], record[54]};
+  assign block_present = present;
+
+  // FEED SEQUENCE
+  assign feed = go && busy && landed == 2'd3 && record_ready
+                && (row != 2'd0 || step != 2'd0 || vp_start_ok);
+
+  assign vp_begin = feed && row == 2'd0 && step == 2'd0;
+  assign vp_last  = feed && row == 2'd2 && step == 2'd3;
+
+  // ROW BUFFER
+  // Each landing fills one block column of a block row. Every feed moves the
+  // rows up, luma by two and chroma by one, so the filters always see rows 0
+  // and 1. The bottom rows refill from the landing register, which holds
+  // nothing that is fed again. In the horizontal pass the next block is not
+  // issued yet, and row 0 takes the array columns instead: a column has the
+  // same line positions across its edges as a row.
+  logic [2:0] capture;
+  logic [2:0] part_clk;
+
+  for (genvar p = 0; p < 3; p++) begin : g_part
+    assign capture[p] = rd_valid && landed == 2'(p);
+
+    lfs_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (capture[p] || feed || hp_load || rst),
+      .scan_en   (scan_en),
+      .gated_clk (part_clk[p])
+    );
+  end
+
+  for (genvar b = 0; b < 22; b++) begin : g_luma_column
+    localparam int PART   = (b < 7) ? 0 : (b < 15) ? 1 : 2;
+    localparam int SOURCE = (b < 7) ? b + 1 : (b < 15) ? b - 7 : b - 15;
+
+    logic [7:0][9:0] held;
+
+    always_ff @(posedge part_clk[PART]) begin
+      if (hp_mode[PART]) begin
+        held[0] <= luma_column[b];
+      end else if (capture[PART]) begin
+        held[0] <= rd_data[10*SOURCE +: 10];
+      end else begin
+        held[0] <= held[2];
+      end
+      for (int r = 1; r < 6; r++) begin
+        held[r] <= capture[PART] ? rd_data[120*r + 10*SOURCE +: 10] : held[r+2];
+      end
+      held[6] <= rd_data[120*6 + 10*SOURCE +: 10];
+      held[7] <= rd_data[120*7 + 10*SOURCE +: 10];
+    end
+
+    assign luma_rows[0][b] = held[0];
+    assign luma_rows[1][b] = held[1];
+  end
+
+  for (genvar b = 0; b < 10; b++) begin : g_chroma_column
+    localparam int PART   = (b < 3) ? 0 : (b < 7) ? 1 : 2;
+    localparam int SOURCE = (b < 3) ? b + 1 : (b < 7) ? b - 3 : b - 7;
+
+    logic [3:0][9:0] cb;
+    logic [3:0][9:0] cr;
+
+    always_ff @(posedge part_clk[PART]) begin
+      if (hp_mode[3]) begin
+        cb[0] <= chroma_column[0][b];
+      end else if (capture[PART]) begin
+        cb[0] <= rd_data[80 + 10*SOURCE +: 10];
+      end else begin
+        cb[0] <= cb[1];
+      end
+      if (hp_mode[4]) begin
+        cr[0] <= chroma_column[1][b];
+      end else if (capture[PART]) begin
+        cr[0] <= rd_data[120*4 + 80 + 10*SOURCE +: 10];
+      end else begin
+        cr[0] <= cr[1];
+      end
+      for (int r = 1; r < 3; r++) begin
+        cb[r] <= capture[PART] ? rd_data[120*r + 80 + 10*SOURCE +: 10] : cb[r+1];
+        cr[r] <= capture[PART] ? rd_data[120*(r+4) + 80 + 10*SOURCE +: 10] : cr[r+1];
+      end
+      cb[3] <= rd_data[120*3 + 80 + 10*SOURCE +: 10];
+      cr[3] <= rd_data[120*7 + 80 + 10*SOURCE +: 10];
+    end
+
+    assign chroma_rows[0][b] = cb[0];
+    assign chroma_rows[1][b] = cr[0];
+  end
+
+  // EDGE BYTES
+  // One register set serves both passes. In the vertical pass it holds the
+  // bytes of the coming feed, in the horizontal pass those of the column
+  // that row 0 takes now. It holds luma edges 0..2, then Cb and Cr edges 0
+  // and 1, each as size and level. An edge that touches a missing window
+  // block is never filtered.
+  function automatic logic [2:0] block_row(input logic [8:0] blocks, input logic [1:0] r);
+    case (r)
+      2'd0:    block_row = blocks[2:0];
+      2'd1:    block_row = blocks[5:3];
+      default: block_row = blocks[8:6];
+    endcase
+  endfunction
+
+  function automatic logic [2:0] block_column(input logic [8:0] blocks, input logic [1:0] c);
+    case (c)
+      2'd0:    block_column = {blocks[6], blocks[3], blocks[0]};
+      2'd1:    block_column = {blocks[7], blocks[4], blocks[1]};
+      default: block_column = {blocks[8], blocks[5], blocks[2]};
+    endcase
+  endfunction
+
+  function automatic logic [6:0][7:0] vertical_bytes(input logic [55:0][7:0] bytes,
+                                                     input logic [8:0]       blocks,
+                                                     input logic [1:0]       r,
+                                                     input logic [1:0]       s);
+    logic [2:0] group;
+    logic [2:0] inner;
+
+    group = {r, 1'b0} + {2'b00, s[1]};
+    inner = block_row(blocks, r);
+    case (group)
+      3'd0:    vertical_bytes[2:0] = bytes[2:0];
+      3'd1:    vertical_bytes[2:0] = bytes[5:3];
+      3'd2:    vertical_bytes[2:0] = bytes[8:6];
+      3'd3:    vertical_bytes[2:0] = bytes[11:9];
+      3'd4:    vertical_bytes[2:0] = bytes[14:12];
+      default: vertical_bytes[2:0] = bytes[17:15];
+    endcase
+    case (r)
+      2'd0:    vertical_bytes[6:3] = {bytes[43:42], bytes[31:30]};
+      2'd1:    vertical_bytes[6:3] = {bytes[45:44], bytes[33:32]};
+      default: vertical_bytes[6:3] = {bytes[47:46], bytes[35:34]};
+    endcase
+    if (!(inner[0] && inner[1])) begin
+      vertical_bytes[0][7:6] = 2'd0;
+      vertical_bytes[3][7:6] = 2'd0;
+      vertical_bytes[5][7:6] = 2'd0;
+    end
+    if (!inner[1]) begin
+      vertical_bytes[1][7:6] = 2'd0;
+    end
+    if (!(inner[1] && inner[2])) begin
+      vertical_bytes[2][7:6] = 2'd0;
+      vertical_bytes[4][7:6] = 2'd0;
+      vertical_bytes[6][7:6] = 2'd0;
+    end
+  endfunction
+
+  // Step s filters luma column s (s < 10) or s - 12, and chroma column
+  // s - 2; the byte groups cover columns from -4 in steps of 4.
+  function automatic logic [6:0][7:0] horizontal_bytes(input logic [55:0][7:0] bytes,
+                                                       input logic [8:0]       blocks,
+                                                       input logic [4:0]       s);
+    logic [1:0] luma_group;
+    logic [1:0] luma_block;
+    logic [1:0] chroma_group;
+    logic [2:0] luma_inner;
+    logic [2:0] chroma_inner;
+
+    if (s < 5'd4) begin
+      luma_group = 2'd1;
+      luma_block = 2'd1;
+    end else if (s < 5'd8) begin
+      luma_group = 2'd2;
+      luma_block = 2'd1;
+    end else if (s < 5'd10) begin
+      luma_group = 2'd3;
+      luma_block = 2'd2;
+    end else begin
+      luma_group = 2'd0;
+      luma_block = 2'd0;
+    end
+    if (s < 5'd2) begin
+      chroma_group = 2'd0;
+    end else if (s < 5'd6) begin
+      chroma_group = 2'd1;
+    end else begin
+      chroma_group = 2'd2;
+    end
+    luma_inner   = block_column(blocks, luma_block);
+    chroma_inner = block_column(blocks, chroma_group);
+
+    case (luma_group)
+      2'd0:    horizontal_bytes[2:0] = bytes[20:18];
+      2'd1:    horizontal_bytes[2:0] = bytes[23:21];
+      2'd2:    horizontal_bytes[2:0] = bytes[26:24];
+      default: horizontal_bytes[2:0] = bytes[29:27];
+    endcase
+    case (chroma_group)
+      2'd0:    horizontal_bytes[6:3] = {bytes[49:48], bytes[37:36]};
+      2'd1:    horizontal_bytes[6:3] = {bytes[51:50], bytes[39:38]};
+      default: horizontal_bytes[6:3] = {bytes[53:52], bytes[41:40]};
+    endcase
+    if (!(luma_inner[0] && luma_inner[1])) begin
+      horizontal_bytes[0][7:6] = 2'd0;
+    end
+    if (!luma_inner[1]) begin
+      horizontal_bytes[1][7:6] = 2'd0;
+    end
+    if (!(luma_inner[1] && luma_inner[2])) begin
+      horizontal_bytes[2][7:6] = 2'd0;
+    end
+    if (!(chroma_inner[0] && chroma_inner[1])) begin
+      horizontal_bytes[3][7:6] = 2'd0;
+      horizontal_bytes[5][7:6] = 2'd0;
+    end
+    if (!(chroma_inner[1] && chroma_inner[2])) begin
+      horizontal_bytes[4][7:6] = 2'd0;
+      horizontal_bytes[6][7:6] = 2'd0;
+    end
+  endfunction
+
+  logic [1:0]      later_row;       // position after the current feed
+  logic [1:0]      later_step;
+  logic [6:0][7:0] bytes_now;
+  logic [6:0][7:0] bytes_later;
+  logic [6:0][7:0] bytes_across;
+  logic [6:0][7:0] edge_bytes;
+  logic            params_clk;
+
+  assign later_step   = step + 2'd1;
+  assign later_row    = (step != 2'd3) ? row : (row == 2'd2) ? 2'd0 : row + 2'd1;
+  assign bytes_now    = vertical_bytes(record, present, row, step);
+  assign bytes_later  = vertical_bytes(record, present, later_row, later_step);
+  assign bytes_across = horizontal_bytes(record, present, hp_step);
+
+  lfs_clock_gate u_params_gate (
+    .clk       (clk),
+    .enable    (go || rst),
+    .scan_en   (scan_en),
+    .gated_clk (params_clk)
+  );
+
+  always_ff @(posedge params_clk) begin
+    if (hp_mode[5]) begin
+      edge_bytes <= bytes_across;
+    end else if (feed) begin
+      edge_bytes <= bytes_later;
+    end else begin
+      edge_bytes <= bytes_now;
+    end
+  end
+
+  for (genvar e = 0; e < 3; e++) begin : g_luma_edge
+    assign luma_level[e] = edge_bytes[e][5:0];
+    assign luma_size[e]  = edge_bytes[e][7:6];
+  end
+
+  for (genvar e = 0; e < 4; e++) begin : g_chroma_edge
+    assign chroma_level[e] = edge_bytes[3+e][5:0];
+    assign chroma_size[e]  = edge_bytes[3+e][7:6];
+  end
+
+  // RESULT TIMING
+  lfs_lane_delay #(
+    .WIDTH   (1),
+    .DEPTH   (DBF_LAT),
+    .CONTROL (1'b1)
+  ) u_write_valid (
+    .clk     (clk),
+    .rst     (rst),
+    .scan_en (scan_en),
+    .en      (go),
+    .d       (feed),
+    .q       (vp_write),
+    .any     (vp_inflight)
+  );
+
+  lfs_lane_delay #(
+    .WIDTH (4),
+    .DEPTH (DBF_LAT)
+  ) u_write_index (
+    .clk     (clk),
+    .rst     (rst),
+    .scan_en (scan_en),
+    .en      (go),
+    .d       ({row, step}),
+    .q       (vp_write_index),
+    .any     ()
+  );
+
+endmodule
