@@ -1,6 +1,6 @@
 // Cooktown-LFS loop filter stitcher.
 module cooktown_lfs #(
-  parameter int NUM_LANES = 2
+  parameter int NUM_LANES = 1   // 1 or 2
 ) (
   input  logic         clk,
   input  logic         axil_clk,
@@ -48,7 +48,8 @@ module cooktown_lfs #(
   output logic [15:0]  scan_out
 );
 
-  localparam int LANE_BITS = 3;
+  // A lane number is at least one bit wide, also with one lane.
+  localparam int LANE_BITS = NUM_LANES > 1 ? $clog2(NUM_LANES) : 1;
 
   // Chains are stitched in the layout.
   assign scan_out = 16'd0;
@@ -100,12 +101,10 @@ module cooktown_lfs #(
   logic                        smp_drop;
   logic [9:0]                  lines;
   logic [9:0]                  write_ptr;
-  logic [9:0]                  alloc_ptr;
   logic [9:0]                  free_ptr;
   logic                        wr_req;
   logic [7:0]                  wr_slot;
   logic [959:0]                wr_data;
-  logic                        wr_gnt;
 
   logic                        header_valid;
   logic [63:0]                 header;
@@ -166,7 +165,7 @@ module cooktown_lfs #(
     .s_smp_tvalid      (s_smp_tvalid),
     .s_smp_tready      (s_smp_tready),
     .resync            (resync),
-    .abort_segment             (abort_segment),
+    .abort_segment     (abort_segment),
     .start             (smp_start),
     .start_lines       (lines),
     .drop              (smp_drop),
@@ -177,18 +176,15 @@ module cooktown_lfs #(
     .segment_error     (smp_segment_error),
     .free_ptr          (free_ptr),
     .write_ptr         (write_ptr),
-    .alloc_ptr         (alloc_ptr),
     .wr_req            (wr_req),
     .wr_slot           (wr_slot),
     .wr_data           (wr_data),
-    .wr_gnt            (wr_gnt),
     .busy              (ingest_busy)
   );
 
   // BAND STORE
   lfs_band_store #(
-    .NUM_LANES (NUM_LANES),
-    .LANE_BITS (LANE_BITS)
+    .NUM_LANES (NUM_LANES)
   ) u_band (
     .clk      (clk),
     .rst      (rst),
@@ -196,7 +192,6 @@ module cooktown_lfs #(
     .wr_req   (wr_req),
     .wr_slot  (wr_slot),
     .wr_data  (wr_data),
-    .wr_gnt   (wr_gnt),
     .rd_req   (rd_req),
     .rd_slot  (rd_slot),
     .rd_gnt   (rd_gnt),
@@ -211,6 +206,7 @@ module cooktown_lfs #(
   ) u_sched (
     .clk                (clk),
     .rst                (rst),
+    .scan_en            (scan_en),
     .stall_req          (stall_req),
     .frame_width        (frame_width),
     .frame_height       (frame_height),
@@ -230,7 +226,6 @@ module cooktown_lfs #(
     .smp_error          (smp_error),
     .smp_segment_error  (smp_segment_error),
     .write_ptr          (write_ptr),
-    .alloc_ptr          (alloc_ptr),
     .smp_start          (smp_start),
     .smp_drop           (smp_drop),
     .lines              (lines),
@@ -249,7 +244,7 @@ module cooktown_lfs #(
     .stitch_lines       (stitch_lines),
     .skip               (skip),
     .skip_ptr           (skip_ptr),
-    .abort_segment              (abort_segment),
+    .abort_segment      (abort_segment),
     .lane_ready         (lane_ready),
     .lane_empty         (lane_empty),
     .rd_gnt             (rd_gnt),
@@ -280,7 +275,7 @@ module cooktown_lfs #(
     .s_par_tvalid       (s_par_tvalid),
     .s_par_tready       (s_par_tready),
     .resync             (resync),
-    .abort_segment              (abort_segment),
+    .abort_segment      (abort_segment),
     .start              (par_start),
     .start_stitch_lines (stitch_lines),
     .drop               (par_drop),
@@ -306,10 +301,12 @@ module cooktown_lfs #(
   );
 
   // LANES
+  // The design keeps four deblock stores whatever the number of lanes.
   for (genvar k = 0; k < NUM_LANES; k++) begin : g_lane
     lfs_lane #(
-      .LANE      (k),
-      .LANE_BITS (LANE_BITS)
+      .LANE        (k),
+      .LANE_BITS   (LANE_BITS),
+      .STORE_PAIRS (2 / NUM_LANES)
     ) u_lane (
       .clk             (clk),
       .rst             (rst),

@@ -26,13 +26,11 @@ module lfs_ingest (
   // band ring
   input  logic [9:0]   free_ptr,
   output logic [9:0]   write_ptr,
-  output logic [9:0]   alloc_ptr,       // write_ptr plus complete blocks queued
 
-  // band store write port
+  // band store write port, taken in the cycle it is raised
   output logic         wr_req,
   output logic [7:0]   wr_slot,
   output logic [959:0] wr_data,
-  input  logic         wr_gnt,
 
   output logic         busy
 );
@@ -79,11 +77,11 @@ module lfs_ingest (
 
   // FRAMING
   logic [13:0] beat_count;
-  logic [13:0] last_beat;
+  logic [9:0]  last_line;
   logic        at_last;       // beat_count is the segment's last beat
   logic [1:0]  beat_phase;
   logic        quiet;         // drop without error up to the next first beat
-  logic [1:0]  filled;
+  logic        ring_open;
   logic        has_space;
   logic        framing_ok;
   logic        take;
@@ -91,7 +89,7 @@ module lfs_ingest (
   logic        cut;
 
   assign beat_phase = beat_count[1:0];
-  assign has_space  = beat_phase != 2'd0 || filled != 2'd3;
+  assign has_space  = beat_phase != 2'd3 || ring_open;
   assign framing_ok = head_tlast == at_last;
 
   always_comb begin
@@ -124,7 +122,7 @@ module lfs_ingest (
       in_segment    <= 1'b0;
       quiet         <= 1'b0;
       beat_count    <= 14'd0;
-      last_beat     <= 14'd0;
+      last_line     <= 10'd0;
       at_last       <= 1'b0;
       error         <= 1'b0;
       segment_error <= 1'b0;
@@ -137,7 +135,7 @@ module lfs_ingest (
           in_segment <= 1'b1;
           quiet      <= 1'b0;
           beat_count <= 14'd0;
-          last_beat  <= {start_lines - 10'd1, 4'hF};
+          last_line  <= start_lines - 10'd1;
           at_last    <= 1'b0;
         end else if (first_valid && drop) begin
           quiet <= 1'b1;
@@ -157,7 +155,7 @@ module lfs_ingest (
         beat_count <= 14'd0;
       end else if (take) begin
         beat_count <= beat_count + 14'd1;
-        at_last    <= beat_count + 14'd1 == last_beat;
+        at_last    <= beat_count + 14'd1 == {last_line, 4'hF};
         if (head_tlast) begin
           in_segment <= 1'b0;
         end
@@ -165,80 +163,65 @@ module lfs_ingest (
     end
   end
 
-  // BLOCK QUEUE
-  // Three entries of four beat groups each. A cut segment leaves its
-  // partial block at the tail, where the next block overwrites it.
-  logic [1:0]   tail_index;
-  logic [1:0]   head_index;
-  logic         block_done;
-  logic         written;
-  logic [239:0] stored [3][4];
-  logic [959:0] block [3];
+  // BLOCK ASSEMBLY
+  // Beats 0 to 2 wait here and beat 3 goes from the input stage straight
+  // into the write. A cut segment leaves a partial block that the next
+  // block overwrites.
+  logic [3:0][239:0] beat_data;
+  logic [959:0]      block;
 
-  assign block_done = take && beat_phase == 2'd3;
-  assign written    = wr_req && wr_gnt;
+  for (genvar b = 0; b < 3; b++) begin : g_beat
+    logic         beat_clk;
+    logic [239:0] data;
 
-  for (genvar e = 0; e < 3; e++) begin : g_entry
-    for (genvar b = 0; b < 4; b++) begin : g_beat
-      logic         beat_clk;
-      logic [239:0] data;
+    lfs_clock_gate u_gate (
+      .clk       (clk),
+      .enable    ((take && beat_phase == b) || rst),
+      .scan_en   (scan_en),
+      .gated_clk (beat_clk)
+    );
 
-      lfs_clock_gate u_gate (
-        .clk       (clk),
-        .enable    ((take && tail_index == e && beat_phase == b) || rst),
-        .scan_en   (scan_en),
-        .gated_clk (beat_clk)
-      );
-
-      always_ff @(posedge beat_clk) begin
-        data <= head_tdata[239:0];
-      end
-
-      assign stored[e][b] = data;
+    always_ff @(posedge beat_clk) begin
+      data <= head_tdata[239:0];
     end
 
-    for (genvar n = 0; n < 96; n++) begin : g_sample
-      assign block[e][bank_position(n) +: 10] = stored[e][n / 24][10 * (n % 24) +: 10];
-    end
+    assign beat_data[b] = data;
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      tail_index <= 2'd0;
-      head_index <= 2'd0;
-      filled     <= 2'd0;
-      alloc_ptr  <= 10'd0;
-      write_ptr  <= 10'd0;
-    end else begin
-      if (block_done) begin
-        tail_index <= tail_index == 2'd2 ? 2'd0 : tail_index + 2'd1;
-        alloc_ptr  <= alloc_ptr + 10'd1;
-      end
-      if (written) begin
-        head_index <= head_index == 2'd2 ? 2'd0 : head_index + 2'd1;
-        write_ptr  <= write_ptr + 10'd1;
-      end
-      filled <= filled + {1'b0, block_done} - {1'b0, written};
-    end
+  assign beat_data[3] = head_tdata[239:0];
+
+  for (genvar n = 0; n < 96; n++) begin : g_sample
+    assign block[bank_position(n) +: 10] = beat_data[n / 24][10 * (n % 24) +: 10];
   end
 
   // BAND WRITE
+  // The write is raised from registered state alone, to keep the framing
+  // checks off the SRAM address path. A fourth beat that then fails them
+  // is written to the free slot but not counted, and the slot is written
+  // again by the next block.
+  logic       written;
+  logic [9:0] ring_used_next;
+
+  assign wr_req  = in_segment && beat_phase == 2'd3 && head_valid && ring_open;
+  assign wr_slot = write_ptr[7:0];
+  assign wr_data = block;
+  assign written = take && beat_phase == 2'd3;
+
   // The ring check is registered from the pointers after this cycle's
   // write, so freed slots open one cycle late. A free pointer ahead of the
   // write pointer only passes over dead blocks of a cut segment.
-  logic [9:0] ring_used_next;
-  logic       ring_open;
-
   assign ring_used_next = write_ptr + {9'd0, written} - free_ptr;
 
   always_ff @(posedge clk) begin
-    ring_open <= rst ? 1'b0 : ring_used_next[9:8] != 2'b01;
+    if (rst) begin
+      write_ptr <= 10'd0;
+      ring_open <= 1'b0;
+    end else begin
+      write_ptr <= write_ptr + {9'd0, written};
+      ring_open <= ring_used_next[9:8] != 2'b01;
+    end
   end
 
-  assign wr_req  = filled != 2'd0 && ring_open;
-  assign wr_slot = write_ptr[7:0];
-  assign wr_data = head_index == 2'd2 ? block[2] : (head_index == 2'd1 ? block[1] : block[0]);
-
-  assign busy = head_valid || in_segment || filled != 2'd0;
+  assign busy = head_valid || in_segment;
 
 endmodule

@@ -1,7 +1,7 @@
 // Output packer: per-lane result buffers, issue-order output and the stall.
 module lfs_packer #(
-  parameter int NUM_LANES = 2,
-  parameter int LANE_BITS = 3
+  parameter int NUM_LANES = 1,   // 1 or 2
+  parameter int LANE_BITS = 1
 ) (
   input  logic                       clk,
   input  logic                       rst,
@@ -34,7 +34,9 @@ module lfs_packer #(
   output logic                       busy
 );
 
-  localparam int ORDER_DEPTH = 1 << $clog2(4 * NUM_LANES);
+  // Two blocks a lane in order, the one leaving and the one behind it, keep
+  // the lanes busy.
+  localparam int ORDER_DEPTH = 2 * NUM_LANES;
   localparam int ORDER_BITS  = $clog2(ORDER_DEPTH);
 
   function automatic logic [1:0] beat_of(logic [6:0] index);
@@ -65,16 +67,47 @@ module lfs_packer #(
   assign out_free     = !out_reg_valid || out_taken;
 
   // ORDER FIFO
-  logic [ORDER_DEPTH-1:0][LANE_BITS-1:0] order_lane_q;
-  logic [ORDER_DEPTH-1:0][23:0]          order_position_q;
-  logic [ORDER_BITS-1:0]                 order_write;
-  logic [ORDER_BITS-1:0]                 order_read;
-  logic [ORDER_BITS:0]                   order_count;
-  logic                                  order_pop;
+  logic [23:0]           order_position_q [ORDER_DEPTH];
+  logic [ORDER_BITS-1:0] order_write;
+  logic [ORDER_BITS-1:0] order_read;
+  logic [ORDER_BITS:0]   order_count;
+  logic                  order_pop;
 
-  assign order_ready   = order_count != (ORDER_BITS + 1)'(ORDER_DEPTH);
-  assign head_lane     = order_lane_q[order_read];
+  assign order_ready = order_count != (ORDER_BITS + 1)'(ORDER_DEPTH);
+
+  for (genvar e = 0; e < ORDER_DEPTH; e++) begin : g_order
+    logic        entry_clk;
+    logic [23:0] position;
+
+    lfs_clock_gate u_gate (
+      .clk       (clk),
+      .enable    ((order_push && order_write == e) || rst),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      position <= order_position;
+    end
+
+    assign order_position_q[e] = position;
+  end
+
   assign head_position = order_position_q[order_read];
+
+  if (NUM_LANES == 1) begin : g_one_lane
+    assign head_lane = '0;
+  end else begin : g_lane_order
+    logic [ORDER_DEPTH-1:0][LANE_BITS-1:0] lane;
+
+    always_ff @(posedge clk) begin
+      if (order_push) begin
+        lane[order_write] <= order_lane;
+      end
+    end
+
+    assign head_lane = lane[order_read];
+  end
 
   always_comb begin
     head_complete = 1'b0;
@@ -85,22 +118,18 @@ module lfs_packer #(
     end
   end
 
-  assign load_beat     = order_count != '0 && head_complete && out_free;
-  assign order_pop     = load_beat && beat == 2'd3;
+  assign load_beat = order_count != '0 && head_complete && out_free;
+  assign order_pop = load_beat && beat == 2'd3;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      order_lane_q     <= '0;
-      order_position_q <= '0;
-      order_write      <= '0;
-      order_read       <= '0;
-      order_count      <= '0;
-      beat             <= 2'd0;
+      order_write <= '0;
+      order_read  <= '0;
+      order_count <= '0;
+      beat        <= 2'd0;
     end else begin
       if (order_push) begin
-        order_lane_q[order_write]     <= order_lane;
-        order_position_q[order_write] <= order_position;
-        order_write                   <= order_write + 1'b1;
+        order_write <= order_write + 1'b1;
       end
       if (order_pop) begin
         order_read <= order_read + 1'b1;
@@ -114,19 +143,16 @@ module lfs_packer #(
 
   // RESULT BUFFERS
   // A write that finds its buffer still holding a complete block goes to
-  // a two-entry skid and raises the stall. The skid empties into the
+  // a one-entry skid and raises the stall. The skid empties into the
   // buffer once the block has left, while the lanes are still stopped.
   logic [NUM_LANES-1:0][3:0][239:0] buffer;
   logic [NUM_LANES-1:0]             skid_busy;
   logic [NUM_LANES-1:0]             blocked;
 
   for (genvar k = 0; k < NUM_LANES; k++) begin : g_lane
-    logic [1:0]  skid_count;
-    logic        skid_read;
-    logic        skid_write;
-    logic [34:0] skid_entry [2];
+    logic        skid_full;
+    logic [34:0] skid_entry;
     logic [34:0] lane_write;
-    logic [34:0] skid_head;
     logic        to_skid;
     logic        flush;
     logic        write_valid;
@@ -137,42 +163,39 @@ module lfs_packer #(
     logic [3:0]  group_clk;
 
     assign lane_write = {out_last[k], out_data[k], out_index1[k], out_index0[k]};
-    assign skid_head  = skid_entry[skid_read];
-    assign to_skid    = out_valid[k] && (complete[k] || skid_count != 2'd0);
-    assign flush      = skid_count != 2'd0 && !complete[k];
+    assign to_skid    = out_valid[k] && (complete[k] || skid_full);
+    assign flush      = skid_full && !complete[k];
 
     assign blocked[k]   = to_skid;
-    assign skid_busy[k] = skid_count != 2'd0;
+    assign skid_busy[k] = skid_full;
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        skid_count <= 2'd0;
-        skid_read  <= 1'b0;
-        skid_write <= 1'b0;
-        skid_entry <= '{default: '0};
-      end else begin
-        if (to_skid) begin
-          skid_entry[skid_write] <= lane_write;
-          skid_write             <= !skid_write;
-        end
-        if (flush) begin
-          skid_read <= !skid_read;
-        end
-        skid_count <= skid_count + {1'b0, to_skid} - {1'b0, flush};
+        skid_full <= 1'b0;
+      end else if (to_skid) begin
+        skid_full <= 1'b1;
+      end else if (flush) begin
+        skid_full <= 1'b0;
       end
     end
 
-    // The lanes stop one cycle after the stall request, so one skid entry
-    // per stall is used and the second is margin.
+    always_ff @(posedge clk) begin
+      if (to_skid) begin
+        skid_entry <= lane_write;
+      end
+    end
+
+    // The lanes stop one cycle after the stall request and stay stopped
+    // while the skid is full, so a second write never comes.
     always_ff @(posedge clk) begin
       if (!rst) begin
-        assert (!(to_skid && skid_count == 2'd2));
+        assert (!(to_skid && skid_full));
       end
     end
 
     // BUFFER WRITE
     assign write_valid = flush || (out_valid[k] && !to_skid);
-    assign write       = flush ? skid_head : lane_write;
+    assign write       = flush ? skid_entry : lane_write;
     assign index0      = write[6:0];
     assign index1      = write[13:7];
 
@@ -220,6 +243,8 @@ module lfs_packer #(
   // OUTPUT REGISTER
   logic [239:0] beat_data;
   logic         out_clk;
+  logic [239:0] out_data_q;
+  logic [23:0]  out_position_q;
 
   always_comb begin
     beat_data = '0;
@@ -237,17 +262,24 @@ module lfs_packer #(
     .gated_clk (out_clk)
   );
 
+  // The data needs no reset, but tuser and tlast must be known from reset
+  // on, also while no beat is valid.
+  always_ff @(posedge out_clk) begin
+    out_data_q <= beat_data;
+  end
+
   always_ff @(posedge out_clk) begin
     if (rst) begin
-      m_out_tdata <= '0;
-      m_out_tuser <= '0;
-      m_out_tlast <= 1'b0;
+      out_position_q <= '0;
+      m_out_tlast    <= 1'b0;
     end else begin
-      m_out_tdata <= {16'd0, beat_data};
-      m_out_tuser <= {4'd0, head_position[23:12], 4'd0, head_position[11:0]};
-      m_out_tlast <= beat == 2'd3;
+      out_position_q <= head_position;
+      m_out_tlast    <= beat == 2'd3;
     end
   end
+
+  assign m_out_tdata = {16'd0, out_data_q};
+  assign m_out_tuser = {4'd0, out_position_q[23:12], 4'd0, out_position_q[11:0]};
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -1,7 +1,7 @@
 // Parameter stream: header hand-off, record store and record broadcast to the lanes.
 module lfs_param_bcast #(
-  parameter int NUM_LANES = 2,
-  parameter int LANE_BITS = 3
+  parameter int NUM_LANES = 1,   // 1 or 2
+  parameter int LANE_BITS = 1
 ) (
   input  logic                 clk,
   input  logic                 rst,
@@ -95,18 +95,16 @@ module lfs_param_bcast #(
   logic                 request_write;
   logic [1:0]           read_word;
   logic [5:0]           claim_ptr;
-  logic [LANE_BITS-1:0] queue_lane [2];
   logic [5:0]           queue_slot [2];
-  logic [LANE_BITS-1:0] read_lane;
   logic [5:0]           read_slot;
   logic                 read_now;
   logic                 read_done;
   logic [5:0]           oldest_ptr;
 
-  assign read_lane  = request_count != 2'd0 ? queue_lane[request_read] : issue_lane;
-  assign read_slot  = request_count != 2'd0 ? queue_slot[request_read] : claim_ptr;
-  assign read_now   = (request_count != 2'd0 || issue_valid) && !stall_q;
-  assign read_done  = read_now && read_word == 2'd3;
+  assign request_write = request_read ^ request_count[0];
+  assign read_slot     = request_count != 2'd0 ? queue_slot[request_read] : claim_ptr;
+  assign read_now      = (request_count != 2'd0 || issue_valid) && !stall_q;
+  assign read_done     = read_now && read_word == 2'd3;
 
   // The oldest record still needed is the one being read, or else the next
   // one to be claimed.
@@ -116,20 +114,20 @@ module lfs_param_bcast #(
   assign record_ready = record_ptr != claim_ptr;
 
   always_ff @(posedge clk) begin
+    if (issue_valid) begin
+      queue_slot[request_write] <= claim_ptr;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (rst) begin
       request_count <= 2'd0;
       request_read  <= 1'b0;
-      request_write <= 1'b0;
       read_word     <= 2'd0;
       claim_ptr     <= 6'd0;
-      queue_lane    <= '{default: '0};
-      queue_slot    <= '{default: '0};
     end else begin
       if (issue_valid) begin
-        queue_lane[request_write] <= issue_lane;
-        queue_slot[request_write] <= claim_ptr;
-        request_write             <= !request_write;
-        claim_ptr                 <= claim_ptr + 6'd1;
+        claim_ptr <= claim_ptr + 6'd1;
       end else if (skip) begin
         claim_ptr <= skip_ptr;
       end
@@ -146,7 +144,7 @@ module lfs_param_bcast #(
 
   // FRAMING
   logic [13:0] word_count;
-  logic [13:0] last_word;
+  logic [9:0]  last_line;
   logic        at_last;        // word_count is the segment's last word
   logic        quiet;          // drop without error up to the next header
   logic        ring_space;
@@ -200,7 +198,7 @@ module lfs_param_bcast #(
       in_segment    <= 1'b0;
       quiet         <= 1'b0;
       word_count    <= 14'd0;
-      last_word     <= 14'd0;
+      last_line     <= 10'd0;
       at_last       <= 1'b0;
       record_ptr    <= 6'd0;
       error         <= 1'b0;
@@ -214,7 +212,7 @@ module lfs_param_bcast #(
           in_segment <= 1'b1;
           quiet      <= 1'b0;
           word_count <= 14'd0;
-          last_word  <= {start_stitch_lines - 10'd1, 4'hF};
+          last_line  <= start_stitch_lines - 10'd1;
           at_last    <= 1'b0;
         end else if (header_valid && drop) begin
           quiet <= 1'b1;
@@ -230,7 +228,7 @@ module lfs_param_bcast #(
         word_count <= 14'd0;
       end else if (write_now) begin
         word_count <= word_count + 14'd1;
-        at_last    <= word_count + 14'd1 == last_word;
+        at_last    <= word_count + 14'd1 == {last_line, 4'hF};
         if (record_done) begin
           record_ptr <= record_ptr + 6'd1;
         end
@@ -273,26 +271,49 @@ module lfs_param_bcast #(
   // BROADCAST REGISTER
   // Loaded in the cycle after each read whatever the stall, and taken by
   // the addressed lane in the cycle after that.
-  logic                 read_q;
-  logic [LANE_BITS-1:0] read_lane_q;
-  logic [1:0]           read_word_q;
-  logic                 land_clk;
+  logic       read_q;
+  logic [1:0] read_word_q;
+  logic       land_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       read_q      <= 1'b0;
-      read_lane_q <= '0;
       read_word_q <= 2'd0;
       bcast_valid <= 1'b0;
-      bcast_lane  <= '0;
       bcast_index <= 2'd0;
     end else begin
       read_q      <= read_now;
-      read_lane_q <= read_lane;
       read_word_q <= read_word;
       bcast_valid <= read_q;
-      bcast_lane  <= read_lane_q;
       bcast_index <= read_word_q;
+    end
+  end
+
+  // LANE TAGS
+  // One lane takes every record, so only two lanes need a tag.
+  if (NUM_LANES == 1) begin : g_one_lane
+    assign bcast_lane = '0;
+  end else begin : g_tags
+    logic [LANE_BITS-1:0] queue_lane [2];
+    logic [LANE_BITS-1:0] read_lane;
+    logic [LANE_BITS-1:0] read_lane_q;
+
+    always_ff @(posedge clk) begin
+      if (issue_valid) begin
+        queue_lane[request_write] <= issue_lane;
+      end
+    end
+
+    assign read_lane = request_count != 2'd0 ? queue_lane[request_read] : issue_lane;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        read_lane_q <= '0;
+        bcast_lane  <= '0;
+      end else begin
+        read_lane_q <= read_lane;
+        bcast_lane  <= read_lane_q;
+      end
     end
   end
 

@@ -1,6 +1,6 @@
 // AXI4-Lite register slave on the AXI4-Lite clock.
 module lfs_regs #(
-  parameter int NUM_LANES = 2
+  parameter int NUM_LANES = 1
 ) (
   input  logic        axil_clk,
   input  logic        rst,
@@ -52,24 +52,24 @@ module lfs_regs #(
   localparam logic [11:0] CONFIG_ADDRESS     = 12'h01C;
 
   // WRITE CHANNELS
-  logic        aw_ready_q;
-  logic        w_ready_q;
+  // The address is decoded as it is taken, and only the data bits that a
+  // register field uses are held.
   logic        b_valid_q;
   logic        aw_held;
   logic        w_held;
-  logic [11:0] write_address;
-  logic [31:0] write_data;
+  logic        write_frame_size;
+  logic        write_filter;
+  logic        write_status;
+  logic [11:0] write_low;       // wdata[11:0]
+  logic [11:0] write_high;      // wdata[27:16]
   logic [3:0]  write_strobe;
   logic        aw_taken;
   logic        w_taken;
   logic        b_taken;
   logic        perform;
-  logic        aw_held_next;
-  logic        w_held_next;
-  logic        b_valid_next;
 
-  assign s_axil_awready = aw_ready_q && port_open;
-  assign s_axil_wready  = w_ready_q && port_open;
+  assign s_axil_awready = !aw_held && !b_valid_q && port_open;
+  assign s_axil_wready  = !w_held && !b_valid_q && port_open;
   assign s_axil_bvalid  = b_valid_q && port_open;
   assign s_axil_bresp   = 2'b00;
 
@@ -78,33 +78,28 @@ module lfs_regs #(
   assign b_taken  = s_axil_bvalid && s_axil_bready;
   assign perform  = aw_held && w_held;
 
-  assign aw_held_next = (aw_held && !perform) || aw_taken;
-  assign w_held_next  = (w_held && !perform) || w_taken;
-  assign b_valid_next = (b_valid_q && !b_taken) || perform;
-
   always_ff @(posedge axil_clk) begin
     if (rst) begin
-      aw_ready_q   <= 1'b0;
-      w_ready_q    <= 1'b0;
-      b_valid_q    <= 1'b0;
-      aw_held      <= 1'b0;
-      w_held       <= 1'b0;
-      write_address <= 12'd0;
-      write_data   <= 32'd0;
-      write_strobe <= 4'd0;
+      b_valid_q <= 1'b0;
+      aw_held   <= 1'b0;
+      w_held    <= 1'b0;
     end else begin
-      aw_held    <= aw_held_next;
-      w_held     <= w_held_next;
-      b_valid_q  <= b_valid_next;
-      aw_ready_q <= !aw_held_next && !b_valid_next;
-      w_ready_q  <= !w_held_next && !b_valid_next;
-      if (aw_taken) begin
-        write_address <= s_axil_awaddr;
-      end
-      if (w_taken) begin
-        write_data   <= s_axil_wdata;
-        write_strobe <= s_axil_wstrb;
-      end
+      aw_held   <= (aw_held && !perform) || aw_taken;
+      w_held    <= (w_held && !perform) || w_taken;
+      b_valid_q <= (b_valid_q && !b_taken) || perform;
+    end
+  end
+
+  always_ff @(posedge axil_clk) begin
+    if (aw_taken) begin
+      write_frame_size <= s_axil_awaddr == FRAME_SIZE_ADDRESS;
+      write_filter     <= s_axil_awaddr == FILTER_ADDRESS;
+      write_status     <= s_axil_awaddr == STATUS_ADDRESS;
+    end
+    if (w_taken) begin
+      write_low    <= s_axil_wdata[11:0];
+      write_high   <= s_axil_wdata[27:16];
+      write_strobe <= s_axil_wstrb;
     end
   end
 
@@ -118,86 +113,87 @@ module lfs_regs #(
       clear_sample_error <= 1'b0;
       clear_param_error  <= 1'b0;
     end else begin
-      clear_sample_error <= perform && write_address == STATUS_ADDRESS && write_strobe[0] && write_data[0];
-      clear_param_error  <= perform && write_address == STATUS_ADDRESS && write_strobe[0] && write_data[1];
+      clear_sample_error <= perform && write_status && write_strobe[0] && write_low[0];
+      clear_param_error  <= perform && write_status && write_strobe[0] && write_low[1];
 
-      if (perform && write_address == FRAME_SIZE_ADDRESS) begin
+      if (perform && write_frame_size) begin
         if (write_strobe[0]) begin
-          frame_width[7:0] <= write_data[7:0];
+          frame_width[7:0] <= write_low[7:0];
         end
         if (write_strobe[1]) begin
-          frame_width[11:8] <= write_data[11:8];
+          frame_width[11:8] <= write_low[11:8];
         end
         if (write_strobe[2]) begin
-          frame_height[7:0] <= write_data[23:16];
+          frame_height[7:0] <= write_high[7:0];
         end
         if (write_strobe[3]) begin
-          frame_height[11:8] <= write_data[27:24];
+          frame_height[11:8] <= write_high[11:8];
         end
       end
 
-      if (perform && write_address == FILTER_ADDRESS) begin
+      if (perform && write_filter) begin
         if (write_strobe[0]) begin
-          sharpness <= write_data[2:0];
+          sharpness <= write_low[2:0];
         end
         if (write_strobe[1]) begin
-          damping_minus_3 <= write_data[9:8];
+          damping_minus_3 <= write_low[9:8];
         end
       end
     end
   end
 
   // READ CHANNELS
-  logic        ar_ready_q;
+  // Mapped addresses are word aligned below 0x020, so the taken address
+  // is held as a word index and a mapped flag.
   logic        r_valid_q;
   logic        ar_held;
-  logic [11:0] read_address;
+  logic        read_mapped;
+  logic [2:0]  read_index;
   logic        ar_taken;
   logic        r_taken;
-  logic        ar_held_next;
-  logic        r_valid_next;
   logic [31:0] read_value;
 
-  assign s_axil_arready = ar_ready_q && port_open;
+  assign s_axil_arready = !ar_held && !r_valid_q && port_open;
   assign s_axil_rvalid  = r_valid_q && port_open;
   assign s_axil_rresp   = 2'b00;
 
-  assign ar_taken     = s_axil_arvalid && s_axil_arready;
-  assign r_taken      = s_axil_rvalid && s_axil_rready;
-  assign ar_held_next = ar_taken;
-  assign r_valid_next = (r_valid_q && !r_taken) || ar_held;
+  assign ar_taken = s_axil_arvalid && s_axil_arready;
+  assign r_taken  = s_axil_rvalid && s_axil_rready;
 
   always_comb begin
-    case (read_address)
-      ID_ADDRESS:         read_value = lfs_pkg::ID_VALUE;
-      FRAME_SIZE_ADDRESS: read_value = {4'd0, frame_height, 4'd0, frame_width};
-      FILTER_ADDRESS:     read_value = {22'd0, damping_minus_3, 5'd0, sharpness};
-      STATUS_ADDRESS:     read_value = {28'd0, busy, resync, param_error, sample_error};
-      BLOCKS_ADDRESS:     read_value = blocks;
-      STALLS_ADDRESS:     read_value = stalls;
-      SEGMENTS_ADDRESS:   read_value = segments;
-      CONFIG_ADDRESS:     read_value = 32'(NUM_LANES);
-      default:         read_value = 32'd0;
-    endcase
+    read_value = 32'd0;
+    if (read_mapped) begin
+      case ({read_index, 2'b00})
+        ID_ADDRESS[4:0]:         read_value = lfs_pkg::ID_VALUE;
+        FRAME_SIZE_ADDRESS[4:0]: read_value = {4'd0, frame_height, 4'd0, frame_width};
+        FILTER_ADDRESS[4:0]:     read_value = {22'd0, damping_minus_3, 5'd0, sharpness};
+        STATUS_ADDRESS[4:0]:     read_value = {28'd0, busy, resync, param_error, sample_error};
+        BLOCKS_ADDRESS[4:0]:     read_value = blocks;
+        STALLS_ADDRESS[4:0]:     read_value = stalls;
+        SEGMENTS_ADDRESS[4:0]:   read_value = segments;
+        CONFIG_ADDRESS[4:0]:     read_value = 32'(NUM_LANES);
+        default:                 read_value = 32'd0;
+      endcase
+    end
   end
 
   always_ff @(posedge axil_clk) begin
     if (rst) begin
-      ar_ready_q   <= 1'b0;
-      r_valid_q    <= 1'b0;
-      ar_held      <= 1'b0;
-      read_address <= 12'd0;
-      s_axil_rdata <= 32'd0;
+      r_valid_q <= 1'b0;
+      ar_held   <= 1'b0;
     end else begin
-      ar_held    <= ar_held_next;
-      r_valid_q  <= r_valid_next;
-      ar_ready_q <= !ar_held_next && !r_valid_next;
-      if (ar_taken) begin
-        read_address <= s_axil_araddr;
-      end
-      if (ar_held) begin
-        s_axil_rdata <= read_value;
-      end
+      ar_held   <= ar_taken;
+      r_valid_q <= (r_valid_q && !r_taken) || ar_held;
+    end
+  end
+
+  always_ff @(posedge axil_clk) begin
+    if (ar_taken) begin
+      read_mapped <= s_axil_araddr[11:5] == 7'd0 && s_axil_araddr[1:0] == 2'd0;
+      read_index  <= s_axil_araddr[4:2];
+    end
+    if (ar_held) begin
+      s_axil_rdata <= read_value;
     end
   end
 

@@ -1,10 +1,11 @@
 // Seam scheduler: segment matching, resynchronisation, presence and issue to the lanes.
 module lfs_scheduler #(
-  parameter int NUM_LANES = 2,
-  parameter int LANE_BITS = 3
+  parameter int NUM_LANES = 1,   // 1 or 2
+  parameter int LANE_BITS = 1
 ) (
   input  logic                          clk,
   input  logic                          rst,
+  input  logic                          scan_en,
   input  logic                          stall_req,
 
   // registers
@@ -30,7 +31,6 @@ module lfs_scheduler #(
   input  logic                          smp_error,
   input  logic                          smp_segment_error,
   input  logic [9:0]                    write_ptr,
-  input  logic [9:0]                    alloc_ptr,
   output logic                          smp_start,
   output logic                          smp_drop,
   output logic [9:0]                    lines,
@@ -71,7 +71,6 @@ module lfs_scheduler #(
 );
 
   localparam int SEGMENT_DEPTH = 4;
-  localparam int FLIGHT_DEPTH  = 8;
 
   // STALL COPY
   logic stall_q;
@@ -279,7 +278,7 @@ module lfs_scheduler #(
         segment_origin_x[segment_write]    <= header_origin_x;
         segment_origin_y[segment_write]    <= header_origin_y;
         segment_lines[segment_write]       <= header_lines;
-        segment_base[segment_write]        <= alloc_ptr;
+        segment_base[segment_write]        <= write_ptr;
         segment_write                      <= segment_write + 2'd1;
       end
 
@@ -312,7 +311,7 @@ module lfs_scheduler #(
   logic [9:0]  last_line;
   logic [9:0]  final_line;
   logic [9:0]  line_ptr;
-  logic [9:0]  low_ptr;
+  logic [9:0]  low_ptr;         // first ring position of line j - 1, or of line j
   logic [9:0]  window_end;      // ring position after the last block needed
   logic        first_is_last;
   logic        first_is_final;
@@ -329,6 +328,7 @@ module lfs_scheduler #(
   assign first_is_final = {9'd0, !segment_edge_first[segment_read]}
                           == segment_lines[segment_read] - 10'd2 + {9'd0, segment_edge_last[segment_read]};
   assign next_is_last   = line + 10'd1 == last_line;
+  assign low_ptr        = line_ptr - (top_missing ? 10'd0 : 10'd4);
   assign load_head      = !head_loaded && segment_count != 3'd0;
   assign retire         = head_loaded && !issue_q_valid && (head_aborted || head_done);
 
@@ -346,7 +346,6 @@ module lfs_scheduler #(
       last_line       <= 10'd0;
       final_line      <= 10'd0;
       line_ptr        <= 10'd0;
-      low_ptr         <= 10'd0;
       window_end      <= 10'd0;
       along           <= 12'd0;
       across          <= 12'd0;
@@ -363,7 +362,6 @@ module lfs_scheduler #(
       line_is_last    <= first_is_last;
       line_is_final   <= first_is_final;
       line_ptr        <= segment_base[segment_read] + (segment_edge_first[segment_read] ? 10'd0 : 10'd4);
-      low_ptr         <= segment_base[segment_read];
       window_end      <= segment_base[segment_read] + (segment_edge_first[segment_read] ? 10'd0 : 10'd4)
                          + (first_is_last ? 10'd3 : 10'd7);
       if (segment_horizontal[segment_read]) begin
@@ -389,7 +387,6 @@ module lfs_scheduler #(
         along         <= along + 12'd1;
         line          <= line + 10'd1;
         line_ptr      <= line_ptr + 10'd4;
-        low_ptr       <= line_ptr;
         top_missing   <= 1'b0;
         line_is_last  <= next_is_last;
         window_end    <= line_ptr + 10'd4 + (next_is_last ? 10'd3 : 10'd7);
@@ -412,18 +409,10 @@ module lfs_scheduler #(
   logic [NUM_LANES-1:0][3:0] outstanding;   // window reads not yet granted
   logic [NUM_LANES-1:0]      lane_free;
   logic                      any_lane_free;
-  logic [LANE_BITS-1:0]      free_lane;
   logic [1:0]                spacing;
-  logic [3:0]                flight_count;
 
-  always_comb begin
-    free_lane = '0;
-    for (int k = NUM_LANES - 1; k >= 0; k--) begin
-      lane_free[k] = lane_ready[k] && outstanding[k] == 4'd0;
-      if (lane_free[k]) begin
-        free_lane = LANE_BITS'(k);
-      end
-    end
+  for (genvar k = 0; k < NUM_LANES; k++) begin : g_free
+    assign lane_free[k] = lane_ready[k] && outstanding[k] == 4'd0;
   end
 
   assign any_lane_free = lane_free != '0;
@@ -433,15 +422,48 @@ module lfs_scheduler #(
 
   assign load_issue = head_loaded && !head_aborted && !head_done && !frame_pending
                       && !issue_q_valid && spacing == 2'd0 && window_ok && record_ready
-                      && any_lane_free && flight_count != 4'(FLIGHT_DEPTH);
+                      && any_lane_free;
 
   // ISSUE REGISTER
+  // The head state of the issue is held, and the window is expanded from
+  // it at the output.
   logic [LANE_BITS-1:0] issue_target;
   logic                 target_ready;
+  logic                 issue_clk;
+  logic [9:0]           issue_line_ptr;
+  logic                 issue_second;
+  logic                 issue_horizontal;
+  logic                 issue_top_missing;
+  logic                 issue_line_is_last;
   logic [9:0]           issue_low;
-  logic [71:0]          window_slot;
-  logic [8:0]           window_present;
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issue_q_valid <= 1'b0;
+    end else if (load_issue) begin
+      issue_q_valid <= 1'b1;
+    end else if (issue_fire) begin
+      issue_q_valid <= 1'b0;
+    end
+  end
+
+  lfs_clock_gate u_issue_gate (
+    .clk       (clk),
+    .enable    (load_issue || rst),
+    .scan_en   (scan_en),
+    .gated_clk (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
+    issue_line_ptr     <= line_ptr;
+    issue_second       <= second;
+    issue_horizontal   <= head_horizontal;
+    issue_top_missing  <= top_missing;
+    issue_line_is_last <= line_is_last;
+    issue_position     <= head_horizontal ? {across, along} : {along, across};
+  end
+
+  // WINDOW
   always_comb begin
     for (int k = 0; k < 9; k++) begin
       int row;
@@ -450,45 +472,40 @@ module lfs_scheduler #(
       logic [1:0] line_index;
       row = k / 3;
       col = k % 3;
-      if (head_horizontal) begin
+      if (issue_horizontal) begin
         offset     = 8'(4 * col + row - 4);
         line_index = 2'(col);
       end else begin
         offset     = 8'(4 * row + col - 4);
         line_index = 2'(row);
       end
-      window_slot[8 * k +: 8] = line_ptr[7:0] + offset + {7'd0, second};
-      window_present[k]       = !(line_index == 2'd0 && top_missing) && !(line_index == 2'd2 && line_is_last);
+      issue_slot[8 * k +: 8] = issue_line_ptr[7:0] + offset + {7'd0, issue_second};
+      issue_present[k]       = !(line_index == 2'd0 && issue_top_missing) && !(line_index == 2'd2 && issue_line_is_last);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      issue_q_valid  <= 1'b0;
-      issue_target   <= '0;
-      issue_slot     <= '0;
-      issue_present  <= '0;
-      issue_position <= '0;
-      issue_low      <= 10'd0;
-    end else if (load_issue) begin
-      issue_q_valid  <= 1'b1;
-      issue_target   <= free_lane;
-      issue_slot     <= window_slot;
-      issue_present  <= window_present;
-      issue_position <= head_horizontal ? {across, along} : {along, across};
-      issue_low      <= low_ptr;
-    end else if (issue_fire) begin
-      issue_q_valid <= 1'b0;
-    end
-  end
+  assign issue_low = issue_line_ptr - (issue_top_missing ? 10'd0 : 10'd4);
 
-  always_comb begin
-    target_ready = 1'b0;
-    for (int k = 0; k < NUM_LANES; k++) begin
-      if (issue_target == LANE_BITS'(k)) begin
-        target_ready = lane_ready[k];
+  if (NUM_LANES == 1) begin : g_one_lane
+    assign issue_target = '0;
+    assign target_ready = lane_ready[0];
+  end else begin : g_lane_target
+    logic [LANE_BITS-1:0] free_lane;
+
+    always_comb begin
+      free_lane = '0;
+      for (int k = NUM_LANES - 1; k >= 0; k--) begin
+        if (lane_free[k]) begin
+          free_lane = LANE_BITS'(k);
+        end
       end
     end
+
+    always_ff @(posedge issue_clk) begin
+      issue_target <= free_lane;
+    end
+
+    assign target_ready = lane_ready[issue_target];
   end
 
   assign issue_pending = issue_q_valid;
@@ -512,35 +529,17 @@ module lfs_scheduler #(
 
   // WINDOW READS IN FLIGHT
   // A lane reads all nine positions (missing ones from the stitch block's
-  // slot) and an empty lane reads nothing. Low pointers never fall in issue
-  // order, so the oldest block still reading holds the lowest slot needed.
-  logic [FLIGHT_DEPTH-1:0][9:0]           flight_low;
-  logic [FLIGHT_DEPTH-1:0][LANE_BITS-1:0] flight_lane;
-  logic [2:0]                             flight_write;
-  logic [2:0]                             flight_read;
-  logic                                   flight_pop;
-  logic                                   oldest_reading;
-
-  always_comb begin
-    oldest_reading = 1'b0;
-    for (int k = 0; k < NUM_LANES; k++) begin
-      if (flight_lane[flight_read] == LANE_BITS'(k)) begin
-        oldest_reading = outstanding[k] != 4'd0;
-      end
-    end
-  end
-
-  assign flight_pop = flight_count != 4'd0 && !oldest_reading;
+  // slot) before it is free again, so it holds at most one block still
+  // reading. An empty lane reads nothing.
+  logic [NUM_LANES-1:0][9:0] lane_low;       // low pointer of the lane's block
+  logic [NUM_LANES-1:0]      reading;
+  logic                      any_reading;
+  logic [9:0]                oldest_low;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      spacing      <= 2'd0;
-      outstanding  <= '0;
-      flight_low   <= '0;
-      flight_lane  <= '0;
-      flight_write <= 3'd0;
-      flight_read  <= 3'd0;
-      flight_count <= 4'd0;
+      spacing     <= 2'd0;
+      outstanding <= '0;
     end else begin
       if (issue_fire) begin
         spacing <= 2'd2;
@@ -557,31 +556,62 @@ module lfs_scheduler #(
           outstanding[k] <= outstanding[k] - 4'd1;
         end
       end
+    end
+  end
 
-      if (issue_fire) begin
-        flight_low[flight_write]  <= issue_low;
-        flight_lane[flight_write] <= issue_target;
-        flight_write              <= flight_write + 3'd1;
+  for (genvar k = 0; k < NUM_LANES; k++) begin : g_reading
+    always_ff @(posedge clk) begin
+      if (issue_valid[k]) begin
+        lane_low[k] <= issue_low;
       end
-      if (flight_pop) begin
-        flight_read <= flight_read + 3'd1;
+    end
+
+    assign reading[k] = outstanding[k] != 4'd0;
+  end
+
+  assign any_reading = reading != '0;
+
+  // Low pointers never fall in issue order, so with two lanes the block
+  // of the lane not issued to last is the older one.
+  if (NUM_LANES == 1) begin : g_one_low
+    assign oldest_low = lane_low[0];
+  end else begin : g_oldest
+    logic [LANE_BITS-1:0] newest;   // lane of the latest issue
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        newest <= '0;
+      end else if (issue_fire) begin
+        newest <= issue_target;
       end
-      flight_count <= flight_count + {3'd0, issue_fire} - {3'd0, flight_pop};
+    end
+
+    always_comb begin
+      oldest_low = lane_low[newest];
+      for (int k = 0; k < NUM_LANES; k++) begin
+        if (reading[k] && LANE_BITS'(k) != newest) begin
+          oldest_low = lane_low[k];
+        end
+      end
     end
   end
 
   // BAND SLOT RELEASE
+  // The oldest block that still needs slots sets the pointer: one still
+  // reading, then one waiting in the issue register, then the head.
   always_ff @(posedge clk) begin
     if (rst) begin
       free_ptr <= 10'd0;
-    end else if (flight_count != 4'd0) begin
-      free_ptr <= flight_low[flight_read];
+    end else if (any_reading) begin
+      free_ptr <= oldest_low;
+    end else if (issue_q_valid) begin
+      free_ptr <= issue_low;
     end else if (head_loaded) begin
       free_ptr <= low_ptr;
     end else if (segment_count != 3'd0) begin
       free_ptr <= segment_base[segment_read];
     end else begin
-      free_ptr <= alloc_ptr;
+      free_ptr <= write_ptr;
     end
   end
 
@@ -589,6 +619,6 @@ module lfs_scheduler #(
   assign skip     = retire && head_aborted;
   assign skip_ptr = segment_abort_end[segment_read];
 
-  assign busy = segment_count != 3'd0 || issue_q_valid || flight_count != 4'd0 || lane_empty != '1;
+  assign busy = segment_count != 3'd0 || issue_q_valid || any_reading || lane_empty != '1;
 
 endmodule

@@ -16,7 +16,6 @@ module lfs_stream_skid #(
 
   logic [1:0]       count;
   logic [1:0]       count_next;
-  logic             ready_q;
   logic             write_index;
   logic             read_index;
   logic             push;
@@ -25,8 +24,12 @@ module lfs_stream_skid #(
   logic             entry_0_clk;
   logic             entry_1_clk;
 
-  assign in_ready = ready_q && port_open;
+  // Both entries full is count 2, the only value with bit 1 set.
+  assign in_ready = !count[1] && port_open;
   assign push     = in_valid && in_ready;
+
+  // The write entry follows the read entry by the number held.
+  assign write_index = read_index ^ count[0];
 
   assign out_valid = count != 2'd0;
   assign out_data  = read_index ? entry_1 : entry_0;
@@ -43,16 +46,10 @@ module lfs_stream_skid #(
   // CONTROL
   always_ff @(posedge clk) begin
     if (rst) begin
-      count       <= 2'd0;
-      ready_q     <= 1'b0;
-      write_index <= 1'b0;
-      read_index  <= 1'b0;
+      count      <= 2'd0;
+      read_index <= 1'b0;
     end else begin
-      count   <= count_next;
-      ready_q <= count_next != 2'd2;
-      if (push) begin
-        write_index <= !write_index;
-      end
+      count <= count_next;
       if (out_pop) begin
         read_index <= !read_index;
       end

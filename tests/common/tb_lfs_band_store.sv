@@ -1,17 +1,14 @@
-// Unit test of lfs_band_store: arbitration, bounded waits, landing timing and data.
+// Unit test of lfs_band_store: write priority, bounded read waits, landing timing and data.
 `timescale 1ns/1ps
-module tb_lfs_band_store;
-
-  localparam int NUM_LANES = 4;
-  localparam int LANE_BITS = 3;
-  localparam int PORTS     = NUM_LANES + 1;
+module tb_lfs_band_store #(
+  parameter int NUM_LANES = 1
+);
 
   logic                      clk = 1'b0;
   logic                      rst = 1'b1;
   logic                      wr_req = 1'b0;
   logic [7:0]                wr_slot = '0;
   logic [959:0]              wr_data = '0;
-  logic                      wr_gnt;
   logic [NUM_LANES-1:0]      rd_req = '0;
   logic [NUM_LANES-1:0][7:0] rd_slot = '0;
   logic [NUM_LANES-1:0]      rd_gnt;
@@ -21,8 +18,7 @@ module tb_lfs_band_store;
   always #5 clk = !clk;
 
   lfs_band_store #(
-    .NUM_LANES (NUM_LANES),
-    .LANE_BITS (LANE_BITS)
+    .NUM_LANES (NUM_LANES)
   ) dut (
     .clk      (clk),
     .rst      (rst),
@@ -30,7 +26,6 @@ module tb_lfs_band_store;
     .wr_req   (wr_req),
     .wr_slot  (wr_slot),
     .wr_data  (wr_data),
-    .wr_gnt   (wr_gnt),
     .rd_req   (rd_req),
     .rd_slot  (rd_slot),
     .rd_gnt   (rd_gnt),
@@ -38,17 +33,19 @@ module tb_lfs_band_store;
     .rd_data  (rd_data)
   );
 
-  // Every slot is written once, so each read has one known answer.
+  // Every slot is written once before it is read, and later writes go
+  // to slots that no read asks for, so each read has one known answer.
   logic [959:0] contents [256];
   int           slots_written = 0;
   int           failures = 0;
   int           break_check;
   int           reads_checked = 0;
+  int           writes_seen = 0;
   int           cycle = 0;
-  int           wait_cycles [PORTS];
-  int           longest_wait [PORTS];
+  int           wait_cycles [NUM_LANES];
+  int           longest_wait [NUM_LANES];
   int           landing_lane [$];       // per cycle: lane whose read lands, or -1
-  logic [7:0]   landing_slot [$];
+  logic [959:0] landing_data [$];
 
   task automatic fail(input string message);
     $display("ERROR %0t: %s", $time, message);
@@ -57,36 +54,34 @@ module tb_lfs_band_store;
 
   // Requests change on falling edges, the combinational grant is read one
   // step later in the same cycle, and the landing register is checked in
-  // the cycle two after its grant.
+  // the cycle two after its grant. A write comes at most once in four
+  // cycles, as the ingest sends one block per four beats.
   initial begin
     int landing_delay;
-    logic [PORTS-1:0] last_grant;
+    int write_gap;
+    logic [NUM_LANES-1:0] last_grant;
     if (!$value$plusargs("BREAK=%d", break_check)) begin
       break_check = 0;
     end
     landing_delay = break_check == 1 ? 3 : 2;
     last_grant = '0;
-    for (int p = 0; p < PORTS; p++) begin
-      wait_cycles[p] = 0;
-      longest_wait[p] = 0;
+    write_gap = 0;
+    for (int k = 0; k < NUM_LANES; k++) begin
+      wait_cycles[k] = 0;
+      longest_wait[k] = 0;
     end
     repeat (3) @(negedge clk);
-    if (rd_gnt != '0 || wr_gnt) begin
-      fail("grant in reset");
-    end
     rst = 1'b0;
 
     while (slots_written < 256 || reads_checked < 2000) begin
-      logic [PORTS-1:0] request;
-      logic [PORTS-1:0] grant;
+      logic [NUM_LANES-1:0] grant;
       @(negedge clk);
       cycle++;
-      if (last_grant[NUM_LANES]) begin
+      if (wr_req) begin
         contents[wr_slot] = wr_data;
         slots_written++;
-        wr_req = 1'b0;
       end
-      rd_req = rd_req & ~last_grant[NUM_LANES-1:0];
+      rd_req = rd_req & ~last_grant;
 
       // LANDING CHECK
       if (landing_lane.size() >= landing_delay) begin
@@ -98,17 +93,20 @@ module tb_lfs_band_store;
           end
         end
         if (lane >= 0) begin
-          if (rd_data !== contents[landing_slot[landing_slot.size() - landing_delay]][959:0]) begin
-            fail($sformatf("lane %0d read of slot %0d returned the wrong data", lane, landing_slot[landing_slot.size() - landing_delay]));
+          if (rd_data !== landing_data[landing_data.size() - landing_delay]) begin
+            fail($sformatf("lane %0d read returned the wrong data", lane));
           end
           reads_checked++;
         end
       end
 
       // NEW REQUESTS
-      // A request is held until granted; a free requester asks again at random.
-      if (!wr_req && slots_written < 256 && $urandom_range(99) < 60) begin
-        wr_req = 1'b1;
+      // A write is a single cycle; a read is held until granted, and a
+      // free lane asks again at random for a slot already written.
+      write_gap++;
+      wr_req = slots_written < 256 && write_gap >= 4 && $urandom_range(99) < 60;
+      if (wr_req) begin
+        write_gap = 0;
         wr_slot = 8'(slots_written);
         for (int w = 0; w < 30; w++) begin
           wr_data[32 * w +: 32] = $urandom;
@@ -122,34 +120,39 @@ module tb_lfs_band_store;
       end
 
       #1;
-      request = {wr_req, rd_req};
-      grant = {wr_gnt, rd_gnt};
+      grant = rd_gnt;
       if ($countones(grant) > 1) begin
         fail($sformatf("grants %b", grant));
       end
-      if ((grant & ~request) != '0) begin
-        fail($sformatf("grant %b without request %b", grant, request));
+      if ((grant & ~rd_req) != '0) begin
+        fail($sformatf("grant %b without request %b", grant, rd_req));
       end
-      if (request != '0 && grant == '0) begin
-        fail("requests but no grant");
+      if (wr_req && grant != '0) begin
+        fail("read granted beside a write");
       end
-      for (int p = 0; p < PORTS; p++) begin
-        if (request[p] && !grant[p]) begin
-          wait_cycles[p]++;
-          if (wait_cycles[p] > longest_wait[p]) begin
-            longest_wait[p] = wait_cycles[p];
+      if (!wr_req && rd_req != '0 && grant == '0) begin
+        fail("read requests but no grant in a cycle without a write");
+      end
+      if (wr_req) begin
+        writes_seen++;
+      end
+      for (int k = 0; k < NUM_LANES; k++) begin
+        if (rd_req[k] && !grant[k]) begin
+          wait_cycles[k]++;
+          if (wait_cycles[k] > longest_wait[k]) begin
+            longest_wait[k] = wait_cycles[k];
           end
         end else begin
-          wait_cycles[p] = 0;
+          wait_cycles[k] = 0;
         end
       end
 
       landing_lane.push_back(-1);
-      landing_slot.push_back(8'd0);
+      landing_data.push_back('0);
       for (int k = 0; k < NUM_LANES; k++) begin
-        if (rd_gnt[k]) begin
+        if (grant[k]) begin
           landing_lane[landing_lane.size() - 1] = k;
-          landing_slot[landing_slot.size() - 1] = rd_slot[k];
+          landing_data[landing_data.size() - 1] = contents[rd_slot[k]];
         end
       end
 
@@ -162,12 +165,13 @@ module tb_lfs_band_store;
       end
     end
 
-    for (int p = 0; p < PORTS; p++) begin
-      if (longest_wait[p] > NUM_LANES) begin
-        fail($sformatf("requester %0d waited %0d cycles", p, longest_wait[p]));
+    // A read waits for the other lanes once each and for one write.
+    for (int k = 0; k < NUM_LANES; k++) begin
+      if (longest_wait[k] > NUM_LANES) begin
+        fail($sformatf("lane %0d waited %0d cycles", k, longest_wait[k]));
       end
     end
-    $display("%0d slots written, %0d reads checked, longest waits %p", slots_written, reads_checked, longest_wait);
+    $display("%0d lanes, %0d writes, %0d reads checked, longest waits %p", NUM_LANES, writes_seen, reads_checked, longest_wait);
     if (failures == 0) begin
       $display("tb_lfs_band_store: 1 passed, 0 failed");
     end else begin

@@ -22,11 +22,9 @@ module tb_lfs_ingest;
   logic         segment_error;
   logic [9:0]   free_ptr = '0;
   logic [9:0]   write_ptr;
-  logic [9:0]   alloc_ptr;
   logic         wr_req;
   logic [7:0]   wr_slot;
   logic [959:0] wr_data;
-  logic         wr_gnt = 1'b0;
   logic         busy;
 
   always #5 clk = !clk;
@@ -53,11 +51,9 @@ module tb_lfs_ingest;
     .segment_error (segment_error),
     .free_ptr      (free_ptr),
     .write_ptr     (write_ptr),
-    .alloc_ptr     (alloc_ptr),
     .wr_req        (wr_req),
     .wr_slot       (wr_slot),
     .wr_data       (wr_data),
-    .wr_gnt        (wr_gnt),
     .busy          (busy)
   );
 
@@ -230,37 +226,54 @@ module tb_lfs_ingest;
   end
 
   // BAND STORE MODEL
+  // Every write is taken at once, and it counts once the write pointer
+  // moves on after it; a write that the pointer does not follow leaves a
+  // free slot to be written again. The free pointer trails the write
+  // pointer by 250 to 256 slots and moves on at random, never back, so the
+  // ring is often full and the fourth beat of a block waits at the input.
   int written = 0;
-  int grant_rate = 70;
+  int offered_writes = 0;
+  int release_rate = 30;
   bit hold_ring = 1'b0;
+  bit offered = 1'b0;
+  logic [7:0] offered_slot;
+  logic [959:0] offered_data;
+  logic [9:0] previous_write_ptr = '0;
   logic [9:0] ring_used;
 
   always @(negedge clk) begin
     if (!rst) begin
-      wr_gnt = wr_req && $urandom_range(99) < grant_rate;
-      if (!hold_ring) begin
-        free_ptr = write_ptr;
-      end
-      if (alloc_ptr != write_ptr + 10'(dut.filled)) begin
-        fail("alloc_ptr differs from write_ptr plus queued blocks");
-      end
-      ring_used = write_ptr - free_ptr;
-      if (wr_req && ring_used >= 10'd256 && !ring_used[9]) begin
-        fail("write requested into a full ring");
-      end
-      if (wr_gnt) begin
-        if (written >= expected_blocks.size()) begin
+      if (write_ptr != previous_write_ptr) begin
+        if (!offered || write_ptr != previous_write_ptr + 10'd1) begin
+          fail($sformatf("write pointer moved from %0d to %0d without a write", previous_write_ptr, write_ptr));
+        end else if (written >= expected_blocks.size()) begin
           fail("more blocks written than sent whole");
         end else begin
-          if (wr_slot != 8'(written)) begin
-            fail($sformatf("block %0d written to slot %0d", written, wr_slot));
+          if (offered_slot != 8'(written)) begin
+            fail($sformatf("block %0d written to slot %0d", written, offered_slot));
           end
-          if (wr_data !== bank_word(expected_blocks[written]) ^ 960'(break_check)) begin
+          if (offered_data !== bank_word(expected_blocks[written]) ^ 960'(break_check)) begin
             fail($sformatf("block %0d has the wrong layout", written));
           end
         end
         written++;
       end
+      if (!hold_ring && $urandom_range(99) < release_rate) begin
+        logic [9:0] trail;
+        trail = write_ptr - 10'($urandom_range(256, 250));
+        if (10'(trail - free_ptr) < 10'd512) begin
+          free_ptr = trail;
+        end
+      end
+      ring_used = write_ptr - free_ptr;
+      if (wr_req && ring_used >= 10'd256 && !ring_used[9]) begin
+        fail("write requested into a full ring");
+      end
+      offered = wr_req;
+      offered_slot = wr_slot;
+      offered_data = wr_data;
+      offered_writes += int'(wr_req);
+      previous_write_ptr = write_ptr;
       if (error) begin
         error_count++;
       end
@@ -318,7 +331,7 @@ module tb_lfs_ingest;
 
     // RING FULL
     // Pretend that 250 slots are in use: six more writes fill the ring,
-    // then the queue and the input stage fill and tready falls.
+    // then the input stage fills and tready falls.
     hold_ring = 1'b1;
     free_ptr = write_ptr - 10'd250;
     add_segment(NORMAL, 13, 3, 0);
@@ -361,7 +374,8 @@ module tb_lfs_ingest;
       fail("tready with the port closed");
     end
 
-    $display("%0d beats, %0d blocks written, %0d error pulses, %0d segment errors", sent_beats, written, error_count, cut_count);
+    $display("%0d beats, %0d blocks written, %0d writes raised, %0d error pulses, %0d segment errors",
+             sent_beats, written, offered_writes, error_count, cut_count);
     if (failures == 0) begin
       $display("tb_lfs_ingest: 1 passed, 0 failed");
     end else begin

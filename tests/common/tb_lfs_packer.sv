@@ -1,9 +1,10 @@
 // Unit test of lfs_packer: issue-order output, beat layout, the stall and its counters.
 `timescale 1ns/1ps
-module tb_lfs_packer;
+module tb_lfs_packer #(
+  parameter int NUM_LANES = 1
+);
 
-  localparam int NUM_LANES = 3;
-  localparam int LANE_BITS = 3;
+  localparam int LANE_BITS = NUM_LANES > 1 ? $clog2(NUM_LANES) : 1;
   localparam int BLOCKS    = 120;
   localparam int LATENCY   = 8;
 
@@ -247,7 +248,7 @@ module tb_lfs_packer;
     if (busy) begin
       fail("busy at the end");
     end
-    $display("%0d blocks, %0d stalled cycles, %0d skid writes", blocks, stalls, skid_writes);
+    $display("%0d lanes, %0d blocks, %0d stalled cycles, %0d skid writes", NUM_LANES, blocks, stalls, skid_writes);
     if (failures == 0) begin
       $display("tb_lfs_packer: 1 passed, 0 failed");
     end else begin

@@ -1,6 +1,8 @@
 // Unit test of lfs_regs: every AXI4-Lite ordering and collision case, strobes, W1C and resets.
 `timescale 1ns/1ps
-module tb_lfs_regs;
+module tb_lfs_regs #(
+  parameter int NUM_LANES = 1
+);
 
   logic        clk = 1'b0;
   logic        rst = 1'b1;
@@ -39,7 +41,7 @@ module tb_lfs_regs;
   always #10 clk = !clk;
 
   lfs_regs #(
-    .NUM_LANES (3)
+    .NUM_LANES (NUM_LANES)
   ) dut (
     .axil_clk           (clk),
     .rst                (rst),
@@ -334,7 +336,7 @@ module tb_lfs_regs;
     read(12'h000, value);
     check(value == 32'h4C46_5301, "ID");
     read(12'h01C, value);
-    check(value == 32'd3, "CONFIG");
+    check(value == 32'(NUM_LANES), "CONFIG");
     sample_error = 1'b1;
     resync       = 1'b1;
     busy         = 1'b1;

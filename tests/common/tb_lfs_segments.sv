@@ -1,9 +1,10 @@
 // Unit test of the segment path: ingest, band store, scheduler and parameter broadcast with model lanes.
 `timescale 1ns/1ps
-module tb_lfs_segments;
+module tb_lfs_segments #(
+  parameter int NUM_LANES = 1
+);
 
-  localparam int NUM_LANES = 3;
-  localparam int LANE_BITS = 3;
+  localparam int LANE_BITS = NUM_LANES > 1 ? $clog2(NUM_LANES) : 1;
   localparam int WIDTH     = 40;
   localparam int HEIGHT    = 100;
 
@@ -49,12 +50,10 @@ module tb_lfs_segments;
   logic                       smp_drop;
   logic [9:0]                 lines;
   logic [9:0]                 write_ptr;
-  logic [9:0]                 alloc_ptr;
   logic [9:0]                 free_ptr;
   logic                       wr_req;
   logic [7:0]                 wr_slot;
   logic [959:0]               wr_data;
-  logic                       wr_gnt;
   logic                       header_valid;
   logic [63:0]                header;
   logic                       header_last;
@@ -98,18 +97,18 @@ module tb_lfs_segments;
     .resync (resync), .abort_segment (abort_segment), .start (smp_start), .start_lines (lines), .drop (smp_drop),
     .first_valid (first_valid), .first_number (first_number), .in_segment (smp_in_segment),
     .error (smp_error), .segment_error (smp_segment_error),
-    .free_ptr (free_ptr), .write_ptr (write_ptr), .alloc_ptr (alloc_ptr),
-    .wr_req (wr_req), .wr_slot (wr_slot), .wr_data (wr_data), .wr_gnt (wr_gnt), .busy (ingest_busy)
+    .free_ptr (free_ptr), .write_ptr (write_ptr),
+    .wr_req (wr_req), .wr_slot (wr_slot), .wr_data (wr_data), .busy (ingest_busy)
   );
 
-  lfs_band_store #(.NUM_LANES (NUM_LANES), .LANE_BITS (LANE_BITS)) u_band (
+  lfs_band_store #(.NUM_LANES (NUM_LANES)) u_band (
     .clk (clk), .rst (rst), .scan_en (1'b0),
-    .wr_req (wr_req), .wr_slot (wr_slot), .wr_data (wr_data), .wr_gnt (wr_gnt),
+    .wr_req (wr_req), .wr_slot (wr_slot), .wr_data (wr_data),
     .rd_req (rd_req), .rd_slot (rd_slot), .rd_gnt (rd_gnt), .rd_valid (rd_valid), .rd_data (rd_data)
   );
 
   lfs_scheduler #(.NUM_LANES (NUM_LANES), .LANE_BITS (LANE_BITS)) u_sched (
-    .clk (clk), .rst (rst), .stall_req (stall_req),
+    .clk (clk), .rst (rst), .scan_en (1'b0), .stall_req (stall_req),
     .frame_width (frame_width), .frame_height (frame_height),
     .filter_sharpness (filter_sharpness), .filter_damping (filter_damping),
     .clear_sample_error (clear_sample_error), .clear_param_error (clear_param_error),
@@ -117,7 +116,7 @@ module tb_lfs_segments;
     .sharpness (sharpness), .damping_minus_3 (damping_minus_3),
     .first_valid (first_valid), .first_number (first_number), .smp_in_segment (smp_in_segment),
     .smp_error (smp_error), .smp_segment_error (smp_segment_error),
-    .write_ptr (write_ptr), .alloc_ptr (alloc_ptr), .smp_start (smp_start), .smp_drop (smp_drop),
+    .write_ptr (write_ptr), .smp_start (smp_start), .smp_drop (smp_drop),
     .lines (lines), .free_ptr (free_ptr),
     .header_valid (header_valid), .header (header), .header_last (header_last),
     .par_in_segment (par_in_segment), .par_error (par_error), .par_segment_error (par_segment_error),
@@ -483,7 +482,7 @@ module tb_lfs_segments;
       fail("W1C of the sample error");
     end
 
-    $display("%0d blocks issued, %0d segments", issued, segments);
+    $display("%0d lanes, %0d blocks issued, %0d segments", NUM_LANES, issued, segments);
     if (failures == 0) begin
       $display("tb_lfs_segments: 1 passed, 0 failed");
     end else begin
