@@ -2,8 +2,9 @@
 module lfs_lane
   import lfs_pkg::*;
 #(
-  parameter int LANE      = 0,
-  parameter int LANE_BITS = 3
+  parameter int LANE        = 0,
+  parameter int LANE_BITS   = 3,
+  parameter int STORE_PAIRS = 2     // deblock store pairs, 1 or 2
 ) (
   input  logic                 clk,
   input  logic                 rst,
@@ -48,12 +49,31 @@ module lfs_lane
   assign go = !stall_q;
 
   // FRAME VALUES
-  // Stable while the lane holds a block, so a copy that loads every cycle
-  // is exact; it keeps the core-wide wires off the filters' first stage.
+  // The core changes them only while every lane is empty, so the copy loads
+  // in the cycle after an empty one and stays exact. It keeps the core-wide
+  // wires off the filters' first stage, and the registered enable keeps the
+  // long empty decode off the clock gate.
   logic [2:0] frame_sharpness;
   logic [1:0] frame_damping;
+  logic       frame_load;
+  logic       frame_clk;
 
   always_ff @(posedge clk) begin
+    if (rst) begin
+      frame_load <= 1'b1;
+    end else begin
+      frame_load <= empty;
+    end
+  end
+
+  lfs_clock_gate u_frame_gate (
+    .clk       (clk),
+    .enable    (frame_load || rst),
+    .scan_en   (scan_en),
+    .gated_clk (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk) begin
     frame_sharpness <= sharpness;
     frame_damping   <= damping_minus_3;
   end
@@ -141,7 +161,12 @@ module lfs_lane
   );
 
   // SEQUENCING
-  lfs_lane_ctrl u_ctrl (
+  logic write_pair;
+  logic read_pair;
+
+  lfs_lane_ctrl #(
+    .STORE_PAIRS (STORE_PAIRS)
+  ) u_ctrl (
     .clk          (clk),
     .rst          (rst),
     .go           (go),
@@ -162,6 +187,8 @@ module lfs_lane
     .cdef_start   (cdef_start),
     .cdef_active  (cdef_active),
     .cdef_count   (cdef_count),
+    .write_pair   (write_pair),
+    .read_pair    (read_pair),
     .busy         (ctrl_busy)
   );
 
@@ -205,67 +232,88 @@ module lfs_lane
   );
 
   // CDEF
-  logic        store_enable;
-  logic        store_write;
-  logic [7:0]  store_address;
-  logic [63:0] store_write_data_0;
-  logic [63:0] store_write_data_1;
-  logic [63:0] store_read_data_0;
-  logic [63:0] store_read_data_1;
-  logic        cdef_busy;
+  logic [STORE_PAIRS-1:0]            store_enable;
+  logic [STORE_PAIRS-1:0]            store_write;
+  logic [STORE_PAIRS-1:0][7:0]       store_address;
+  logic [1:0][63:0]                  store_write_data;
+  logic [STORE_PAIRS-1:0][1:0][63:0] store_read_data;
+  logic                              cdef_busy;
 
-  lfs_lane_cdef u_cdef (
-    .clk                (clk),
-    .rst                (rst),
-    .scan_en            (scan_en),
-    .go                 (go),
-    .damping_minus_3    (frame_damping),
-    .hp_valid           (hp_valid),
-    .hp_index           (hp_index),
-    .hp_column          (hp_column),
-    .hp_done            (hp_done),
-    .block_cdef         (block_cdef),
-    .block_present      (block_present),
-    .cdef_start         (cdef_start),
-    .cdef_active        (cdef_active),
-    .cdef_count         (cdef_count),
-    .dir_ready          (dir_ready),
-    .dir_now            (dir_now),
-    .chroma_shift       (chroma_shift),
-    .chroma_window      (chroma_window),
-    .store_enable       (store_enable),
-    .store_write        (store_write),
-    .store_address      (store_address),
-    .store_write_data_0 (store_write_data_0),
-    .store_write_data_1 (store_write_data_1),
-    .store_read_data_0  (store_read_data_0),
-    .store_read_data_1  (store_read_data_1),
-    .busy               (cdef_busy),
-    .out_valid          (out_valid),
-    .out_index0         (out_index0),
-    .out_index1         (out_index1),
-    .out_data           (out_data),
-    .out_last           (out_last)
+  lfs_lane_cdef #(
+    .STORE_PAIRS (STORE_PAIRS)
+  ) u_cdef (
+    .clk              (clk),
+    .rst              (rst),
+    .scan_en          (scan_en),
+    .go               (go),
+    .damping_minus_3  (frame_damping),
+    .hp_valid         (hp_valid),
+    .hp_index         (hp_index),
+    .hp_column        (hp_column),
+    .hp_done          (hp_done),
+    .block_cdef       (block_cdef),
+    .block_present    (block_present),
+    .cdef_start       (cdef_start),
+    .cdef_active      (cdef_active),
+    .cdef_count       (cdef_count),
+    .dir_ready        (dir_ready),
+    .dir_now          (dir_now),
+    .chroma_shift     (chroma_shift),
+    .chroma_window    (chroma_window),
+    .write_pair       (write_pair),
+    .read_pair        (read_pair),
+    .store_enable     (store_enable),
+    .store_write      (store_write),
+    .store_address    (store_address),
+    .store_write_data (store_write_data),
+    .store_read_data  (store_read_data),
+    .busy             (cdef_busy),
+    .out_valid        (out_valid),
+    .out_index0       (out_index0),
+    .out_index1       (out_index1),
+    .out_data         (out_data),
+    .out_last         (out_last)
   );
 
   // DEBLOCK STORES
+  // Pair p is stores 2p and 2p + 1; the layout finds them by these names.
   lfs_sram_256x64 u_dbs_0 (
     .clk        (clk),
-    .enable     (store_enable),
-    .write      (store_write),
-    .address    (store_address),
-    .write_data (store_write_data_0),
-    .read_data  (store_read_data_0)
+    .enable     (store_enable[0]),
+    .write      (store_write[0]),
+    .address    (store_address[0]),
+    .write_data (store_write_data[0]),
+    .read_data  (store_read_data[0][0])
   );
 
   lfs_sram_256x64 u_dbs_1 (
     .clk        (clk),
-    .enable     (store_enable),
-    .write      (store_write),
-    .address    (store_address),
-    .write_data (store_write_data_1),
-    .read_data  (store_read_data_1)
+    .enable     (store_enable[0]),
+    .write      (store_write[0]),
+    .address    (store_address[0]),
+    .write_data (store_write_data[1]),
+    .read_data  (store_read_data[0][1])
   );
+
+  if (STORE_PAIRS == 2) begin : g_second_pair
+    lfs_sram_256x64 u_dbs_2 (
+      .clk        (clk),
+      .enable     (store_enable[1]),
+      .write      (store_write[1]),
+      .address    (store_address[1]),
+      .write_data (store_write_data[0]),
+      .read_data  (store_read_data[1][0])
+    );
+
+    lfs_sram_256x64 u_dbs_3 (
+      .clk        (clk),
+      .enable     (store_enable[1]),
+      .write      (store_write[1]),
+      .address    (store_address[1]),
+      .write_data (store_write_data[1]),
+      .read_data  (store_read_data[1][1])
+    );
+  end
 
   assign empty = !load_busy && !vp_inflight && !ctrl_busy && !cdef_busy;
 

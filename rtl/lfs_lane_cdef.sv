@@ -1,7 +1,9 @@
 // Direction search, deblock store traffic and the CDEF filter of a lane.
 module lfs_lane_cdef
   import lfs_pkg::*;
-(
+#(
+  parameter int STORE_PAIRS = 2
+) (
   input  logic                      clk,
   input  logic                      rst,
   input  logic                      scan_en,
@@ -20,13 +22,13 @@ module lfs_lane_cdef
   output logic                      dir_now,
   output logic                      chroma_shift,
   input  logic [1:0][7:0][4:0][9:0] chroma_window,    // [plane][row + 2][position]
-  output logic                      store_enable,
-  output logic                      store_write,
-  output logic [7:0]                store_address,
-  output logic [63:0]               store_write_data_0,
-  output logic [63:0]               store_write_data_1,
-  input  logic [63:0]               store_read_data_0,
-  input  logic [63:0]               store_read_data_1,
+  input  logic                      write_pair,
+  input  logic                      read_pair,
+  output logic [STORE_PAIRS-1:0]    store_enable,     // [pair]
+  output logic [STORE_PAIRS-1:0]    store_write,
+  output logic [STORE_PAIRS-1:0][7:0]        store_address,
+  output logic [1:0][63:0]                   store_write_data,   // [store in the pair]
+  input  logic [STORE_PAIRS-1:0][1:0][63:0]  store_read_data,
   output logic                      busy,
   output logic                      out_valid,
   output logic [6:0]                out_index0,
@@ -184,53 +186,77 @@ module lfs_lane_cdef
 
   // DEBLOCK STORES
   // Column c of the 12 x 12 deblocked window sits at address c (c >= 0) or
-  // c + 12; rows -2..3 in store 0 and rows 4..9 in store 1. Columns -2..4
-  // are read while the chroma half runs, then one column every four cycles,
-  // the last at cycle 32. The next block's horizontal pass writes only after
-  // that read.
+  // c + 12; rows -2..3 in the first store of a pair and rows 4..9 in the
+  // second. A pair's landing register is the last position of the window.
+  // A read is issued no earlier than the shift that empties it, so the data
+  // may land during a stall. The chroma half reads columns -2..FRONT - 2
+  // every other cycle, the luma half the rest every four cycles from cycle
+  // 19. A single pair keeps one more window position, so that its last read
+  // (LAST_READ) comes early enough for the next block's horizontal pass.
+  localparam int FRONT     = (STORE_PAIRS == 2) ? 5 : 6;
+  localparam int LAST_READ = 59 - 4 * FRONT;
+
   logic       store_read;
-  logic       read_landing;
+  logic       hp_write;
   logic [3:0] read_address;    // decoded a cycle ahead, like the tap position
   logic       window_shift;
-  logic       landing_clk;
   logic       window_clk;
-  logic [11:0][9:0]      landing;
-  logic [6:0][11:0][9:0] window;      // [position][row + 2], columns c - 2..c + 4
+  logic [STORE_PAIRS-1:0]            landing_valid;
+  logic [STORE_PAIRS-1:0][11:0][9:0] landing;
+  logic [11:0][9:0]                  arriving;
+  logic [FRONT-1:0][11:0][9:0]       window;    // [position][row + 2], from column c - 2
 
   assign store_read = cdef_active && go
-                      && ((cdef_count < 6'd14 && !cdef_count[0])
-                          || (cdef_count >= 6'd16 && cdef_count <= 6'd32 && cdef_count[1:0] == 2'd0));
+                      && ((cdef_count < 6'(2 * FRONT + 2) && !cdef_count[0])
+                          || (cdef_count >= 6'd19 && cdef_count <= 6'(LAST_READ) && cdef_count[1:0] == 2'd3));
 
-  assign store_write        = hp_valid && go;
-  assign store_enable       = store_write || store_read;
-  assign store_address      = {4'd0, store_write ? hp_index : read_address};
-  assign store_write_data_0 = {4'd0, hp_column[5:0]};
-  assign store_write_data_1 = {4'd0, hp_column[11:6]};
+  assign hp_write            = hp_valid && go;
+  assign store_write_data[0] = {4'd0, hp_column[5:0]};
+  assign store_write_data[1] = {4'd0, hp_column[11:6]};
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      read_landing <= 1'b0;
-    end else begin
-      read_landing <= store_read;
+  for (genvar p = 0; p < STORE_PAIRS; p++) begin : g_pair
+    logic writing;
+    logic reading;
+    logic landing_clk;
+
+    assign writing          = hp_write && write_pair == 1'(p);
+    assign reading          = store_read && read_pair == 1'(p);
+    assign store_enable[p]  = writing || reading;
+    assign store_write[p]   = writing;
+    assign store_address[p] = {4'd0, writing ? hp_index : read_address};
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        landing_valid[p] <= 1'b0;
+      end else begin
+        landing_valid[p] <= reading;
+      end
     end
+
+    lfs_clock_gate u_landing_gate (
+      .clk       (clk),
+      .enable    (landing_valid[p] || rst),
+      .scan_en   (scan_en),
+      .gated_clk (landing_clk)
+    );
+
+    logic [11:0][9:0] held;
+
+    always_ff @(posedge landing_clk) begin
+      held <= {store_read_data[p][1][59:0], store_read_data[p][0][59:0]};
+    end
+
+    assign landing[p] = held;
   end
 
-  store_port_free : assert property (@(posedge clk) disable iff (rst) !(store_write && store_read));
+  // Checked once the reset is known, a few edges after power-up.
+  store_port_free : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+                                     !(hp_write && store_read && write_pair == read_pair));
 
-  // The landing register takes every read, stalled or not.
-  lfs_clock_gate u_landing_gate (
-    .clk       (clk),
-    .enable    (read_landing || rst),
-    .scan_en   (scan_en),
-    .gated_clk (landing_clk)
-  );
-
-  always_ff @(posedge landing_clk) begin
-    landing <= {store_read_data_1[59:0], store_read_data_0[59:0]};
-  end
+  assign arriving = landing[read_pair];
 
   assign window_shift = cdef_active && go
-                        && ((cdef_count >= 6'd2 && cdef_count <= 6'd14 && !cdef_count[0])
+                        && ((cdef_count >= 6'd2 && cdef_count <= 6'(2 * FRONT) && !cdef_count[0])
                             || (cdef_count >= 6'd19 && cdef_count <= 6'd43 && cdef_count[1:0] == 2'd3));
 
   lfs_clock_gate u_window_gate (
@@ -241,17 +267,18 @@ module lfs_lane_cdef
   );
 
   always_ff @(posedge window_clk) begin
-    for (int pos = 0; pos < 6; pos++) begin
+    for (int pos = 0; pos < FRONT - 1; pos++) begin
       window[pos] <= window[pos+1];
     end
-    window[6] <= landing;
+    window[FRONT-1] <= arriving;
   end
 
   assign chroma_shift = cdef_active && go
                         && (cdef_count == 6'd3 || cdef_count == 6'd7 || cdef_count == 6'd11);
 
   // TAP SELECTION
-  // Chroma cycle t: column t / 4, plane bit 1, row pair bit 0. Luma cycle
+  // Chroma cycle t: column t / 4, row pair bit 1, plane bit 0, so rows -2
+  // and -1 are done two cycles before the others. Luma cycle
   // 16 + u: column u / 4, row pair u % 4. Both pixel units take one row pair,
   // so six rows of the window's first five columns feed both neighbourhoods.
   // The position is decoded a cycle ahead, so the selection starts at
@@ -278,7 +305,7 @@ module lfs_lane_cdef
   assign next_count = cdef_start ? 6'd0 : cdef_count + 6'd1;
   assign next_step  = next_count - 6'd16;
   assign next_luma  = next_count >= 6'd16;
-  assign next_pair  = next_luma ? next_step[1:0] : {1'b0, next_count[0]};
+  assign next_pair  = next_luma ? next_step[1:0] : {1'b0, next_count[1]};
 
   // The primary direction is 0 where the primary strength is 0.
   always_comb begin
@@ -298,22 +325,22 @@ module lfs_lane_cdef
     .gated_clk (position_clk)
   );
 
-  // Read n of a block fetches column n - 2: reads 0..6 at even chroma
-  // cycles, reads 7..11 at luma cycles 16 + 4c.
+  // Read n of a block fetches column n - 2: reads 0..FRONT at even chroma
+  // cycles, the others at luma cycles 19 + 4k.
   logic [3:0] next_read;
 
-  assign next_read = (next_count < 6'd16) ? 4'(next_count[3:1]) : 4'(next_count[5:2] + 4'd3);
+  assign next_read = (next_count < 6'd16) ? 4'(next_count[3:1]) : 4'(next_count[5:2] + 4'(FRONT - 3));
 
   always_ff @(posedge position_clk) begin
     read_address <= (next_read < 4'd2) ? next_read + 4'd10 : next_read - 4'd2;
     luma         <= next_luma;
-    plane        <= next_count[1];
+    plane        <= next_count[0];
     last_pair    <= next_count == 6'd47;
     base_row     <= {next_pair, 1'b0};
     pixel_column <= next_luma ? next_step[4:2] : {1'b0, next_count[3:2]};
     for (int pos = 0; pos < 5; pos++) begin
       pick_luma[pos]  <= next_luma;
-      pick_plane[pos] <= next_count[1];
+      pick_plane[pos] <= next_count[0];
       pick_pair[pos]  <= 4'b0001 << next_pair;
     end
     for (int u = 0; u < 2; u++) begin
@@ -347,14 +374,12 @@ module lfs_lane_cdef
   logic [1:0][3:0]      pri_avail;
   logic [1:0][7:0][9:0] sec_tap;
   logic [1:0][7:0]      sec_avail;
-  logic [1:0][6:0]      index;
+  logic [6:0]           first_index;   // sample number of pixel unit 0
 
   for (genvar u = 0; u < 2; u++) begin : g_pixel_taps
     logic [2:0] pixel_row;
 
     assign pixel_row = base_row + 3'(u);
-    assign index[u]  = luma ? {1'b0, pixel_row, pixel_column}
-                            : {2'b10, plane, pixel_row[1:0], pixel_column[1:0]};
 
     lfs_lane_taps u_taps (
       .around    (slice[u +: 5]),
@@ -371,6 +396,9 @@ module lfs_lane_cdef
     );
   end
 
+  assign first_index = luma ? {1'b0, base_row, pixel_column}
+                             : {2'b10, plane, base_row[1:0], pixel_column[1:0]};
+
   // TAP REGISTER
   logic                 tap_clk;
   logic                 tap_valid;
@@ -382,7 +410,7 @@ module lfs_lane_cdef
   logic [5:0]           tap_pri_strength;
   logic [4:0]           tap_sec_strength;
   logic [3:0]           tap_damping;
-  logic [14:0]          tap_tag;         // index1, index0, last
+  logic [7:0]           tap_tag;         // index0, last
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -408,14 +436,14 @@ module lfs_lane_cdef
     tap_pri_strength <= luma ? luma_pri : chroma_pri;
     tap_sec_strength <= luma ? luma_sec : chroma_sec;
     tap_damping      <= {2'b00, damping_minus_3} + (luma ? 4'd5 : 4'd4);
-    tap_tag          <= {index[1], index[0], last_pair};
+    tap_tag          <= {first_index, last_pair};
   end
 
   // PIXEL FILTERS
   logic             pipe_valid;
   logic             pipe_busy;
   logic [1:0][9:0]  result;
-  logic [14:0]      out_tag;
+  logic [7:0]       out_tag;
 
   assign busy = tap_valid || pipe_busy;
 
@@ -452,7 +480,7 @@ module lfs_lane_cdef
   );
 
   lfs_lane_delay #(
-    .WIDTH (15),
+    .WIDTH (8),
     .DEPTH (CDEF_LAT)
   ) u_out_tag (
     .clk     (clk),
@@ -465,9 +493,10 @@ module lfs_lane_cdef
   );
 
   // OUTPUT
+  // The second pixel is one row below the first, which sits on an even row.
   assign out_valid  = pipe_valid && go;
-  assign out_index1 = out_tag[14:8];
   assign out_index0 = out_tag[7:1];
+  assign out_index1 = out_index0 | (out_index0[6] ? 7'd4 : 7'd8);
   assign out_last   = out_tag[0] && pipe_valid;
   assign out_data   = {result[1], result[0]};
 

@@ -85,8 +85,14 @@ module lfs_lane_chroma
   end
 
   // ROWS
-  // Feed index q carries chroma row q - 4; row -4 is not kept. The data
-  // select tells a write from a shift; the clock gate decides.
+  // Feed index q carries chroma row q - 4; rows -4 and 7 are not kept. The
+  // data select tells a write from a shift; the clock gate decides. Feeds
+  // that keep no row stay off the select, because the next block's first
+  // feed meets the last column shift of the CDEF stage.
+  logic row_write;
+
+  assign row_write = vp_write && vp_write_index != 4'd0 && vp_write_index != 4'd11;
+
   for (genvar r = 0; r < 10; r++) begin : g_row
     logic row_clk;
     logic [1:0][7:0][9:0] held;
@@ -101,9 +107,9 @@ module lfs_lane_chroma
     always_ff @(posedge row_clk) begin
       for (int m = 0; m < 2; m++) begin
         for (int pos = 0; pos < 7; pos++) begin
-          held[m][pos] <= vp_write ? vp_result[m][pos] : held[m][pos+1];
+          held[m][pos] <= row_write ? vp_result[m][pos] : held[m][pos+1];
         end
-        held[m][7] <= vp_write ? vp_result[m][7] : hp_result[m][r];
+        held[m][7] <= row_write ? vp_result[m][7] : hp_result[m][r];
       end
     end
 

@@ -1,7 +1,9 @@
 // Sequencing of the horizontal pass and the CDEF stage, and the hand-offs between stages.
 module lfs_lane_ctrl
   import lfs_pkg::*;
-(
+#(
+  parameter int STORE_PAIRS = 2
+) (
   input  logic       clk,
   input  logic       rst,
   input  logic       go,
@@ -22,6 +24,8 @@ module lfs_lane_ctrl
   output logic       cdef_start,
   output logic       cdef_active,
   output logic [5:0] cdef_count,
+  output logic       write_pair,      // deblock store pair of the horizontal pass
+  output logic       read_pair,       // deblock store pair of the CDEF stage
   output logic       busy
 );
 
@@ -34,19 +38,20 @@ module lfs_lane_ctrl
   localparam int LAST_COUNT = 47;
 
   // The chroma arrays are free for the next vertical pass as the chroma
-  // half reads its last taps: rows -2 and -1 last at cycle 14, the others at
-  // cycle 15. The third feed after the release writes row -2 at the end of
-  // cycle 14, the fourth row -1, and row 0 comes with the fifth feed at the
-  // earliest. Row -3, which the CDEF stage never reads, lands after the
-  // last column shift (cycle 11).
-  localparam int CHROMA_RELEASE = (DBF_LAT < 11) ? 11 - DBF_LAT : 0;
+  // half reads its last taps: rows -2 and -1 last at cycle 13, the others at
+  // cycle 15, and the last column shift is at cycle 11. The first feed after
+  // the release keeps no chroma row, the second writes row -3 just after
+  // that shift, the third row -2 at the end of cycle 13, and row 0 comes
+  // with the fifth, which a stall can bring right after the fourth.
+  localparam int CHROMA_RELEASE = (DBF_LAT < 10) ? 10 - DBF_LAT : 0;
 
-  // The CDEF stage reads the deblock stores last at cycle 32. A horizontal
-  // pass that starts at cycle STORE_RELEASE or later writes its first column
-  // DBF_LAT + 2 cycles after, past that read. Without stalls the next block
-  // is never that early; a stall can compress its vertical pass, because
-  // its reads land while the lane stands still.
-  localparam int STORE_RELEASE = (DBF_LAT < 31) ? 31 - DBF_LAT : 0;
+  // The CDEF stage reads its deblock store pair last at cycle 35 with one
+  // pair and 39 with two (as lfs_lane_cdef schedules them). A horizontal
+  // pass into the same pair that starts at cycle STORE_RELEASE or later
+  // writes its first column DBF_LAT + 2 cycles after, past that read. With
+  // two pairs the next block always writes the other pair.
+  localparam int LAST_READ     = (STORE_PAIRS == 2) ? 39 : 35;
+  localparam int STORE_RELEASE = (DBF_LAT < LAST_READ - 1) ? LAST_READ - 1 - DBF_LAT : 0;
 
   logic       hp_pending;
   logic       cdef_pending;
@@ -59,11 +64,11 @@ module lfs_lane_ctrl
   // HAND-OFFS
   // The vertical pass of the next block waits for the chroma arrays. The
   // horizontal pass starts as the last vertical results are written, unless
-  // the deblock stores are still being read, and the CDEF stage in the cycle
-  // the direction arrives.
+  // its deblock store pair is still being read, and the CDEF stage in the
+  // cycle the direction arrives.
   logic stores_free;
 
-  assign stores_free = !cdef_active || cdef_count >= 6'(STORE_RELEASE);
+  assign stores_free = !cdef_active || read_pair != write_pair || cdef_count >= 6'(STORE_RELEASE);
   assign vp_start_ok = !chroma_owned;
   assign hp_start    = go && hp_pending && hp_wait == 3'd0 && !hp_active && stores_free;
   assign hp_end      = go && hp_active && hp_step == 5'(HP_STEPS - 1);
@@ -133,6 +138,34 @@ module lfs_lane_ctrl
       end
     end
   end
+
+  // STORE PAIRS
+  // Blocks take the pairs in turn, in the horizontal pass and again in the
+  // CDEF stage, which keeps the same order.
+  if (STORE_PAIRS == 2) begin : g_alternate
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        write_pair <= 1'b0;
+        read_pair  <= 1'b0;
+      end else begin
+        if (hp_end) begin
+          write_pair <= !write_pair;
+        end
+
+        if (cdef_end) begin
+          read_pair <= !read_pair;
+        end
+      end
+    end
+  end else begin : g_single
+    assign write_pair = 1'b0;
+    assign read_pair  = 1'b0;
+  end
+
+  // A finished horizontal pass has one place to wait for its direction. The
+  // check starts once the reset is known, which is a few edges after power-up.
+  cdef_waits_once : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+                                     !(hp_end && cdef_pending && !cdef_start));
 
   // HORIZONTAL PASS STEPS
   assign hp_feed    = hp_active && hp_step < 5'(FEED_STEPS);

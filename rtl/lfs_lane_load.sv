@@ -172,7 +172,7 @@ module lfs_lane_load
 
     assign record[8*i +: 8] = low;
 
-    if (i < 3) begin : g_high
+    if (i < 2) begin : g_high
       logic [7:0][7:0] high;
 
       always_ff @(posedge record_clk) begin
@@ -180,6 +180,14 @@ module lfs_lane_load
       end
 
       assign record[32 + 8*i +: 8] = high;
+    end else if (i == 2) begin : g_last
+      logic [60:0] high;    // record bits 447:445 are zero
+
+      always_ff @(posedge record_clk) begin
+        high <= bcast_word[124:64];
+      end
+
+      assign record[32 + 8*i +: 8] = {3'b000, high};
     end
   end
 

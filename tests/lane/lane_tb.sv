@@ -1,12 +1,15 @@
 `timescale 1ns / 1ps
 
-module lane_tb;
+module lane_tb #(
+  parameter int STORE_PAIRS = 2
+);
 
   localparam int MAX_BLOCKS     = 4096;
   localparam int LATENCY_BLOCKS = 8;      // issued one at a time into an empty lane
   localparam int STEADY_BLOCKS  = 72;     // then back to back, no stall, prompt grants
   localparam int WARM_BLOCKS    = 16;     // left out of the throughput figure
   localparam int TIMEOUT        = 20000;
+  localparam int COLUMN0_GAP    = 40;     // enabled cycles the direction search needs between blocks
 
   // VECTORS
   logic [31:0]  count_mem  [1];
@@ -67,8 +70,9 @@ module lane_tb;
   always #1 clk = !clk;
 
   lfs_lane #(
-    .LANE      (0),
-    .LANE_BITS (3)
+    .LANE        (0),
+    .LANE_BITS   (3),
+    .STORE_PAIRS (STORE_PAIRS)
   ) u_lane (
     .clk             (clk),
     .rst             (rst),
@@ -123,6 +127,8 @@ module lane_tb;
   int          latency_min;
   int          latency_max;
   int          reads_checked;
+  int          column0_since;       // enabled cycles since the direction search took a column 0
+  int          column0_gap_min;
 
   // Stalls, late grants and gaps start once the measured blocks are out.
   function automatic bit stress_phase();
@@ -247,6 +253,8 @@ module lane_tb;
     latency_min     = 1 << 30;
     latency_max     = 0;
     reads_checked   = 0;
+    column0_since   = -1;
+    column0_gap_min = 1 << 30;
     for (int i = 0; i < 96; i++) begin
       seen[i] = 1'b0;
     end
@@ -291,6 +299,24 @@ module lane_tb;
       if ($isunknown({ready, empty, rd_req, out_valid})) begin
         $display("lane_tb: cycle %0d: unknown control output", cycle);
         errors++;
+      end
+
+      // spacing of the blocks at the direction search
+      if (!stall_q) begin
+        if (column0_since >= 0) begin
+          column0_since++;
+        end
+        if (u_lane.u_cdef.hp_valid && u_lane.u_cdef.hp_index == 4'd0) begin
+          if (column0_since >= 0 && column0_since < COLUMN0_GAP) begin
+            $display("lane_tb: cycle %0d: column 0 of a block %0d enabled cycles after the last one",
+                     cycle, column0_since);
+            errors++;
+          end
+          if (column0_since >= 0 && column0_since < column0_gap_min) begin
+            column0_gap_min = column0_since;
+          end
+          column0_since = 0;
+        end
       end
 
       // outputs of this cycle
@@ -423,9 +449,11 @@ module lane_tb;
     real per_block;
     per_block = real'(done_cycle[STEADY_BLOCKS - 1] - done_cycle[WARM_BLOCKS - 1])
                 / real'(STEADY_BLOCKS - WARM_BLOCKS);
-    $display("lane_tb: %0d stitch blocks, %0d reads checked, %0d cycles", next_done, reads_checked, cycle);
+    $display("lane_tb: %0d stitch blocks, %0d reads checked, %0d cycles, %0d deblock store pairs",
+             next_done, reads_checked, cycle, STORE_PAIRS);
     $display("lane_latency_cycles %0d..%0d (issue to last write, idle lane)", latency_min, latency_max);
     $display("lane_cycles_per_block %0.1f (back to back, prompt grants, no stall)", per_block);
+    $display("lane_column0_gap_min %0d (enabled cycles between blocks at the direction search)", column0_gap_min);
     $display("lane: %0d passed, %0d failed", next_done - failed_blocks, failed_blocks + blocks - next_done);
     if (errors != 0 || next_done != blocks) begin
       $fatal(1, "lane_tb: FAIL, %0d errors", errors);
