@@ -19,15 +19,15 @@ module lfs_dbf_filter #(
   localparam logic [1:0] SIZE_MID    = 2'd2;    // 8-tap luma, 6-tap chroma
   localparam logic [1:0] SIZE_WIDE   = 2'd3;    // 14-tap luma
 
-  function automatic logic [9:0] abs_diff(input logic [9:0] a, input logic [9:0] b);
-    abs_diff = (a > b) ? a - b : b - a;
+  // |difference| > limit, with the magnitude in ones' complement and the sign as carry
+  function automatic logic beyond(input logic signed [10:0] difference, input logic [9:0] limit);
+    logic [9:0] magnitude;
+    magnitude = difference[9:0] ^ {10{difference[10]}};
+    beyond = {magnitude, difference[10]} > {limit, 1'b0};
   endfunction
 
-  // |a - b| <= 4, the flatness threshold at 10 bits
-  function automatic logic near(input logic [9:0] a, input logic [9:0] b);
-    logic [11:0] offset;
-    offset = {2'b00, a} + 12'd4 - {2'b00, b};
-    near = offset <= 12'd8;
+  function automatic logic [9:0] magnitude_of(input logic signed [10:0] difference);
+    magnitude_of = (difference[9:0] ^ {10{difference[10]}}) + 10'(difference[10]);
   endfunction
 
   // (value >> 3) saturated to the 7-bit filter step
@@ -62,7 +62,7 @@ module lfs_dbf_filter #(
     .gated_clk (clk_pipe)
   );
 
-  // STAGE 1: LIMITS, DIFFERENCES, PARTIAL SUMS
+  // STAGE 1: LIMITS, MASKS, NARROW TERMS
   logic [9:0] p [7];
   logic [9:0] q [7];
 
@@ -76,12 +76,10 @@ module lfs_dbf_filter #(
   logic [5:0] level_shifted;
   logic [3:0] limit_cap;
   logic [5:0] limit;
+  logic [9:0] limit_bd;
+  logic [9:0] blimit;
+  logic [9:0] thresh_bd;
   logic [1:0] size_class;
-  logic signed [10:0] outer_diff;
-  logic [9:0]         diff_pq1;
-
-  assign outer_diff = $signed({1'b0, p[1]}) - $signed({1'b0, q[1]});
-  assign diff_pq1   = abs_diff(p[1], q[1]);
 
   always_comb begin
     if (sharpness > 3'd4) begin
@@ -109,281 +107,243 @@ module lfs_dbf_filter #(
     end
   end
 
-  logic [13:0][9:0]   s1_px;
-  logic [1:0]         s1_size;
-  logic [5:0]         s1_limit;
-  logic [7:0]         s1_blimit;
-  logic [1:0]         s1_thresh;
-  logic [9:0]         s1_diff_p10;
-  logic [9:0]         s1_diff_q10;
-  logic [9:0]         s1_diff_p21;
-  logic [9:0]         s1_diff_q21;
-  logic [9:0]         s1_diff_pq0;
-  logic [8:0]         s1_half_pq1;       // |p1 - q1| / 2
-  logic               s1_flat;
-  logic signed [9:0]  s1_outer_step;     // p1 - q1, clamped
-  logic signed [12:0] s1_inner_step;     // 3 (q0 - p0) + 3
+  assign limit_bd  = {2'b00, limit, 2'b00};
+  assign blimit    = {3'b000, level, 1'b0} + 10'd4 + {4'd0, limit};
+  assign thresh_bd = {6'd0, level[5:4], 2'b00};
 
-  always_ff @(posedge clk_pipe) begin
-    s1_px       <= px_in;
-    s1_size     <= size_class;
-    s1_limit    <= limit;
-    s1_blimit   <= {level, 1'b0} + 8'd4 + {2'b00, limit};
-    s1_thresh   <= level[5:4];
-    s1_diff_p10 <= abs_diff(p[1], p[0]);
-    s1_diff_q10 <= abs_diff(q[1], q[0]);
-    s1_diff_p21 <= abs_diff(p[2], p[1]);
-    s1_diff_q21 <= abs_diff(q[2], q[1]);
-    s1_diff_pq0 <= abs_diff(p[0], q[0]);
-    s1_half_pq1 <= diff_pq1[9:1];
-    s1_flat     <= near(p[1], p[0]) && near(q[1], q[0]) && near(p[2], p[0]) && near(q[2], q[0])
-                   && (!LUMA || (near(p[3], p[0]) && near(q[3], q[0])));
+  // differences
+  logic signed [10:0] diff_p [1:6];    // p[k] - p[0]
+  logic signed [10:0] diff_q [1:6];
+  logic signed [10:0] step_p [2:3];    // p[k] - p[k-1]
+  logic signed [10:0] step_q [2:3];
+  logic signed [10:0] diff_pq0;        // q0 - p0
+  logic signed [10:0] diff_pq1;        // p1 - q1
 
-    if (outer_diff > 11'sd511) begin
-      s1_outer_step <= 10'sd511;
-    end else if (outer_diff < -11'sd512) begin
-      s1_outer_step <= -10'sd512;
-    end else begin
-      s1_outer_step <= outer_diff[9:0];
+  always_comb begin
+    for (int k = 1; k < 7; k++) begin
+      diff_p[k] = $signed({1'b0, p[k]}) - $signed({1'b0, p[0]});
+      diff_q[k] = $signed({1'b0, q[k]}) - $signed({1'b0, q[0]});
     end
-
-    s1_inner_step <= $signed({3'b000, q[0]}) + $signed({2'b00, q[0], 1'b0})
-                     - $signed({3'b000, p[0]}) - $signed({2'b00, p[0], 1'b0}) + 13'sd3;
+    for (int k = 2; k < 4; k++) begin
+      step_p[k] = $signed({1'b0, p[k]}) - $signed({1'b0, p[k-1]});
+      step_q[k] = $signed({1'b0, q[k]}) - $signed({1'b0, q[k-1]});
+    end
   end
 
-  // STAGE 2: MASKS, NARROW STEPS, WIDE SUMS
-  logic [9:0]  limit_bd;
-  logic [9:0]  blimit_bd;
-  logic [9:0]  thresh_bd;
-  logic [11:0] edge_sum;
+  assign diff_pq0 = $signed({1'b0, q[0]}) - $signed({1'b0, p[0]});
+  assign diff_pq1 = $signed({1'b0, p[1]}) - $signed({1'b0, q[1]});
+
+  // filter mask terms
   logic        over_inner;
   logic        over_mid;
   logic        over_outer;
+  logic        flat;
   logic        flat_outer;
   logic        hev;
-  logic [1:0]  path;
 
-  assign limit_bd  = {2'b00, s1_limit, 2'b00};
-  assign blimit_bd = {s1_blimit, 2'b00};
-  assign thresh_bd = {6'd0, s1_thresh, 2'b00};
-  assign edge_sum  = {1'b0, s1_diff_pq0, 1'b0} + {3'b000, s1_half_pq1};
+  assign over_inner = beyond(diff_p[1], limit_bd) || beyond(diff_q[1], limit_bd);
+  assign over_mid   = beyond(step_p[2], limit_bd) || beyond(step_q[2], limit_bd);
+  assign hev        = beyond(diff_p[1], thresh_bd) || beyond(diff_q[1], thresh_bd);
+  assign flat       = !beyond(diff_p[1], 10'd4) && !beyond(diff_q[1], 10'd4)
+                      && !beyond(diff_p[2], 10'd4) && !beyond(diff_q[2], 10'd4)
+                      && (!LUMA || (!beyond(diff_p[3], 10'd4) && !beyond(diff_q[3], 10'd4)));
 
-  assign over_inner = s1_diff_p10 > limit_bd || s1_diff_q10 > limit_bd || edge_sum > {2'b00, blimit_bd};
-  assign over_mid   = s1_diff_p21 > limit_bd || s1_diff_q21 > limit_bd;
-  assign hev        = s1_diff_p10 > thresh_bd || s1_diff_q10 > thresh_bd;
+  if (LUMA) begin : g_luma_mask
+    assign over_outer = beyond(step_p[3], limit_bd) || beyond(step_q[3], limit_bd);
+    assign flat_outer = !beyond(diff_p[4], 10'd4) && !beyond(diff_p[5], 10'd4) && !beyond(diff_p[6], 10'd4)
+                        && !beyond(diff_q[4], 10'd4) && !beyond(diff_q[5], 10'd4) && !beyond(diff_q[6], 10'd4);
+  end else begin : g_chroma_mask
+    assign over_outer = 1'b0;
+    assign flat_outer = 1'b0;
+  end
 
-  // path of the filter mask process
+  logic [9:0] edge_pq0;
+  logic [9:0] edge_pq1;
+
+  assign edge_pq0 = magnitude_of(diff_pq0);
+  assign edge_pq1 = magnitude_of(diff_pq1);
+
+  logic [13:0][9:0]   s1_px;
+  logic [1:0]         s1_size;
+  logic               s1_over;           // a mask term other than the edge sum
+  logic               s1_flat;
+  logic               s1_flat_outer;
+  logic               s1_hev;
+  logic [11:0]        s1_edge_sum;       // 2 |p0 - q0| + |p1 - q1| / 2
+  logic [7:0]         s1_blimit;
+  logic signed [9:0]  s1_outer_step;     // p1 - q1, clamped, 0 without high edge variance
+  logic signed [12:0] s1_inner_step;     // 3 (q0 - p0)
+
+  always_ff @(posedge clk_pipe) begin
+    s1_px         <= px_in;
+    s1_size       <= size_class;
+    s1_over       <= over_inner || (size_class != SIZE_NARROW && (over_mid || over_outer));
+    s1_flat       <= flat;
+    s1_flat_outer <= flat_outer;
+    s1_hev        <= hev;
+    s1_edge_sum   <= {1'b0, edge_pq0, 1'b0} + {3'b000, edge_pq1[9:1]};
+    s1_blimit     <= blimit[7:0];
+
+    if (!hev) begin
+      s1_outer_step <= 10'sd0;
+    end else if (diff_pq1 > 11'sd511) begin
+      s1_outer_step <= 10'sd511;
+    end else if (diff_pq1 < -11'sd512) begin
+      s1_outer_step <= -10'sd512;
+    end else begin
+      s1_outer_step <= diff_pq1[9:0];
+    end
+
+    s1_inner_step <= 13'(diff_pq0) + (13'(diff_pq0) <<< 1);
+  end
+
+  // STAGE 2: PATH, NARROW STEPS, WIDE FILTERS
+  logic [1:0] path;
+
   always_comb begin
-    if (s1_size == SIZE_OFF || over_inner || (s1_size != SIZE_NARROW && (over_mid || over_outer))) begin
+    if (s1_size == SIZE_OFF || s1_over || s1_edge_sum > {2'b00, s1_blimit, 2'b00}) begin
       path = SIZE_OFF;
     end else if (s1_size == SIZE_NARROW || !s1_flat) begin
       path = SIZE_NARROW;
-    end else if (s1_size == SIZE_MID || !flat_outer) begin
+    end else if (s1_size == SIZE_MID || !s1_flat_outer) begin
       path = SIZE_MID;
     end else begin
       path = SIZE_WIDE;
     end
   end
 
-  // narrow filter steps, both edge variance cases
-  logic signed [13:0] sum_hev;
-  logic signed [13:0] sum_flat;
-  logic signed [6:0]  step_inc_hev;
-  logic signed [6:0]  step_dec_hev;
-  logic signed [6:0]  step_inc_flat;
-  logic signed [6:0]  step_dec_flat;
+  logic signed [13:0] sum_inc;
+  logic signed [13:0] sum_dec;
   logic signed [13:0] outer_sum;
   logic signed [9:0]  outer_shifted;
-  logic signed [6:0]  outer;
 
-  assign sum_hev  = 14'(s1_inner_step) + 14'(s1_outer_step);
-  assign sum_flat = 14'(s1_inner_step);
-
-  assign step_dec_hev  = step(sum_hev + 14'sd1);
-  assign step_inc_hev  = step(sum_hev);
-  assign step_dec_flat = step(sum_flat + 14'sd1);
-  assign step_inc_flat = step(sum_flat);
+  assign sum_inc = 14'(s1_inner_step) + 14'(s1_outer_step) + 14'sd3;
+  assign sum_dec = 14'(s1_inner_step) + 14'(s1_outer_step) + 14'sd4;
 
   // (filter1 + 1) >> 1 equals (3 (q0 - p0) + 12) >> 4 held to +-32
-  assign outer_sum     = 14'(s1_inner_step) + 14'sd9;
+  assign outer_sum     = 14'(s1_inner_step) + 14'sd12;
   assign outer_shifted = outer_sum[13:4];
-  assign outer         = (outer_shifted > 10'sd32) ? 7'sd32
-                       : (outer_shifted < -10'sd32) ? -7'sd32 : outer_shifted[6:0];
 
-  logic [13:0][9:0]  s2_px;
-  logic [1:0]        s2_path;
-  logic              s2_hev;
-  logic signed [6:0] s2_step_dec;        // filter1, taken from q0
-  logic signed [6:0] s2_step_inc;        // filter2, added to p0
-  logic signed [6:0] s2_outer;
-
-  always_ff @(posedge clk_pipe) begin
-    s2_px       <= s1_px;
-    s2_path     <= path;
-    s2_hev      <= hev;
-    s2_step_dec <= hev ? step_dec_hev : step_dec_flat;
-    s2_step_inc <= hev ? step_inc_hev : step_inc_flat;
-    s2_outer    <= outer;
-  end
-
-  // STAGE 3: NARROW FILTER AND SELECTION
-  logic [9:0] narrow_p1;
-  logic [9:0] narrow_p0;
-  logic [9:0] narrow_q0;
-  logic [9:0] narrow_q1;
-
-  assign narrow_p1 = clip_sample($signed({2'b00, s2_px[5]}) + 12'(s2_outer));
-  assign narrow_p0 = clip_sample($signed({2'b00, s2_px[6]}) + 12'(s2_step_inc));
-  assign narrow_q0 = clip_sample($signed({2'b00, s2_px[7]}) - 12'(s2_step_dec));
-  assign narrow_q1 = clip_sample($signed({2'b00, s2_px[8]}) - 12'(s2_outer));
-
-  logic [13:0][9:0] result;
   logic [13:0][9:0] mid_out;
   logic [13:0][9:0] wide_out;
+  logic [13:0][9:0] result;
 
-  always_comb begin
-    result = s2_px;
-    case (s2_path)
-      SIZE_NARROW: begin
-        result[6] = narrow_p0;
-        result[7] = narrow_q0;
-        if (!s2_hev) begin
-          result[5] = narrow_p1;
-          result[8] = narrow_q1;
-        end
-      end
-      SIZE_MID: begin
-        result = mid_out;
-      end
-      SIZE_WIDE: begin
-        result = wide_out;
-      end
-      default: begin
-        result = s2_px;
-      end
-    endcase
-  end
-
-  always_ff @(posedge clk_pipe) begin
-    px_out <= result;
-  end
-
-  // WIDE FILTERS
   if (LUMA) begin : g_luma
-    // partial sums of stage 1
+    // partial sums, registered with the samples
+    logic [10:0] s1_inner2_p;        // p0..p1
+    logic [10:0] s1_inner2_q;
+    logic [11:0] s1_inner3_p;        // p0..p2
+    logic [11:0] s1_inner3_q;
     logic [11:0] s1_inner4_p;        // p0..p3
     logic [11:0] s1_inner4_q;
     logic [11:0] s1_outer3_p;        // p4..p6
     logic [11:0] s1_outer3_q;
-    logic [11:0] s1_inner3_p;        // p0..p2
-    logic [11:0] s1_inner3_q;
-    logic [10:0] s1_inner2_p;        // p0..p1
-    logic [10:0] s1_inner2_q;
-    logic [11:0] s1_span_p2;         // p2..p4
-    logic [11:0] s1_span_p1;         // p1..p3
-    logic [11:0] s1_span_q2;
-    logic [11:0] s1_span_q1;
-    logic [11:0] s1_span_p;          // p1, p0, q0
-    logic [11:0] s1_span_q;          // p0, q0, q1
-    logic        s1_flat_outer;
-    logic [9:0]  s1_diff_p32;
-    logic [9:0]  s1_diff_q32;
+    logic [12:0] s1_half_p;          // p0..p6
+    logic [12:0] s1_half_q;
+    logic [11:0] s1_span2_p;         // p2..p4
+    logic [11:0] s1_span2_q;
+    logic [11:0] s1_span1_p;         // p1..p3
+    logic [11:0] s1_span1_q;
+    logic [11:0] s1_triple_p;        // 3 p6
+    logic [11:0] s1_triple_q;
 
     always_ff @(posedge clk_pipe) begin
-      s1_inner4_p   <= 12'(p[0]) + 12'(p[1]) + 12'(p[2]) + 12'(p[3]);
-      s1_inner4_q   <= 12'(q[0]) + 12'(q[1]) + 12'(q[2]) + 12'(q[3]);
-      s1_outer3_p   <= 12'(p[4]) + 12'(p[5]) + 12'(p[6]);
-      s1_outer3_q   <= 12'(q[4]) + 12'(q[5]) + 12'(q[6]);
-      s1_inner3_p   <= 12'(p[0]) + 12'(p[1]) + 12'(p[2]);
-      s1_inner3_q   <= 12'(q[0]) + 12'(q[1]) + 12'(q[2]);
-      s1_inner2_p   <= 11'(p[0]) + 11'(p[1]);
-      s1_inner2_q   <= 11'(q[0]) + 11'(q[1]);
-      s1_span_p2    <= 12'(p[2]) + 12'(p[3]) + 12'(p[4]);
-      s1_span_p1    <= 12'(p[1]) + 12'(p[2]) + 12'(p[3]);
-      s1_span_q2    <= 12'(q[2]) + 12'(q[3]) + 12'(q[4]);
-      s1_span_q1    <= 12'(q[1]) + 12'(q[2]) + 12'(q[3]);
-      s1_span_p     <= 12'(p[1]) + 12'(p[0]) + 12'(q[0]);
-      s1_span_q     <= 12'(p[0]) + 12'(q[0]) + 12'(q[1]);
-      s1_flat_outer <= near(p[4], p[0]) && near(p[5], p[0]) && near(p[6], p[0])
-                       && near(q[4], q[0]) && near(q[5], q[0]) && near(q[6], q[0]);
-      s1_diff_p32   <= abs_diff(p[3], p[2]);
-      s1_diff_q32   <= abs_diff(q[3], q[2]);
+      s1_inner2_p <= 11'(p[0]) + 11'(p[1]);
+      s1_inner2_q <= 11'(q[0]) + 11'(q[1]);
+      s1_inner3_p <= 12'(p[0]) + 12'(p[1]) + 12'(p[2]);
+      s1_inner3_q <= 12'(q[0]) + 12'(q[1]) + 12'(q[2]);
+      s1_inner4_p <= 12'(p[0]) + 12'(p[1]) + 12'(p[2]) + 12'(p[3]);
+      s1_inner4_q <= 12'(q[0]) + 12'(q[1]) + 12'(q[2]) + 12'(q[3]);
+      s1_outer3_p <= 12'(p[4]) + 12'(p[5]) + 12'(p[6]);
+      s1_outer3_q <= 12'(q[4]) + 12'(q[5]) + 12'(q[6]);
+      s1_half_p   <= 13'(p[0]) + 13'(p[1]) + 13'(p[2]) + 13'(p[3]) + 13'(p[4]) + 13'(p[5]) + 13'(p[6]);
+      s1_half_q   <= 13'(q[0]) + 13'(q[1]) + 13'(q[2]) + 13'(q[3]) + 13'(q[4]) + 13'(q[5]) + 13'(q[6]);
+      s1_span2_p  <= 12'(p[2]) + 12'(p[3]) + 12'(p[4]);
+      s1_span2_q  <= 12'(q[2]) + 12'(q[3]) + 12'(q[4]);
+      s1_span1_p  <= 12'(p[1]) + 12'(p[2]) + 12'(p[3]);
+      s1_span1_q  <= 12'(q[1]) + 12'(q[2]) + 12'(q[3]);
+      s1_triple_p <= 12'(p[6]) + {1'b0, p[6], 1'b0};
+      s1_triple_q <= 12'(q[6]) + {1'b0, q[6], 1'b0};
     end
 
-    assign over_outer = s1_diff_p32 > limit_bd || s1_diff_q32 > limit_bd;
-    assign flat_outer = s1_flat_outer;
-
-    // stage 2 samples
+    // index 0 = p6, 13 = q6
     logic [13:0] x [14];             // x[k] = sample k, zero-extended
+    logic [13:0] inner2_p;
+    logic [13:0] inner2_q;
+    logic [13:0] inner3_p;
+    logic [13:0] inner3_q;
+    logic [13:0] inner4_p;
+    logic [13:0] inner4_q;
+    logic [13:0] outer3_p;
+    logic [13:0] outer3_q;
+    logic [13:0] half_p;
+    logic [13:0] half_q;
+    logic [13:0] span2_p;
+    logic [13:0] span2_q;
+    logic [13:0] span1_p;
+    logic [13:0] span1_q;
+    logic [13:0] triple_p;
+    logic [13:0] triple_q;
 
     always_comb begin
       for (int k = 0; k < 14; k++) begin
         x[k] = 14'(s1_px[k]);
       end
+      inner2_p = 14'(s1_inner2_p);
+      inner2_q = 14'(s1_inner2_q);
+      inner3_p = 14'(s1_inner3_p);
+      inner3_q = 14'(s1_inner3_q);
+      inner4_p = 14'(s1_inner4_p);
+      inner4_q = 14'(s1_inner4_q);
+      outer3_p = 14'(s1_outer3_p);
+      outer3_q = 14'(s1_outer3_q);
+      half_p   = 14'(s1_half_p);
+      half_q   = 14'(s1_half_q);
+      span2_p  = 14'(s1_span2_p);
+      span2_q  = 14'(s1_span2_q);
+      span1_p  = 14'(s1_span1_p);
+      span1_q  = 14'(s1_span1_q);
+      triple_p = 14'(s1_triple_p);
+      triple_q = 14'(s1_triple_q);
     end
 
-    // 14-tap sums, index 0 = p6, 13 = q6
+    // 14-tap sums
     logic [13:0] sum16 [1:12];
 
-    assign sum16[1]  = 14'(s1_inner4_p) + {1'b0, s1_outer3_p, 1'b0} + (x[0] << 2) + x[0] + x[7] + 14'd8;
-    assign sum16[2]  = 14'(s1_inner4_p) + {1'b0, s1_outer3_p, 1'b0} + (x[0] << 1) + x[0] + x[3]
-                       + 14'(s1_inner2_q) + 14'd8;
-    assign sum16[3]  = 14'(s1_inner4_p) + 14'(s1_outer3_p) + 14'(s1_inner3_q) + 14'(s1_span_p2)
-                       + (x[0] << 1) + x[0] + 14'd8;
-    assign sum16[4]  = 14'(s1_inner4_p) + 14'(s1_outer3_p) + 14'(s1_inner4_q) + 14'(s1_span_p1)
-                       + (x[0] << 1) + 14'd8;
-    assign sum16[5]  = 14'(s1_inner4_p) + 14'(s1_outer3_p) + 14'(s1_inner4_q) + 14'(s1_inner3_p)
-                       + x[0] + x[11] + 14'd8;
-    assign sum16[6]  = 14'(s1_inner4_p) + 14'(s1_outer3_p) + 14'(s1_inner4_q) + 14'(s1_span_p)
-                       + x[11] + x[12] + 14'd8;
-    assign sum16[7]  = 14'(s1_inner4_q) + 14'(s1_outer3_q) + 14'(s1_inner4_p) + 14'(s1_span_q)
-                       + x[2] + x[1] + 14'd8;
-    assign sum16[8]  = 14'(s1_inner4_q) + 14'(s1_outer3_q) + 14'(s1_inner4_p) + 14'(s1_inner3_q)
-                       + x[13] + x[2] + 14'd8;
-    assign sum16[9]  = 14'(s1_inner4_q) + 14'(s1_outer3_q) + 14'(s1_inner4_p) + 14'(s1_span_q1)
-                       + (x[13] << 1) + 14'd8;
-    assign sum16[10] = 14'(s1_inner4_q) + 14'(s1_outer3_q) + 14'(s1_inner3_p) + 14'(s1_span_q2)
-                       + (x[13] << 1) + x[13] + 14'd8;
-    assign sum16[11] = 14'(s1_inner4_q) + {1'b0, s1_outer3_q, 1'b0} + (x[13] << 1) + x[13] + x[10]
-                       + 14'(s1_inner2_p) + 14'd8;
-    assign sum16[12] = 14'(s1_inner4_q) + {1'b0, s1_outer3_q, 1'b0} + (x[13] << 2) + x[13] + x[6] + 14'd8;
+    assign sum16[1]  = half_p + outer3_p + (x[0] << 2) + x[0] + x[7] + 14'd8;
+    assign sum16[2]  = half_p + outer3_p + triple_p + x[3] + inner2_q + 14'd8;
+    assign sum16[3]  = half_p + inner3_q + span2_p + triple_p + 14'd8;
+    assign sum16[4]  = half_p + inner4_q + span1_p + (x[0] << 1) + 14'd8;
+    assign sum16[5]  = half_p + inner4_q + inner3_p + x[0] + x[11] + 14'd8;
+    assign sum16[6]  = half_p + inner4_q + inner2_p + x[7] + x[11] + x[12] + 14'd8;
+    assign sum16[7]  = half_q + inner4_p + inner2_q + x[6] + x[2] + x[1] + 14'd8;
+    assign sum16[8]  = half_q + inner4_p + inner3_q + x[13] + x[2] + 14'd8;
+    assign sum16[9]  = half_q + inner4_p + span1_q + (x[13] << 1) + 14'd8;
+    assign sum16[10] = half_q + inner3_p + span2_q + triple_q + 14'd8;
+    assign sum16[11] = half_q + outer3_q + triple_q + x[10] + inner2_p + 14'd8;
+    assign sum16[12] = half_q + outer3_q + (x[13] << 2) + x[13] + x[6] + 14'd8;
 
     // 8-tap sums, index 4 = p2
     logic [13:0] sum8 [4:9];
 
-    assign sum8[4] = 14'(s1_inner4_p) + (x[3] << 1) + x[4] + x[7] + 14'd4;
-    assign sum8[5] = 14'(s1_inner4_p) + x[3] + x[5] + 14'(s1_inner2_q) + 14'd4;
-    assign sum8[6] = 14'(s1_inner4_p) + x[6] + 14'(s1_inner3_q) + 14'd4;
-    assign sum8[7] = 14'(s1_inner4_q) + x[7] + 14'(s1_inner3_p) + 14'd4;
-    assign sum8[8] = 14'(s1_inner4_q) + x[10] + x[8] + 14'(s1_inner2_p) + 14'd4;
-    assign sum8[9] = 14'(s1_inner4_q) + (x[10] << 1) + x[9] + x[6] + 14'd4;
-
-    logic [9:0] s2_wide [1:12];
-    logic [9:0] s2_mid [4:9];
-
-    always_ff @(posedge clk_pipe) begin
-      for (int k = 1; k <= 12; k++) begin
-        s2_wide[k] <= sum16[k][13:4];
-      end
-      for (int k = 4; k <= 9; k++) begin
-        s2_mid[k] <= sum8[k][12:3];
-      end
-    end
+    assign sum8[4] = inner4_p + (x[3] << 1) + x[4] + x[7] + 14'd4;
+    assign sum8[5] = inner4_p + x[3] + x[5] + inner2_q + 14'd4;
+    assign sum8[6] = inner4_p + x[6] + inner3_q + 14'd4;
+    assign sum8[7] = inner4_q + x[7] + inner3_p + 14'd4;
+    assign sum8[8] = inner4_q + x[10] + x[8] + inner2_p + 14'd4;
+    assign sum8[9] = inner4_q + (x[10] << 1) + x[9] + x[6] + 14'd4;
 
     always_comb begin
-      wide_out = s2_px;
-      mid_out  = s2_px;
+      wide_out = s1_px;
+      mid_out  = s1_px;
       for (int k = 1; k <= 12; k++) begin
-        wide_out[k] = s2_wide[k];
+        wide_out[k] = sum16[k][13:4];
       end
       for (int k = 4; k <= 9; k++) begin
-        mid_out[k] = s2_mid[k];
+        mid_out[k] = sum8[k][12:3];
       end
     end
   end else begin : g_chroma
-    assign over_outer = 1'b0;
-    assign flat_outer = 1'b0;
-
     // 6-tap sums, index 5 = p1
     logic [12:0] x [4:9];
     logic [12:0] sum8 [5:8];
@@ -399,19 +359,55 @@ module lfs_dbf_filter #(
     assign sum8[7] = x[5] + (x[6] << 1) + (x[7] << 1) + (x[8] << 1) + x[9] + 13'd4;
     assign sum8[8] = x[6] + (x[7] << 1) + (x[8] << 1) + (x[9] << 1) + x[9] + 13'd4;
 
-    logic [9:0] s2_mid [5:8];
-
-    always_ff @(posedge clk_pipe) begin
+    always_comb begin
+      wide_out = s1_px;
+      mid_out  = s1_px;
       for (int k = 5; k <= 8; k++) begin
-        s2_mid[k] <= sum8[k][12:3];
+        mid_out[k] = sum8[k][12:3];
       end
     end
+  end
 
-    always_comb begin
-      wide_out = s2_px;
-      mid_out  = s2_px;
-      for (int k = 5; k <= 8; k++) begin
-        mid_out[k] = s2_mid[k];
+  always_comb begin
+    case (path)
+      SIZE_MID: begin
+        result = mid_out;
+      end
+      SIZE_WIDE: begin
+        result = wide_out;
+      end
+      default: begin
+        result = s1_px;
+      end
+    endcase
+  end
+
+  logic [13:0][9:0]  s2_px;              // the line after the wide filters
+  logic              s2_narrow;
+  logic              s2_hev;
+  logic signed [6:0] s2_step_dec;        // filter1, taken from q0
+  logic signed [6:0] s2_step_inc;        // filter2, added to p0
+  logic signed [6:0] s2_outer;
+
+  always_ff @(posedge clk_pipe) begin
+    s2_px       <= result;
+    s2_narrow   <= path == SIZE_NARROW;
+    s2_hev      <= s1_hev;
+    s2_step_dec <= step(sum_dec);
+    s2_step_inc <= step(sum_inc);
+    s2_outer    <= (outer_shifted > 10'sd32) ? 7'sd32
+                 : (outer_shifted < -10'sd32) ? -7'sd32 : outer_shifted[6:0];
+  end
+
+  // NARROW FILTER AT THE OUTPUT
+  always_comb begin
+    px_out = s2_px;
+    if (s2_narrow) begin
+      px_out[6] = clip_sample($signed({2'b00, s2_px[6]}) + 12'(s2_step_inc));
+      px_out[7] = clip_sample($signed({2'b00, s2_px[7]}) - 12'(s2_step_dec));
+      if (!s2_hev) begin
+        px_out[5] = clip_sample($signed({2'b00, s2_px[5]}) + 12'(s2_outer));
+        px_out[8] = clip_sample($signed({2'b00, s2_px[8]}) - 12'(s2_outer));
       end
     end
   end

@@ -2,7 +2,7 @@
 package lfs_pkg;
 
   // FILTER UNIT LATENCIES
-  localparam int DBF_LAT  = 3;   // lfs_dbf_filter, input to output
+  localparam int DBF_LAT  = 2;   // lfs_dbf_filter, input to output
   localparam int CDEF_LAT = 5;   // lfs_cdef_pixel, input to output
   localparam int DIR_LAT  = 15;  // lfs_cdef_dir, last column to result
 

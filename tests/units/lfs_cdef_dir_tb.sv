@@ -5,6 +5,7 @@ module lfs_cdef_dir_tb;
 
   localparam int VECTOR_BITS = 675;
   localparam int MAX_VECTORS = 1 << 20;
+  localparam int MIN_SPACING = 40;           // en-cycles from column 0 to the next column 0
 
   logic            clk = 1'b0;
   logic            rst;
@@ -47,6 +48,10 @@ module lfs_cdef_dir_tb;
     int     failed;
     int     stalls;
     int     dense_blocks;
+    int     early;
+    int     spacing;
+    int     tight_blocks;
+    longint start_edge;
     longint en_edges;
     longint cycles;
     bit     dense;
@@ -62,6 +67,9 @@ module lfs_cdef_dir_tb;
     end
     if (!$value$plusargs("flip=%d", flip)) begin
       flip = -1;
+    end
+    if (!$value$plusargs("early=%d", early)) begin
+      early = -1;
     end
 
     count_word[0] = 'x;
@@ -89,6 +97,9 @@ module lfs_cdef_dir_tb;
     failed = 0;
     stalls = 0;
     dense_blocks = 0;
+    tight_blocks = 0;
+    spacing = 0;
+    start_edge = -longint'(MIN_SPACING);
     en_edges = 0;
     cycles = 0;
     dense = 1'b1;
@@ -109,7 +120,7 @@ module lfs_cdef_dir_tb;
     while (block < count || due_block.size() != 0) begin
       @(negedge clk);
       cycles++;
-      if (cycles > 64 * longint'(count) + 1000) begin
+      if (cycles > 160 * longint'(count) + 1000) begin
         $fatal(1, "time-out with %0d results outstanding", due_block.size());
       end
 
@@ -162,9 +173,10 @@ module lfs_cdef_dir_tb;
         block++;
         column = 0;
         gap = 0;
+        start_edge = en_edges - longint'(MIN_SPACING);
       end
 
-      // next column: dense blocks come back to back, others with gaps
+      // next column: dense blocks have no gaps between columns, others random ones
       en = ($urandom % 8) != 0;
       if (!en) begin
         stalls++;
@@ -174,7 +186,7 @@ module lfs_cdef_dir_tb;
       if (block < count) begin
         if (gap > 0) begin
           gap--;
-        end else begin
+        end else if (column != 0 || en_edges + 1 - start_edge >= longint'(spacing) || block == early) begin
           col_valid = 1'b1;
           col = vectors[block][35 + 80 * column +: 80];
         end
@@ -186,6 +198,12 @@ module lfs_cdef_dir_tb;
         en_edges++;
       end
       if (en && col_valid) begin
+        if (column == 0) begin
+          if (en_edges - start_edge == longint'(MIN_SPACING)) begin
+            tight_blocks++;
+          end
+          start_edge = en_edges;
+        end
         if (column == 7) begin
           due_block.push_back(block);
           due_edge.push_back(en_edges + longint'(DIR_LAT) - 1);
@@ -195,18 +213,19 @@ module lfs_cdef_dir_tb;
           if (dense) begin
             dense_blocks++;
           end
+          spacing = ($urandom % 2) == 0 ? MIN_SPACING : MIN_SPACING + $urandom % 48;
         end else begin
           column++;
         end
-        gap = dense ? 0 : $urandom % 4;
+        gap = dense ? 0 : $urandom % 3;
       end
     end
 
-    $display("lfs_cdef_dir: %0d blocks, %0d of them right after the previous one, %0d stall cycles",
-             count, dense_blocks, stalls);
+    $display("lfs_cdef_dir: %0d blocks, %0d with consecutive columns, %0d at the minimum spacing, %0d stall cycles",
+             count, dense_blocks, tight_blocks, stalls);
     $display("reset in block %0d, which dropped %0d blocks", reset_block, dropped);
     $display("%0d passed, %0d failed", passed, failed);
-    if (failed != 0 || passed != count - dropped || dropped == 0) begin
+    if (failed != 0 || passed != count - dropped || dropped == 0 || tight_blocks == 0) begin
       $fatal(1, "lfs_cdef_dir FAILED");
     end
     $finish;

@@ -4,6 +4,7 @@ UNITS_BUILD ?= $(UNITS_ROOT)/build/units
 UNITS_COUNT ?= 200000
 UNITS_SEED  ?= 1
 UNITS_FLIP  ?= 4321
+UNITS_EARLY ?= 1234
 PYTHON      ?= python3
 VERILATOR   ?= verilator
 
@@ -51,7 +52,8 @@ endef
 $(foreach test,$(UNITS_TESTS),$(eval $(call units_sim,$(test))))
 
 # SELF-CHECK
-# One expected value is flipped in each run, which must then fail.
+# One expected value is flipped in each run, which must then fail. The
+# direction search also gets one block too early, which its assertion must flag.
 units_selfcheck: $(foreach test,$(UNITS_TESTS),$(UNITS_BUILD)/$(test)/V$(units_top_$(test))) $(UNITS_VECTORS)/stamp
 	@for test in $(UNITS_TESTS); do \
 	  case $$test in \
@@ -67,3 +69,12 @@ units_selfcheck: $(foreach test,$(UNITS_TESTS),$(UNITS_BUILD)/$(test)/V$(units_t
 	    echo "$$test: failed on the flipped expectation, as it must"; \
 	  fi; \
 	done
+	@if $(UNITS_BUILD)/cdef_dir/V$(units_top_cdef_dir) +vectors=$(UNITS_VECTORS)/cdef_dir.hex \
+	     +count=$(UNITS_VECTORS)/cdef_dir_count.hex +early=$(UNITS_EARLY) > $(UNITS_BUILD)/cdef_dir/early.log 2>&1; then \
+	  echo "cdef_dir: passed with a block that came too early"; exit 1; \
+	elif grep -q "column 0 came" $(UNITS_BUILD)/cdef_dir/early.log; then \
+	  grep -m 1 "column 0 came" $(UNITS_BUILD)/cdef_dir/early.log; \
+	  echo "cdef_dir: flagged the block that came too early, as it must"; \
+	else \
+	  echo "cdef_dir: failed without the spacing assertion"; exit 1; \
+	fi
