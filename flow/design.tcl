@@ -1,0 +1,11 @@
+# PARASITICS
+source $platform/setRC.tcl
+
+# The kit gives M8 and M9 no resistance, which the grid analysis needs.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# CELL CHOICE
+# Scan flops stay as the scan swap made them, and the fractional xp cells
+# stay out to ease congestion.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHLx* DLLx*}

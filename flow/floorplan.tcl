@@ -1,0 +1,75 @@
+source flow/setup.tcl
+read_verilog $::env(RESULTS_DIR)/synth.v
+link_design cooktown_lfs
+source flow/design.tcl
+read_sdc constraints/func.sdc
+
+# OUTLINE
+# The core holds every instance, macros included, at 63%, and the die is
+# three wide by two high, with a margin between core and die for the pins.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set instance_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set instance_area [expr {$instance_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+set margin 2.16
+set row_height 0.27
+set site_width 0.054
+set core_height [expr {(sqrt($margin * $margin + 6.0 * $instance_area / 0.63) - $margin) / 3.0}]
+set core_height [expr {round($core_height / $row_height) * $row_height}]
+set core_width [expr {round((1.5 * ($core_height + 2 * $margin) - 2 * $margin) / $site_width) * $site_width}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+set core_x $margin
+set core_y $margin
+
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+
+puts [format "Die %.3f x %.3f um (%.0f um2), core %.3f x %.3f um (%.0f um2)" \
+    $die_width $die_height [expr {$die_width * $die_height}] \
+    $core_width $core_height [expr {$core_width * $core_height}]]
+puts [format "Instance area %.0f um2, utilisation %.1f%%" \
+    $instance_area [expr {100.0 * $instance_area / ($core_width * $core_height)}]]
+
+source flow/macros.tcl
+source flow/pins.tcl
+
+# M7 RESERVATION
+# A third of the M7 tracks are left to the top level for the bus that
+# crosses the block north to south. Our own wires keep out of vertical
+# bands no wider than 15 um, spread evenly with equal gaps, and the supply
+# stacks stand in the gaps.
+set m7 [[ord::get_db_tech] findLayer M7]
+set m7_pitch 0.064
+set band_count [expr {int(ceil($core_width / 3.0 / 14.976))}]
+set band_width [expr {ceil($core_width / 3.0 / $band_count / $m7_pitch) * $m7_pitch}]
+set band_gap [expr {($core_width - $band_count * $band_width) / ($band_count + 1)}]
+for {set band 0} {$band < $band_count} {incr band} {
+    set x [expr {$core_x + $band_gap + $band * ($band_gap + $band_width)}]
+    set x [expr {round($x / $m7_pitch) * $m7_pitch}]
+    odb::dbObstruction_create $block $m7 [ord::microns_to_dbu $x] 0 \
+        [ord::microns_to_dbu [expr {$x + $band_width}]] [ord::microns_to_dbu $die_height]
+}
+puts [format "M7 reserved: %d bands of %.3f um, %.1f%% of the core width" \
+    $band_count $band_width [expr {100.0 * $band_count * $band_width / $core_width}]]
+
+# TAPS
+# ASAP7 wants every cell within 30 um of a tap. Rows are cut 2 um clear of
+# the macros, and endcaps are taps here, so even a short row is tapped.
+tapcell -distance 25 \
+    -tapcell_master TAPCELL_ASAP7_75t_R \
+    -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x 2 \
+    -halo_width_y 2
+
+source flow/power.tcl
+source flow/scan_swap.tcl
+
+write_db $::env(RESULTS_DIR)/floorplan.odb
+write_def $::env(RESULTS_DIR)/floorplan.def

@@ -1,0 +1,99 @@
+source flow/setup.tcl
+read_db $::env(RESULTS_DIR)/floorplan.odb
+source flow/design.tcl
+read_sdc constraints/func.sdc
+
+set block [ord::get_db_block]
+set reports $::env(REPORTS_DIR)
+
+# ROUTING LAYERS
+# Signals stay at or below M7, and M8 and M9 carry only the supply. M1
+# holds the cells' own pins, so routes start on M2. The placer judges
+# congestion by these layers.
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# GLOBAL PLACEMENT
+# scan_en is held out of the placer's repairs, so that its buffer tree is
+# built once, from the scan flops' places, after the chains.
+set_dont_touch [get_nets scan_en]
+global_placement -timing_driven -density 0.70
+unset_dont_touch [get_nets scan_en]
+
+source flow/scan_stitch.tcl
+
+# REPAIR
+buffer_ports
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+
+# DETAILED PLACEMENT
+# A second repair on legal places takes what the first one gave up on: the
+# first judges the worst ends out of reach and stops early.
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_design_area
+report_design_area > $reports/place_area.txt
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+    -fields {slew capacitance fanout} -digits 1 > $reports/place_paths.txt
+report_checks -path_delay max -group_path_count 200 -format end -digits 1 > $reports/place_ends.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_drv.txt
+check_setup -verbose > $reports/place_check_setup.txt
+
+# WORST PATHS
+# Slack in ps, logic depth, buffers and inverters, start and end of the 30
+# worst endpoints of each clock.
+set worst [open $reports/place_worst.txt w]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 30 -endpoint_path_count 1 -sort_by_slack] {
+    set ends {}
+    foreach pin [list [$path_end startpoint] [$path_end endpoint]] {
+        if {![$pin is_top_level_port]} {
+            lappend ends [$pin instance]
+        }
+    }
+    set cells {}
+    foreach pin [[$path_end path] pins] {
+        if {![$pin is_top_level_port] && [$pin instance] ni $cells && [$pin instance] ni $ends} {
+            lappend cells [$pin instance]
+        }
+    }
+    set logic 0
+    set buffers 0
+    foreach cell $cells {
+        if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+            incr buffers
+        } else {
+            incr logic
+        }
+    }
+    puts $worst [format "%8.1f %3d %3d  %s -> %s" [expr {[$path_end slack] * 1e12}] $logic $buffers \
+        [get_full_name [$path_end startpoint]] [get_full_name [$path_end endpoint]]]
+}
+close $worst
+
+# THRESHOLD SHARE
+set placed 0
+set slvt 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} continue
+    incr placed
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        incr slvt
+    }
+}
+puts [format "Placed cells %d, SLVT %d (%.1f%%)" $placed $slvt [expr {100.0 * $slvt / $placed}]]
+
+global_connect
+write_db $::env(RESULTS_DIR)/place.odb
+write_def $::env(RESULTS_DIR)/place.def
+write_verilog $::env(RESULTS_DIR)/place.v

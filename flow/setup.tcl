@@ -1,0 +1,24 @@
+set platform $::env(PLATFORM_DIR)
+set_thread_count $::env(THREADS)
+
+# TECHNOLOGY AND CELLS
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach memory {fakeram_256x128 fakeram_256x64 fakeram7_128x64} {
+    read_lef $platform/lef/$memory.lef
+}
+
+# TIMING LIBRARIES
+# Slow corner. The macros come last because the first file sets the units.
+foreach vt {R L SL} {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}VT_SS_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}VT_SS_nldm_220122.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}VT_SS_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}VT_SS_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
+}
+foreach memory {fakeram_256x128 fakeram_256x64 fakeram7_128x64} {
+    read_liberty $platform/lib/NLDM/$memory.lib
+}
