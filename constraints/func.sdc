@@ -63,10 +63,14 @@ for {set chain 0} {$chain < 15} {incr chain} {
     lappend core_scan_in [get_ports "scan_in\[$chain\]"]
     lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$core_outside 336.7 $core_scan_in
-set_output_delay {*}$core_outside 336.7 $core_scan_out
-set_input_delay {*}$axil_outside 673.4 [get_ports {scan_in[15]}]
-set_output_delay {*}$axil_outside 673.4 [get_ports {scan_out[15]}]
+set_input_delay {*}$core_outside -max 336.7 $core_scan_in
+set_input_delay {*}$core_outside -min 0 $core_scan_in
+set_output_delay {*}$core_outside -max 336.7 $core_scan_out
+set_output_delay {*}$core_outside -min 0 $core_scan_out
+set_input_delay {*}$axil_outside -max 673.4 [get_ports {scan_in[15]}]
+set_input_delay {*}$axil_outside -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$axil_outside -max 673.4 [get_ports {scan_out[15]}]
+set_output_delay {*}$axil_outside -min 0 [get_ports {scan_out[15]}]
 
 # RESETS
 set_input_delay {*}$core_outside 0 [get_ports rst_n]
