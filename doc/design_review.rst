@@ -3,9 +3,9 @@ Cooktown-LFS design review
 
 Each row is a fault shown by working a concrete case through the design
 specification, with the fix now in it and what covers it. R1 to R12 were
-found before design work started, and C1 to C4 later, from the
-specification itself. Tests are named by their testbench run, and layout
-and synthesis results by their record in ``runs/``.
+found before design work started, C1 to C4 later from the specification
+itself, and T1 from trial synthesis. Tests are named by their testbench
+run, and layout and synthesis results by their record in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -62,11 +62,10 @@ and synthesis results by their record in ``runs/``.
      - A lane holds 7,000 to 12,000 flops before any filter, so four
        lanes are far beyond the cell budget and one sign-off level.
      - serious
-     - The lane is counted from the bottom up (30,000 to 34,000 cells),
-       filters on the read data, and ``NUM_LANES`` is set by trial
-       synthesis, expected at 2 (about 80,000 cells). Budgets are stated
-       for 2 to 5 lanes.
-     - trial synthesis record in ``runs/``
+     - Resolved by ``NUM_LANES`` = 1 (legal values 1 and 2), which
+       synthesises to 71,162 cells and places at 78,839. Budgets are
+       stated at one lane.
+     - synthesis-trial, place-1
    * - R7
      - A third of M7 over the band-store columns, with via stacks only
        outside the bands, leaves the eight macros (24 mW) with no path to
@@ -82,7 +81,7 @@ and synthesis results by their record in ``runs/``.
      - serious
      - An idle lane takes a ready block in the next cycle, the vertical
        pass takes two rows a cycle, and the latency is derived stage by
-       stage (about 105).
+       stage. The latency run measures 116 cycles against 128.
      - latency
    * - R9
      - Stages were budgeted at 20 gate levels, twice what 486 ps at SS
@@ -91,30 +90,32 @@ and synthesis results by their record in ``runs/``.
      - Budgets of 486 ps (10 RVT or 13 LVT levels), 362 ps from an SRAM
        output and 465 ps to an SRAM pin, and every SRAM output registered
        before logic.
-     - trial synthesis placed timing at SS, record in ``runs/``
+     - place-1 (worst setup slack -13.9 ps at SS, ideal clocks)
    * - R10
      - A packer that takes results only in issue order must refuse the
        next lane, and the stall that holds it also freezes the lane it
        waits for, which deadlocks.
      - serious
      - One result buffer per lane, whole blocks emitted in issue order,
-       and the stall raised only when a lane would write into a buffer not
-       yet drained.
+       and the stall raised when a lane writes into a buffer not yet
+       drained. That write waits in a one-entry skid.
      - workload, stalls (output order checked)
    * - R11
      - Band writes were counted as 2 per stitch block, but every segment
        resends two context lines.
      - minor
-     - 2 + 4/N writes per stitch block, at least 3 stitch lines per
-       segment at 5 lanes, and an ingest queue of three blocks.
+     - 2 + 4/N writes per stitch block. At one lane the port is at most
+       26% busy, and the ingest write goes first, so a window read waits
+       at most one cycle and no ingest queue is needed.
      - geometry (shortest segments), workload
    * - R12
      - At 5 lanes two lanes sharing a deblock store make 15 accesses in 11
        cycles.
      - minor
-     - None needed now. Each lane owns two deblock stores, and no two
-       lanes use one store at any lane count.
-     - workload at the chosen lane count
+     - Not applicable below 5 lanes. The design keeps four deblock
+       stores, two pairs in one lane or one pair in each of two lanes,
+       and no two lanes use one store.
+     - workload, lane bench at one and two pairs
    * - C1
      - After a core reset or a count error, the sample stream can resume
        one segment off from the parameter stream, and samples are
@@ -130,7 +131,7 @@ and synthesis results by their record in ``runs/``.
      - serious
      - A read is issued only into a free destination register, and the
        capture registers are not gated by the stall.
-     - stalls (stall at every cycle offset of back-to-back reads)
+     - stalls, and the lane bench's random stalls and late grants
    * - C3
      - After a core reset in mid-frame, the rest of that frame is filtered
        with frame values that were never loaded.
@@ -147,3 +148,13 @@ and synthesis results by their record in ``runs/``.
        ports and the second puts the logic into reset one cycle later.
      - resets (assertion at random points in a cycle), four-state reset
        simulation
+   * - T1
+     - Trial synthesis gives 160,884 cells at two lanes, a lane near
+       72,000 cells, so two lanes exceed the planned 80,000 cells and the
+       about 110,000 that one sign-off level holds.
+     - serious
+     - ``NUM_LANES`` = 1 with all four deblock stores as alternating
+       pairs. One lane meets 28.60 cycles per job and latency 116, but
+       falls short of the capacity budget when the horizontal seam is
+       held to the end of a row, which stays open.
+     - synthesis-trial, place-1, workload, latency

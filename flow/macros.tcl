@@ -65,8 +65,8 @@ foreach inst [$block getInsts] {
 
 # DEBLOCK STORES
 # A single lane fills the core under the band store and puts its two
-# facing pairs side by side against the south edge, east of the register
-# pins. With two lanes, each stripe keeps one facing pair against its own
+# facing pairs side by side against the south edge, in the east half of
+# the core. With two lanes, each stripe keeps one facing pair against its own
 # core edge.
 set packer_width 14.0
 set store_channel 12.0

@@ -105,9 +105,8 @@ Findings
 * At two lanes the block has 161,000 cells after synthesis and 174,000
   after scan, port buffers and repair at placement. That is above the
   planned 80,000 and above the size that one level of the sign-off run is
-  known to handle on this machine, so two lanes is the only value that
-  stays near the locked cell count, and the lane itself has to shrink for
-  the sign-off run to fit.
+  known to handle on this machine, so two lanes do not fit and the
+  lane itself has to shrink as well.
 * The SLVT share stays well under 28% at every count (10.8% of the placed
   cells at two lanes).
 * The placed two-lane build, at 63% starting utilisation, has a die of
@@ -128,4 +127,52 @@ Medium effort gave a worst slack of -39.6 ps on the same RTL, against
 -22.5 ps at high effort, so the script now synthesises at high effort
 (about one minute at two lanes).
 
-Not run: layout at three and four lanes.
+One lane
+--------
+
+After the decision below, the lane was reduced (two-stage deblocking
+filter, narrow filters on the luma edges at 4, six squarers in the
+direction search) and given all four deblock stores as alternating
+pairs, and the shared units lost the registers that copied other state.
+Synthesis of that RTL at ``NUM_LANES`` = 1:
+
+.. code-block:: text
+
+   cells 71162
+   registers 18535
+   area 25641.775
+
+.. list-table::
+   :header-rows: 1
+
+   * - NUM_LANES
+     - cells
+     - flops
+     - area, um2 (SRAMs 14,767 of it)
+   * - 2 (first RTL)
+     - 160,884
+     - 43,420
+     - 39,872
+   * - 1 (current RTL)
+     - 71,162
+     - 18,535
+     - 25,642
+
+The estimate before layout misses the clock by 95 ps, again on the port
+gate from ``u_core_reset.open_late`` to ``s_par_tready``. Placement of
+this netlist is recorded in place-1. No per-unit build was made at one
+lane, so the split between the lane (about 57,000 cells) and the shared
+logic (about 13,600) is taken from the total and the lane's earlier
+figures.
+
+Decision
+--------
+
+Two lanes exceed both the planned size and one sign-off level, and three
+or four lanes far more. The requirements allow the sizing parameter below
+its planned range when trial synthesis gives more, so ``NUM_LANES`` is 1,
+with 1 and 2 the legal values. One lane meets the locked figures in the
+testbench (28.60 cycles per job against 32, latency 116 against 128).
+
+Not run: layout at three and four lanes, and a per-unit build at one
+lane.
