@@ -1,0 +1,134 @@
+# PROJECT CHECKS
+# Each check prints CHECK lines and fails on a miss or a missing input.
+CHECK_BUILD ?= build/checks
+CHECK_PYTHON = PLATFORM_DIR=$(PLATFORM_DIR) python3
+
+# The latest layout of the flow, and the latest one with a clock tree.
+latest = $(firstword $(wildcard $(addprefix $(BUILD)/,$(1))) $(BUILD)/$(lastword $(1)))
+CHECK_DEF ?= $(call latest,final.def route.def clock.def cts.def place.def)
+CHECK_DB ?= $(call latest,final.odb route.odb clock.odb cts.odb place.odb)
+TREE_DB ?= $(call latest,final.odb route.odb clock.odb cts.odb)
+FLOORPLAN_DEF ?= $(BUILD)/floorplan_start.def
+OUTLINE_FILE ?= $(wildcard flow/outline.tcl)
+CHECK_SDC ?= constraints/func.sdc
+
+# The scan netlist and the DEF its chains are read from.
+SCAN_NETLIST ?= $(call latest,final.v place.v)
+SCAN_DEF ?= $(patsubst %.v,%.def,$(SCAN_NETLIST))
+
+LAYOUT_CHECK = CHECK_SDC=$(CHECK_SDC) $(LAYOUT)
+propagated = $(if $(filter %/place.odb,$(1)),0,1)
+
+.PHONY: checks check-floorplan check-slvt check-skew check-stall-broadcast check-scan-shift check-figures checks-selftest
+
+checks:
+	@status=0; \
+	for check in floorplan slvt skew stall-broadcast scan-shift figures; do \
+	  $(MAKE) --no-print-directory check-$$check || status=1; \
+	done; \
+	exit $$status
+
+check-floorplan:
+	$(CHECK_PYTHON) scripts/floorplan.py --floorplan-def $(FLOORPLAN_DEF) --def $(CHECK_DEF) \
+	  $(if $(OUTLINE_FILE),--outline $(OUTLINE_FILE))
+
+# The final layout is required, and the stages between are shown where built.
+check-slvt:
+	$(CHECK_PYTHON) scripts/slvt.py place=$(BUILD)/place.def \
+	  $(foreach stage,clock route,$(if $(wildcard $(BUILD)/$(stage).def),$(stage)=$(BUILD)/$(stage).def)) \
+	  final=$(BUILD)/final.def
+
+check-skew:
+	@echo "clock tree: $(TREE_DB)"
+	@status=0; \
+	for corner in slow fast; do \
+	  CHECK_CORNER=$$corner CHECK_DB=$(TREE_DB) CHECK_PROPAGATED=1 $(LAYOUT_CHECK) scripts/skew.tcl \
+	    > $(CHECK_BUILD)/skew.$$corner.log 2>&1 || status=1; \
+	  grep -A3 '^CHECK' $(CHECK_BUILD)/skew.$$corner.log | grep -v '^--' \
+	    || { tail -5 $(CHECK_BUILD)/skew.$$corner.log; status=1; }; \
+	done; \
+	exit $$status
+
+check-stall-broadcast:
+	@echo "layout: $(CHECK_DB), constraints: $(CHECK_SDC)"
+	@status=0; \
+	for corner in slow fast; do \
+	  CHECK_CORNER=$$corner CHECK_DB=$(CHECK_DB) CHECK_PROPAGATED=$(call propagated,$(CHECK_DB)) \
+	    $(LAYOUT_CHECK) scripts/stall_broadcast.tcl > $(CHECK_BUILD)/stall_broadcast.$$corner.log 2>&1 || status=1; \
+	  grep -A2 '^CHECK' $(CHECK_BUILD)/stall_broadcast.$$corner.log | grep -v '^--' \
+	    || { tail -5 $(CHECK_BUILD)/stall_broadcast.$$corner.log; status=1; }; \
+	done; \
+	exit $$status
+
+$(CHECK_BUILD):
+	mkdir -p $@
+
+check-skew check-stall-broadcast check-scan-shift: | $(CHECK_BUILD)
+
+# SCAN SHIFT
+# The kit models its cells in RVT only, so the LVT and SLVT cells are
+# simulated with copies under their own names. The SRAMs take the models of
+# tb/models, whose contents do not matter while shifting.
+SCAN_CELL_MODELS := $(CHECK_BUILD)/cells_rvt.v $(CHECK_BUILD)/cells_lvt.v $(CHECK_BUILD)/cells_slvt.v
+KIT_CELL_MODELS = $(filter-out %/dff.v %/empty.v,$(wildcard $(PLATFORM_DIR)/verilog/stdcell/*.v))
+
+$(SCAN_CELL_MODELS): | $(CHECK_BUILD)
+	cat $(KIT_CELL_MODELS) > $(CHECK_BUILD)/cells_rvt.v
+	sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' -e '/^primitive/,/^endprimitive/d' $(CHECK_BUILD)/cells_rvt.v > $(CHECK_BUILD)/cells_lvt.v
+	sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' -e '/^primitive/,/^endprimitive/d' $(CHECK_BUILD)/cells_rvt.v > $(CHECK_BUILD)/cells_slvt.v
+
+SCAN_LONGEST ?= 2048
+
+# Taps and fillers hold no logic and get empty modules.
+check-scan-shift: $(SCAN_CELL_MODELS)
+	@echo "netlist: $(SCAN_NETLIST), chains from $(SCAN_DEF)"
+	@test -f $(SCAN_NETLIST) || { echo "CHECK scan_shift_input missing - FAIL"; exit 1; }
+	grep -o '^ *\(TAPCELL\|FILLER\|DECAP\)[A-Za-z0-9_]*' $(SCAN_NETLIST) | sort -u \
+	  | awk '{ print "module " $$1 ";\nendmodule" }' > $(CHECK_BUILD)/cells_physical.v
+	poppy sim $(SCAN_CELL_MODELS) $(CHECK_BUILD)/cells_physical.v tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/models/fakeram7_128x64.sv \
+	  $(SCAN_NETLIST) tb/cooktown_lfs_scan_tb.sv --top cooktown_lfs_scan_tb --timescale 1ns/1ps -nospecify \
+	  --seed 1 +longest=$(SCAN_LONGEST) +period_ns=5 > $(CHECK_BUILD)/scan_shift.log 2>&1; \
+	  echo "simulator exit $$?" >> $(CHECK_BUILD)/scan_shift.log
+	$(CHECK_PYTHON) scripts/scan_shift.py --def $(SCAN_DEF) --log $(CHECK_BUILD)/scan_shift.log
+
+# FIGURES OF THE LAST BENCH RUNS
+# Judged by the sign-off goals: shown here only.
+check-figures:
+	@found=$$(grep -h '^FIGURE' $(SIM_BUILD)/poppy.*.log $(SIM_BUILD)/verilator.*.log 2>/dev/null | sort -u); \
+	if [ -n "$$found" ]; then echo "$$found"; else echo "no bench figures in $(SIM_BUILD)"; fi
+
+# SELF-TEST
+# Every check runs on a bad input of its own and must fail there, on the
+# figure that the input spoils.
+SELFTEST := $(CHECK_BUILD)/selftest
+SELFTEST_DB ?= $(TREE_DB)
+
+expect_fail = if $(1) > $(SELFTEST)/$(2).log 2>&1; then echo "$(2): passed, but must fail"; status=1; \
+  elif grep -q '^CHECK $(3) .* FAIL$$' $(SELFTEST)/$(2).log; then echo "$(2): fails on $(3) as it must"; \
+  else echo "$(2): failed, but not on $(3)"; tail -3 $(SELFTEST)/$(2).log; status=1; fi
+
+FLOORPLAN_CHECK = $(CHECK_PYTHON) scripts/floorplan.py --floorplan-def $(FLOORPLAN_DEF)
+
+checks-selftest: $(SCAN_CELL_MODELS)
+	mkdir -p $(SELFTEST)
+	python3 tests/checks/bad_layouts.py --floorplan-def $(FLOORPLAN_DEF) --def $(BUILD)/place.def --out $(SELFTEST)
+	python3 tests/checks/cut_chain.py $(BUILD)/place.v $(SELFTEST)/chain_cut.v
+	CHECK_DB=$(SELFTEST_DB) BAD_DB=$(SELFTEST)/skewed.odb RESULTS_DIR=$(SELFTEST) $(LAYOUT) tests/checks/skewed_tree.tcl \
+	  > $(SELFTEST)/skewed_tree.log 2>&1
+	@status=0; \
+	$(call expect_fail,$(FLOORPLAN_CHECK) --def $(SELFTEST)/aspect.def,aspect,die_aspect); \
+	$(call expect_fail,$(CHECK_PYTHON) scripts/floorplan.py --floorplan-def $(SELFTEST)/utilisation.def --def $(BUILD)/place.def,utilisation,utilisation_pct); \
+	$(call expect_fail,$(FLOORPLAN_CHECK) --def $(BUILD)/place.def --outline $(SELFTEST)/outline.tcl,outline,outline_um); \
+	$(call expect_fail,$(FLOORPLAN_CHECK) --def $(SELFTEST)/macro_moved.def,macro_moved,macro_placement_faults); \
+	$(call expect_fail,$(FLOORPLAN_CHECK) --def $(SELFTEST)/macro_orient.def,macro_orient,macro_orientation_faults); \
+	$(call expect_fail,$(FLOORPLAN_CHECK) --def $(SELFTEST)/pin_side.def,pin_side,pins_off_side); \
+	$(call expect_fail,$(FLOORPLAN_CHECK) --def $(BUILD)/place.def --flow $(SELFTEST)/flow,layers,routing_layer_setting); \
+	$(call expect_fail,$(FLOORPLAN_CHECK) --def $(SELFTEST)/m7_band.def,m7_band,m7_band_widest_um); \
+	$(call expect_fail,$(FLOORPLAN_CHECK) --def $(SELFTEST)/m7_wire.def,m7_wire,m7_band_metal_pieces); \
+	$(call expect_fail,$(FLOORPLAN_CHECK) --def $(SELFTEST)/chain_cut.def,chain_cut,scan_chains); \
+	$(call expect_fail,$(CHECK_PYTHON) scripts/slvt.py place=$(SELFTEST)/slvt.def,slvt,slvt_place_pct); \
+	$(call expect_fail,CHECK_CORNER=slow CHECK_DB=$(SELFTEST)/skewed.odb CHECK_PROPAGATED=1 $(LAYOUT_CHECK) scripts/skew.tcl,skew,clk_skew_slow_ps); \
+	$(call expect_fail,CHECK_CORNER=slow CHECK_DB=$(SELFTEST_DB) CHECK_PROPAGATED=1 CHECK_SDC=tests/checks/stall_multicycle.sdc $(LAYOUT) scripts/stall_broadcast.tcl,stall_exception,stall_broadcast_exceptions_slow); \
+	$(call expect_fail,CHECK_CORNER=slow CHECK_DB=$(SELFTEST_DB) CHECK_PROPAGATED=1 CHECK_SDC=tests/checks/stall_slow.sdc $(LAYOUT) scripts/stall_broadcast.tcl,stall_slack,stall_setup_slow_ps); \
+	$(call expect_fail,$(MAKE) --no-print-directory check-scan-shift SCAN_NETLIST=$(SELFTEST)/chain_cut.v SCAN_DEF=$(BUILD)/place.def,scan_shift,scan_shift_chains_intact); \
+	exit $$status
