@@ -69,6 +69,11 @@ tapcell -distance 25 \
     -halo_width_y 2
 
 source flow/power.tcl
+
+# The starting utilisation is judged on this view, as sized above. The scan
+# swap that follows adds about 5% of cell area.
+write_def $::env(RESULTS_DIR)/floorplan_start.def
+
 source flow/scan_swap.tcl
 
 write_db $::env(RESULTS_DIR)/floorplan.odb
