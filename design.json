@@ -75,7 +75,8 @@
       "+test=errors +seed=2",
       "+test=registers +seed=1",
       "+test=registers +seed=2",
-      "+test=geometry"
+      "+test=geometry",
+      "+test=texture"
     ],
     "timescale": "1ns/1ps"
   },

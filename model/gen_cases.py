@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import math
 import os
 import random
 import sys
@@ -37,7 +38,18 @@ CASES = {
         (42, 128, 128, [8], [], 'four', 0, 2),
         (43, 128, 128, [8], [], 'four', 7, 3),
     ],
+    'texture': [
+        (52, 128, 128, [8], [8], 'fixed8', None, 0),
+        (53, 128, 128, [8], [8], 'fixed8', None, 2),
+        (54, 128, 128, [8], [8], 'fixed8', None, 3),
+    ],
 }
+
+# Cases whose luma gets crossed stripes in every 8x8 block. Two stripe
+# patterns at right angles and of similar strength leave the direction
+# search with small margins, so the variance, and with it the luma primary
+# strength, spans its whole range.
+CROSSED_STRIPES = ('texture',)
 
 # Paths that the workload must reach, as counted by the stitcher.
 WORKLOAD_PATHS = (
@@ -118,6 +130,26 @@ def read_case(directory):
 
 # CASE BUILDING
 
+def paint_crossed_stripes(frame, seed):
+    rng = random.Random(seed * 7919 + 2)
+    luma = frame.planes[0]
+    for by in range(frame.height // 8):
+        for bx in range(frame.width // 8):
+            angle = rng.randint(0, 3) * math.pi / 4
+            strong = rng.randint(4, 60)
+            weak = strong * rng.uniform(0.7, 1.0)
+            stripes = []
+            for turn, amplitude in ((0, strong), (math.pi / 2, weak)):
+                stripes.append((angle + turn, amplitude, rng.uniform(0.6, 1.6), rng.uniform(0, 2 * math.pi)))
+            for y in range(by * 8, by * 8 + 8):
+                for x in range(bx * 8, bx * 8 + 8):
+                    value = luma[y][x] + rng.randint(-2, 2)
+                    for direction, amplitude, frequency, phase in stripes:
+                        along = x * math.cos(direction) + y * math.sin(direction)
+                        value += amplitude * math.sin(frequency * along + phase)
+                    luma[y][x] = max(0, min(1023, int(round(value))))
+
+
 def frame_lengths(rng, vertical, horizontal, style):
     if style == 'four':
         return {(kind, seam): [4] for kind, seams in (('v', vertical), ('h', horizontal))
@@ -131,6 +163,8 @@ def build_case(name, frame_specs, stats, frame_stats=None):
     for seed, width, height, vertical, horizontal, style, sharpness, damping in frame_specs:
         rng = random.Random(seed * 7919 + 1)
         frame = frames.make_frame(seed, width, height, sharpness, damping)
+        if name in CROSSED_STRIPES:
+            paint_crossed_stripes(frame, seed)
         blocks = segments.stitch_set(width // 8, height // 8, vertical, horizontal)
         final = frames.filter_frame(frame, blocks, frame_stats)
         cut = segments.cut_grid(width // 8, height // 8, vertical, horizontal,

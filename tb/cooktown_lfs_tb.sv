@@ -1468,7 +1468,7 @@ module cooktown_lfs_tb;
 
     // Each damage waits at the start of its frame until the one before has been seen and cleared.
     hold_frame = frame_count;
-    start_streams(4 * frame_count);
+    start_streams(8 * frame_count);
     s = damaged_segment(0);
 
     // CORE RESET IN MID-SEGMENT
@@ -1509,14 +1509,35 @@ module cooktown_lfs_tb;
     await_damage(g);
     clear_errors(2'b10, 1);
 
-    // SAMPLE SEGMENT ENDING EARLY
+    // SAMPLE SEGMENTS ENDING EARLY
+    // The tlast comes on each beat of a block in turn. The blocks written before it move the band ring
+    // by 5 to 8 slots, so the frames after them start their segments at every slot offset within a line.
+    for (int k = 0; k < 4; k++) begin
+      expect_register(ADDR_STATUS, 32'h0, 32'h3);
+      g = (3 + k) * frame_count;
+      sample_corrupt_at = frame_sample_start(g) + segment_first_sample[s] + 20 + 5 * k - frame_first_sample[0];
+      frame_damaged[g] = 1;
+      hold_frame = g + frame_count;
+      await_damage(g);
+      clear_errors(2'b01, 1);
+    end
+
+    // SEGMENT OUTSIDE THE FRAME
+    // A well-formed segment whose last two lines lie below the frame
     expect_register(ADDR_STATUS, 32'h0, 32'h3);
-    g = 3 * frame_count;
-    sample_corrupt_at = frame_sample_start(g) + segment_first_sample[s] + 20 - frame_first_sample[0];
+    g = 7 * frame_count;
+    header = param_words[segment_first_param[s]][63:0];
+    if (header[0]) begin
+      fail("the damaged segment of the errors case is not on a vertical seam");
+    end
+    header[51:36] = header[51:36] + number_offset(frame_param_start(g), param_count);
+    header[25:15] = 11'(frame_height[0] + 2 - int'(header[35:26]));
+    param_corrupt_word = header;
+    param_corrupt_at = frame_param_start(g) + segment_first_param[s] - frame_first_param[0];
     frame_damaged[g] = 1;
     hold_frame = -1;
     await_damage(g);
-    clear_errors(2'b01, 1);
+    clear_errors(2'b10, 1);
 
     wait_output_done();
     check_counters(0, -1);
@@ -1727,6 +1748,7 @@ module cooktown_lfs_tb;
       "stalls": run_stalls();
       "latency": run_latency();
       "geometry": run_geometry();
+      "texture": run_geometry();
       "resets": run_resets();
       "errors": run_errors();
       "registers": run_registers();
