@@ -3,7 +3,7 @@ SIM_BUILD ?= build/tb
 SIM_TOP ?= cooktown_lfs_tb
 SIM_SEED ?= 1
 SIM_PERIOD_NS ?= 0.6734
-SIM_TESTS ?= workload stalls latency resets errors registers geometry
+SIM_TESTS ?= workload stalls latency resets errors registers geometry texture
 SIM_RANDOM_STARTS ?= 1 2 3
 SIM_THREADS ?= 4
 SIM_PLUSARGS ?=
@@ -53,7 +53,7 @@ sim-random-start: $(SIM_RTL_LIST)
 # SIGN-OFF RUNS
 SIM_RUNS ?= "+test=workload" "+test=stalls +seed=1" "+test=stalls +seed=2" "+test=latency" \
   "+test=resets +seed=1" "+test=resets +seed=2 +verilator+rand+reset+2" "+test=errors +seed=1" "+test=errors +seed=2" \
-  "+test=registers +seed=1" "+test=registers +seed=2" "+test=geometry"
+  "+test=registers +seed=1" "+test=registers +seed=2" "+test=geometry" "+test=texture"
 SIM_VERILATOR_RUNS ?= $(SIM_RUNS)
 
 # The same runs in Poppy, where a random start state stands in for Verilator's.
