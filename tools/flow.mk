@@ -6,3 +6,11 @@ LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null)
 
 # laypnr draws no pictures, so OpenROAD renders the placed DEF off screen.
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+
+# laypnr's own repair settings, sourced by the layout stages from the clock
+# tree on.
+export LAYOUT_SETTINGS := tools/layout_settings.tcl
+
+# KLayout streams the GDS from the final DEF.
+STREAM = klayout -b -r
+STREAM_VERSION := $(shell klayout -v 2>/dev/null)
