@@ -3,6 +3,10 @@ NUM_LANES ?= 1
 BUILD ?= build/$(DESIGN)
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 THREADS ?= 4
+# The layout stages from the clock tree on run at a fixed eight threads,
+# because the router and the repairs give the same result only at the same
+# count.
+LAYOUT_THREADS ?= 8
 RTL_FILES ?= rtl/lfs_pkg.sv $(filter-out rtl/lfs_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 # SLVT counts as this much larger in leakage during synthesis, which holds
@@ -17,10 +21,16 @@ export SDC_FILE := constraints/func.sdc
 include tools/*.mk
 
 .DEFAULT_GOAL := place
-.PHONY: synth floorplan place FORCE
+.PHONY: synth floorplan place cts route eco final gds views FORCE
 synth: $(BUILD)/synth.v $(BUILD)/synth_units.v
 floorplan: $(BUILD)/floorplan.odb
 place: $(BUILD)/place.odb $(BUILD)/images/place.png
+cts: $(BUILD)/clock.odb
+route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
+final: $(BUILD)/final.odb $(BUILD)/images/final.png
+gds: $(BUILD)/final.gds
+views: $(BUILD)/views/$(DESIGN).lef
 
 # STAGE INPUTS
 # A stage runs again when the content of its inputs changes, not their dates.
@@ -39,9 +49,38 @@ place_settings = $(LAYOUT_VERSION)
 
 picture_inputs := $(BUILD)/place.def flow/picture.tcl
 
+layout_common := flow/corners.tcl flow/design.tcl $(LAYOUT_SETTINGS)
+layout_settings = $(LAYOUT_VERSION) LAYOUT_THREADS=$(LAYOUT_THREADS)
+
+clock_inputs := $(BUILD)/place.odb constraints/func.sdc $(layout_common) flow/clock.tcl
+clock_settings = $(layout_settings)
+
+route_inputs := $(BUILD)/clock.odb constraints/func.sdc $(layout_common) flow/route.tcl
+route_settings = $(layout_settings)
+
+eco_inputs := $(BUILD)/route.odb constraints/func.sdc $(layout_common) flow/eco.tcl
+eco_settings = $(layout_settings)
+
+final_inputs := $(BUILD)/eco.odb constraints/func.sdc $(layout_common) flow/final.tcl
+final_settings = $(layout_settings)
+
+final_picture_inputs := $(BUILD)/final.def flow/picture.tcl
+gds_inputs := $(BUILD)/final.def flow/gds.py
+gds_settings = $(STREAM_VERSION)
+
+views_inputs := $(BUILD)/final.odb constraints/func.sdc constraints/shift.sdc $(layout_common) flow/views.tcl
+views_settings = $(layout_settings)
+
 $(BUILD)/floorplan.inputs: $(BUILD)/synth.v
 $(BUILD)/place.inputs: $(BUILD)/floorplan.odb
 $(BUILD)/picture.inputs: $(BUILD)/place.odb
+$(BUILD)/clock.inputs: $(BUILD)/place.odb
+$(BUILD)/route.inputs: $(BUILD)/clock.odb
+$(BUILD)/eco.inputs: $(BUILD)/route.odb
+$(BUILD)/final.inputs: $(BUILD)/eco.odb
+$(BUILD)/final_picture.inputs: $(BUILD)/final.odb
+$(BUILD)/gds.inputs: $(BUILD)/final.odb
+$(BUILD)/views.inputs: $(BUILD)/final.odb
 
 $(BUILD)/%.inputs: FORCE
 	@mkdir -p $(@D)
@@ -70,4 +109,28 @@ $(BUILD)/place.odb: $(BUILD)/place.inputs
 	$(call run_stage,place,$(LAYOUT) flow/place.tcl)
 
 $(BUILD)/images/place.png: $(BUILD)/picture.inputs
-	$(call run_stage,place_picture,$(PICTURE) flow/picture.tcl)
+	$(call run_stage,place_picture,STAGE=place $(PICTURE) flow/picture.tcl)
+
+$(BUILD)/clock.odb: $(BUILD)/clock.inputs
+	$(call run_stage,cts,THREADS=$(LAYOUT_THREADS) $(LAYOUT) flow/clock.tcl)
+
+$(BUILD)/route.odb: $(BUILD)/route.inputs
+	$(call run_stage,route,THREADS=$(LAYOUT_THREADS) $(LAYOUT) flow/route.tcl)
+
+$(BUILD)/eco.odb: $(BUILD)/eco.inputs
+	$(call run_stage,eco,THREADS=$(LAYOUT_THREADS) $(LAYOUT) flow/eco.tcl)
+
+$(BUILD)/final.odb: $(BUILD)/final.inputs
+	$(call run_stage,final,THREADS=$(LAYOUT_THREADS) $(LAYOUT) flow/final.tcl)
+
+$(BUILD)/images/final.png: $(BUILD)/final_picture.inputs
+	$(call run_stage,final_picture,STAGE=final $(PICTURE) flow/picture.tcl)
+
+$(BUILD)/final.gds: $(BUILD)/gds.inputs
+	$(call run_stage,gds,$(STREAM) flow/gds.py)
+
+# Each corner's views come from a session of their own, so that no corner's
+# delays leak into another's model.
+$(BUILD)/views/$(DESIGN).lef: $(BUILD)/views.inputs
+	$(call run_stage,views_slow,CORNER=slow THREADS=$(LAYOUT_THREADS) $(LAYOUT) flow/views.tcl)
+	$(call run_stage,views_fast,CORNER=fast THREADS=$(LAYOUT_THREADS) $(LAYOUT) flow/views.tcl)

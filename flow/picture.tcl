@@ -6,7 +6,8 @@ foreach vt {R L SL} {
 foreach memory {fakeram_256x128 fakeram_256x64 fakeram7_128x64} {
     read_lef $platform/lef/$memory.lef
 }
-read_def $::env(RESULTS_DIR)/place.def
+set stage $::env(STAGE)
+read_def $::env(RESULTS_DIR)/$stage.def
 
 file mkdir $::env(RESULTS_DIR)/images
 # Cells and macros only: the supply grid and the M7 bands would hide them.
@@ -14,4 +15,4 @@ save_image -resolution 0.25 \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {Blockages/Routing false} \
-    $::env(RESULTS_DIR)/images/place.png
+    $::env(RESULTS_DIR)/images/$stage.png

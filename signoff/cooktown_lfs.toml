@@ -7,6 +7,13 @@ synth = "build/cooktown_lfs/synth.v"
 def = "build/cooktown_lfs/final.def"
 gds = "build/cooktown_lfs/final.gds"
 
+# Feed points stand where the top level's bumps land on our M9 straps:
+# every other strap of each net, 75 um apart across the block and 60 um
+# along it.
+[power]
+sources.VDD = [["M9", 14.84, 25.0], ["M9", 14.84, 85.0], ["M9", 14.84, 145.0], ["M9", 90.134, 25.0], ["M9", 90.134, 85.0], ["M9", 90.134, 145.0], ["M9", 165.428, 25.0], ["M9", 165.428, 85.0], ["M9", 165.428, 145.0], ["M9", 240.722, 25.0], ["M9", 240.722, 85.0], ["M9", 240.722, 145.0]]
+sources.VSS = [["M9", 49.287, 25.0], ["M9", 49.287, 85.0], ["M9", 49.287, 145.0], ["M9", 124.581, 25.0], ["M9", 124.581, 85.0], ["M9", 124.581, 145.0], ["M9", 199.875, 25.0], ["M9", 199.875, 85.0], ["M9", 199.875, 145.0]]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

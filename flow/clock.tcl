@@ -1,0 +1,280 @@
+source flow/corners.tcl
+read_db $::env(RESULTS_DIR)/place.odb
+source flow/design.tcl
+read_sdc constraints/func.sdc
+
+# Settings of the layout tool's own, kept apart with the tool.
+if {[info exists ::env(LAYOUT_SETTINGS)]} {
+    source $::env(LAYOUT_SETTINGS)
+}
+
+set block [ord::get_db_block]
+set reports $::env(REPORTS_DIR)
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# CLOCK GATES
+# A gate with hundreds of registers sits high in its tree, up to 190 ps
+# ahead of them, and its enable loses that time. Each gate is split into
+# copies for groups of at most 32 registers by place, and every copy
+# stands in the middle of its group, so that it sits near the leaves.
+set group_size 32
+
+proc split_group {pins} {
+    global group_size
+    if {[llength $pins] <= $group_size} {
+        return [list $pins]
+    }
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+        lassign [[$pin getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+    set sorted [lsort -integer -index 1 [lmap pin $pins {
+        list $pin [lindex [[$pin getInst] getLocation] $axis]
+    }]]
+    set half [expr {[llength $sorted] / 2}]
+    concat [split_group [lmap item [lrange $sorted 0 [expr {$half - 1}]] { lindex $item 0 }]] \
+        [split_group [lmap item [lrange $sorted $half end] { lindex $item 0 }]]
+}
+
+proc centre {pins} {
+    set x 0
+    set y 0
+    foreach pin $pins {
+        lassign [[$pin getInst] getLocation] pin_x pin_y
+        incr x $pin_x
+        incr y $pin_y
+    }
+    list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
+}
+
+set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_R]
+set gates [lsearch -all -inline -glob [lmap inst [$block getInsts] {
+    expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : ""}
+}] ?*]
+set copies 0
+set copy_groups {}
+set gate_copies {}
+foreach gate $gates {
+    set output [[$gate findITerm GCLK] getNet]
+    set sinks [lsearch -all -inline -not -exact [lmap pin [$output getITerms] {
+        expr {[$pin isInputSignal] ? $pin : ""}
+    }] {}]
+    if {[llength $sinks] == 0} continue
+    $gate swapMaster $gate_master
+    set groups [split_group $sinks]
+    $gate setLocation {*}[centre [lindex $groups 0]]
+    set index 0
+    foreach group [lrange $groups 1 end] {
+        set name [$gate getName]_copy_[incr index]
+        set copy [odb::dbInst_create $block $gate_master $name]
+        foreach pin {CLK ENA SE} {
+            [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block ${name}_gclk]
+        [$copy findITerm GCLK] connect $net
+        foreach sink $group {
+            $sink disconnect
+            $sink connect $net
+        }
+        $copy setLocation {*}[centre $group]
+        $copy setPlacementStatus PLACED
+        lappend gate_copies $copy
+        incr copies
+    }
+    if {$index > 0} {
+        lappend copy_groups $gate_copies
+    }
+    set gate_copies {}
+}
+global_connect
+puts "Clock gates: [llength $gates], copies added $copies"
+
+# The copies' scan enables would overload the leaf of the scan enable tree
+# that fed the gate, and no repair sees it, since scan_en is held constant
+# in both modes. The copies of each gate get a buffer of their own.
+set count 0
+foreach group $copy_groups {
+    set pins [lmap copy $group { $copy findITerm SE }]
+    lassign [centre $pins] x y
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R \
+        -load_pins [lmap copy $group { get_pins [$copy getName]/SE }] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name scan_enable_gate_$count -net_name scan_enable_gate_net_$count
+    incr count
+}
+detailed_placement
+
+# SRAM CLOCK PINS
+# The tree builder would give the SRAMs a tree of their own, clocked well
+# ahead of the registers. Their clock pins leave the net for the build and
+# join the nearest leaf of the register tree afterwards.
+set memory_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm clk]
+    lappend memory_pins [list $pin [$pin getNet]]
+    $pin disconnect
+}
+
+# TREE
+# Clock wires are estimated on M5, where the tree is routed, and not with
+# the platform's mean value, which is nearly three times as resistive.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis \
+    -root_buf BUFx24_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -max_skew 30 \
+    -max_slew 50
+
+# The parent must reach the clock port through buffers alone, never
+# through a clock gate.
+proc ungated {net root} {
+    while {$net ne $root} {
+        set driver ""
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set driver [$pin getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 1
+}
+
+# Each SRAM gets a leaf buffer of its own beside its clock pin, fed by the
+# parent of the nearest register leaf, so that it is clocked as that
+# leaf's registers are.
+set count 0
+foreach entry $memory_pins {
+    lassign $entry pin root
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set parent ""
+    set best_distance 0
+    foreach inst [$block getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        set sinks 0
+        foreach load [$net getITerms] {
+            incr sinks [string match SDFH* [[[$load getInst] getMaster] getName]]
+        }
+        if {$sinks == 0} continue
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$parent ne "" && $distance >= $best_distance} continue
+        set input [[$inst findITerm A] getNet]
+        if {![ungated $input $root]} continue
+        set parent $input
+        set best_distance $distance
+    }
+    $pin connect $parent
+    set memory [[$pin getInst] getName]
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [get_pins $memory/clk] \
+        -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
+        -buffer_name clkmem_$count -net_name clkmem_net_$count
+    puts [format "SRAM %s clock from %s, leaf %.1f um away" $memory [$parent getName] \
+        [ord::dbu_to_microns $best_distance]]
+    incr count
+}
+
+# BALANCE
+# The AXI4-Lite tree is far smaller than the core tree, and both clocks
+# arrive in phase at the pins, so buffers at its root bring it to the core
+# tree's mean latency.
+proc mean_latency {clock} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    expr {$total / $count}
+}
+
+estimate_parasitics -placement
+set core_latency [mean_latency clk]
+lassign [[[ord::get_db_block] findBTerm axil_clk] getFirstPinLocation] found port_x port_y
+set location [list [ord::dbu_to_microns $port_x] [expr {[ord::dbu_to_microns $port_y] + 3.0}]]
+set count 0
+while {$count < 20 && [mean_latency axil_clk] < $core_latency - 10.0} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects [get_ports axil_clk]] \
+        -location $location -buffer_name clkaxil_$count -net_name clkaxil_net_$count
+    estimate_parasitics -placement
+    incr count
+}
+puts [format "Mean latency: clk %.1f ps, axil_clk %.1f ps after %d root buffers" \
+    $core_latency [mean_latency axil_clk] $count]
+
+# An SRAM whose buffer is fed too late, far from its leaf, is fed one level
+# higher up the tree.
+foreach entry $memory_pins {
+    lassign $entry pin root
+    set memory [[$pin getInst] getName]
+    foreach other [[$pin getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+            set buffer [$other getInst]
+        }
+    }
+    while {[get_property [get_pins $memory/clk] arrival_max_rise] > $core_latency + 15.0} {
+        set input [$buffer findITerm A]
+        set driver ""
+        foreach other [[$input getNet] getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+        set higher [[$driver findITerm A] getNet]
+        if {![ungated $higher $root] || $higher eq $root} break
+        $input disconnect
+        $input connect $higher
+        estimate_parasitics -placement
+    }
+    puts [format "SRAM %s clock arrives at %.1f ps" $memory [get_property [get_pins $memory/clk] arrival_max_rise]]
+}
+detailed_placement
+
+# TIMING REPAIR
+# Port budgets count from the registers' mean clock arrival, which exists
+# only now, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+estimate_parasitics -placement
+report_clock_skew -digits 1
+with_scan_enable_free { repair_design }
+repair_timing -setup
+repair_timing -hold -hold_margin 10
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_design_area
+report_clock_skew -digits 1
+report_clock_skew -digits 1 > $reports/clock_skew.txt
+report_clock_latency -digits 1 > $reports/clock_latency.txt
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded \
+    -fields {slew capacitance fanout} -digits 1 > $reports/clock_setup_paths.txt
+report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded \
+    -fields {slew capacitance fanout} -digits 1 > $reports/clock_hold_paths.txt
+with_scan_enable_free { report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/clock_drv.txt }
+
+global_connect
+write_db $::env(RESULTS_DIR)/clock.odb
+write_def $::env(RESULTS_DIR)/clock.def

@@ -1,0 +1,89 @@
+source flow/corners.tcl
+read_db $::env(RESULTS_DIR)/route.odb
+source flow/design.tcl
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+
+if {[info exists ::env(LAYOUT_SETTINGS)]} {
+    source $::env(LAYOUT_SETTINGS)
+}
+
+set block [ord::get_db_block]
+set reports $::env(REPORTS_DIR)
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# ROUTED TIMING
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(RESULTS_DIR)/eco_start.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/eco_start.spef
+}
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+
+# REPAIR
+# Fillers leave the rows for the repair and come back after it. Only nets
+# whose cells changed or moved lose their wires, and the router takes up
+# from what is left.
+set placed {}
+foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
+}
+remove_fillers
+global_route -start_incremental
+with_scan_enable_free { repair_design }
+repair_timing -setup
+repair_timing -hold -hold_margin 10
+detailed_placement
+
+set touched 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name] && [dict get $placed $name] eq [list [$inst getMaster] {*}[$inst getLocation]]} continue
+    foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr touched
+        }
+    }
+}
+puts "ECO: wires of $touched nets taken up"
+global_route -end_incremental
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+
+# FILL
+set fillers {}
+foreach vt {R L SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fillers ${cell}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+write_db $::env(RESULTS_DIR)/eco.odb
+write_def $::env(RESULTS_DIR)/eco.def
+
+# PARASITICS AND TIMING
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(RESULTS_DIR)/eco.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/eco.spef
+}
+report_design_area
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded \
+    -fields {slew capacitance fanout} -digits 1 > $reports/eco_setup_paths.txt
+report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded \
+    -fields {slew capacitance fanout} -digits 1 > $reports/eco_hold_paths.txt
+with_scan_enable_free { report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_drv.txt }

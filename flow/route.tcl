@@ -1,0 +1,77 @@
+source flow/corners.tcl
+read_db $::env(RESULTS_DIR)/clock.odb
+source flow/design.tcl
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+
+if {[info exists ::env(LAYOUT_SETTINGS)]} {
+    source $::env(LAYOUT_SETTINGS)
+}
+
+set block [ord::get_db_block]
+set reports $::env(REPORTS_DIR)
+
+# ROUTING LAYERS
+# Signals and clocks stay at or below M7, and our M7 wires keep out of the
+# reserved bands by the floorplan's obstructions. M8 and M9 carry only the
+# supply.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# GLOBAL ROUTE
+global_route -congestion_report_file $reports/route_congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# REPAIR ON GLOBAL ROUTES
+global_route -start_incremental
+with_scan_enable_free { repair_design }
+repair_timing -setup
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+
+# ASAP7's technology LEF states no antenna rules, so there is nothing for
+# repair_antennas to mend.
+
+# DETAILED ROUTE
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+
+# FILL
+# Rows take the filler of their own threshold implant.
+set fillers {}
+foreach vt {R L SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fillers ${cell}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+write_db $::env(RESULTS_DIR)/route.odb
+write_def $::env(RESULTS_DIR)/route.def
+
+# PARASITICS AND TIMING
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(RESULTS_DIR)/route.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/route.spef
+}
+report_design_area
+report_clock_skew -digits 1 > $reports/route_skew.txt
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded \
+    -fields {slew capacitance fanout} -digits 1 > $reports/route_setup_paths.txt
+report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded \
+    -fields {slew capacitance fanout} -digits 1 > $reports/route_hold_paths.txt
+with_scan_enable_free { report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_drv.txt }
