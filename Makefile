@@ -39,7 +39,7 @@ views: $(BUILD)/views/$(DESIGN).lef
 synth_inputs := $(RTL_FILES) constraints/func.sdc tools/synth.tcl
 synth_settings = NUM_LANES=$(NUM_LANES) SLVT_PRICE=$(SLVT_PRICE) $(SYNTHESIS_VERSION)
 
-floorplan_inputs := $(BUILD)/synth.v constraints/func.sdc flow/setup.tcl flow/design.tcl \
+floorplan_inputs := $(BUILD)/synth.v constraints/func.sdc flow/setup.tcl flow/design.tcl flow/outline.tcl \
 	flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/power.tcl flow/scan_swap.tcl
 floorplan_settings = $(LAYOUT_VERSION)
 

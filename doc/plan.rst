@@ -520,8 +520,30 @@ starting utilisation is 63% of all instance area, macros included:
   die this gives a core of 249.642 x 164.970 um and a die of
   253.962 x 169.290 um.
 
-The first estimate of 270 x 180 um assumed 15,000 um2 of cells. The
-outline is fixed at RTL freeze.
+The first estimate of 270 x 180 um assumed 15,000 um2 of cells.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen with the outline that 63% starting utilisation gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - die
+     - 253.962 x 169.290 um, 42,993 um2
+   * - core
+     - 249.642 x 164.970 um, 41,183 um2
+   * - starting utilisation
+     - 63.0% (25,961 um2 of instances, 14,767 um2 of them SRAMs)
+
+The floorplan reads the die from ``flow/outline.tcl`` and the floorplan
+check holds the layout to it, so a later netlist changes the utilisation
+and never the outline. From freeze on, an RTL change needs a reason from
+a sign-off report, a review finding or a failing test, given in its
+commit and in the run records.
 
 Macro placement:
 

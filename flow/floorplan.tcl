@@ -23,6 +23,13 @@ set core_height [expr {round($core_height / $row_height) * $row_height}]
 set core_width [expr {round((1.5 * ($core_height + 2 * $margin) - 2 * $margin) / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
+puts [format "Sized die %.3f x %.3f um" $die_width $die_height]
+
+# The outline is fixed from RTL freeze on, so a later netlist changes the
+# utilisation and not the die.
+source flow/outline.tcl
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
 set core_x $margin
 set core_y $margin
 
