@@ -19,13 +19,14 @@ SCAN_DEF ?= $(patsubst %.v,%.def,$(SCAN_NETLIST))
 LAYOUT_CHECK = CHECK_SDC=$(CHECK_SDC) $(LAYOUT)
 propagated = $(if $(filter %/place.odb,$(1)),0,1)
 
-.PHONY: checks check-floorplan check-slvt check-skew check-stall-broadcast check-scan-shift check-figures checks-selftest
+.PHONY: checks check-floorplan check-slvt check-skew check-stall-broadcast check-scan-shift check-route check-figures checks-selftest
 
 checks:
 	@status=0; \
-	for check in floorplan slvt skew stall-broadcast scan-shift figures; do \
+	for check in floorplan slvt skew stall-broadcast scan-shift route figures; do \
 	  $(MAKE) --no-print-directory check-$$check || status=1; \
 	done; \
+	$(MAKE) --no-print-directory sim-x || status=1; \
 	exit $$status
 
 check-floorplan:
@@ -63,7 +64,36 @@ check-stall-broadcast:
 $(CHECK_BUILD):
 	mkdir -p $@
 
-check-skew check-stall-broadcast check-scan-shift: | $(CHECK_BUILD)
+check-skew check-stall-broadcast check-scan-shift check-route: | $(CHECK_BUILD)
+
+# ROUTED LAYOUT
+# A router DRC count or a negative slack passes while signoff/pending has a
+# row for it, keyed route_drc, route_setup_slack or route_hold_slack. The
+# script leaves these out of its exit status, and the filter below fails on
+# any that stays unlisted.
+ROUTE_DB ?= $(BUILD)/final.odb
+ROUTE_SPEF ?= $(BUILD)/eco.spef
+ROUTE_SHIFT_SDC ?= constraints/shift.sdc
+ROUTE_LOG ?= $(CHECK_BUILD)/route.log
+PENDING_FILE ?= signoff/pending
+
+route_pending = awk -v pending=$(PENDING_FILE) ' \
+  BEGIN { while ((getline row < pending) > 0) { split(row, field); if (field[1] ~ /^route_(drc|setup_slack|hold_slack)$$/) listed[field[1]] = row } } \
+  /^CHECK / { key = $$2; sub(/_(func|shift)_ps$$/, "", key); shown = 1 } \
+  /^CHECK / && $$NF == "FAIL" && $$3 ~ /^-?[0-9.]+$$/ && key in listed { $$NF = "PASS"; print; print "  pending: " listed[key]; next } \
+  /^CHECK / && $$NF == "FAIL" { failed = 1 } \
+  /^CHECK / || (shown && /^  /) { print; next } \
+  { shown = 0 } \
+  END { exit failed }'
+
+check-route:
+	@echo "layout: $(ROUTE_DB), constraints: $(CHECK_SDC) $(ROUTE_SHIFT_SDC)"
+	@status=0; \
+	CHECK_DB=$(ROUTE_DB) CHECK_SPEF=$(ROUTE_SPEF) CHECK_SHIFT_SDC=$(ROUTE_SHIFT_SDC) CHECK_REPORTS=$(REPORTS_DIR) \
+	  $(LAYOUT_CHECK) scripts/route_checks.tcl > $(ROUTE_LOG) 2>&1 \
+	  || { status=1; grep -q '^CHECK .* FAIL$$' $(ROUTE_LOG) || tail -5 $(ROUTE_LOG); }; \
+	$(route_pending) $(ROUTE_LOG) || status=1; \
+	exit $$status
 
 # SCAN SHIFT
 # The kit models its cells in RVT only, so the LVT and SLVT cells are
@@ -107,6 +137,11 @@ expect_fail = if $(1) > $(SELFTEST)/$(2).log 2>&1; then echo "$(2): passed, but 
   elif grep -q '^CHECK $(3) .* FAIL$$' $(SELFTEST)/$(2).log; then echo "$(2): fails on $(3) as it must"; \
   else echo "$(2): failed, but not on $(3)"; tail -3 $(SELFTEST)/$(2).log; status=1; fi
 
+# The bench prints no CHECK lines, so its failure is known by its message.
+expect_bench_fail = if $(1) > $(SELFTEST)/$(2).log 2>&1; then echo "$(2): passed, but must fail"; status=1; \
+  elif grep -qF '$(3)' $(SELFTEST)/$(2).log; then echo "$(2): fails on '$(3)' as it must"; \
+  else echo "$(2): failed, but not on '$(3)'"; tail -3 $(SELFTEST)/$(2).log; status=1; fi
+
 FLOORPLAN_CHECK = $(CHECK_PYTHON) scripts/floorplan.py --floorplan-def $(FLOORPLAN_DEF)
 
 checks-selftest: $(SCAN_CELL_MODELS)
@@ -115,6 +150,10 @@ checks-selftest: $(SCAN_CELL_MODELS)
 	python3 tests/checks/cut_chain.py $(BUILD)/place.v $(SELFTEST)/chain_cut.v
 	CHECK_DB=$(SELFTEST_DB) BAD_DB=$(SELFTEST)/skewed.odb RESULTS_DIR=$(SELFTEST) $(LAYOUT) tests/checks/skewed_tree.tcl \
 	  > $(SELFTEST)/skewed_tree.log 2>&1
+	CHECK_DB=$(ROUTE_DB) UNPOWERED_DB=$(SELFTEST)/unpowered.odb UNROUTED_DB=$(SELFTEST)/unrouted.odb $(LAYOUT) tests/checks/broken_route.tcl \
+	  > $(SELFTEST)/broken_route.log 2>&1
+	$(MAKE) --no-print-directory $(SIM_RTL_LIST)
+	python3 tests/checks/unreset_output.py $(SIM_RTL_LIST) $(SELFTEST)/sim_x
 	@status=0; \
 	$(call expect_fail,$(FLOORPLAN_CHECK) --def $(SELFTEST)/aspect.def,aspect,die_aspect); \
 	$(call expect_fail,$(CHECK_PYTHON) scripts/floorplan.py --floorplan-def $(SELFTEST)/utilisation.def --def $(BUILD)/place.def,utilisation,utilisation_pct); \
@@ -131,4 +170,8 @@ checks-selftest: $(SCAN_CELL_MODELS)
 	$(call expect_fail,CHECK_CORNER=slow CHECK_DB=$(SELFTEST_DB) CHECK_PROPAGATED=1 CHECK_SDC=tests/checks/stall_multicycle.sdc $(LAYOUT) scripts/stall_broadcast.tcl,stall_exception,stall_broadcast_exceptions_slow); \
 	$(call expect_fail,CHECK_CORNER=slow CHECK_DB=$(SELFTEST_DB) CHECK_PROPAGATED=1 CHECK_SDC=tests/checks/stall_slow.sdc $(LAYOUT) scripts/stall_broadcast.tcl,stall_slack,stall_setup_slow_ps); \
 	$(call expect_fail,$(MAKE) --no-print-directory check-scan-shift SCAN_NETLIST=$(SELFTEST)/chain_cut.v SCAN_DEF=$(BUILD)/place.def,scan_shift,scan_shift_chains_intact); \
+	$(call expect_fail,$(MAKE) --no-print-directory check-route CHECK_SDC=tests/checks/unknown_port.sdc ROUTE_LOG=$(SELFTEST)/route_sdc.run.log,route_sdc,sdc_warnings_func); \
+	$(call expect_fail,$(MAKE) --no-print-directory check-route ROUTE_DB=$(SELFTEST)/unrouted.odb ROUTE_LOG=$(SELFTEST)/route_wire.run.log,route_wire,unrouted_nets); \
+	$(call expect_fail,$(MAKE) --no-print-directory check-route ROUTE_DB=$(SELFTEST)/unpowered.odb ROUTE_LOG=$(SELFTEST)/route_supply.run.log,route_supply,supply_faults); \
+	$(call expect_bench_fail,$(MAKE) --no-print-directory sim-x SIM_BUILD=$(SELFTEST)/sim_x,sim_x,unknown ready or valid on a stream port); \
 	exit $$status
