@@ -134,3 +134,23 @@ $(BUILD)/final.gds: $(BUILD)/gds.inputs
 $(BUILD)/views/$(DESIGN).lef: $(BUILD)/views.inputs
 	$(call run_stage,views_slow,CORNER=slow THREADS=$(LAYOUT_THREADS) $(LAYOUT) flow/views.tcl)
 	$(call run_stage,views_fast,CORNER=fast THREADS=$(LAYOUT_THREADS) $(LAYOUT) flow/views.tcl)
+
+# CI
+# The steps run in order from an empty build, and the first failure stops
+# the run. Each step prints its label and its time.
+CI_FUNCTION_CHECKS := lock,design,bench,mutants,coverage
+
+define ci_step
+	@echo "CI $(1): $(2)"
+	@start=$$(date +%s); \
+	$(2) || { echo "CI $(1): FAIL after $$(( $$(date +%s) - start )) s"; exit 1; }; \
+	echo "CI $(1): done in $$(( $$(date +%s) - start )) s"
+endef
+
+.PHONY: ci
+ci:
+	$(call ci_step,1/5 function,signoff run signoff/$(DESIGN).toml --only $(CI_FUNCTION_CHECKS) --out build/so/ci-function)
+	$(call ci_step,2/5 layout,$(MAKE) --no-print-directory final)
+	$(call ci_step,3/5 early sign-off,signoff run signoff/$(DESIGN).toml --early $(BUILD)/place.def --out build/so/ci-early)
+	$(call ci_step,4/5 own checks,$(MAKE) --no-print-directory check-floorplan check-route check-scan-shift sim-x)
+	$(call ci_step,5/5 equivalence,$(MAKE) --no-print-directory equiv)
