@@ -7,12 +7,12 @@ synth = "build/cooktown_lfs/synth.v"
 def = "build/cooktown_lfs/final.def"
 gds = "build/cooktown_lfs/final.gds"
 
-# Feed points stand where the top level's bumps land on our M9 straps:
-# every other strap of each net, 75 um apart across the block and 60 um
-# along it.
+# Feed points stand where the top level's bumps land on our M9 straps.
+# Each rail has a bump every 75 um across the block and 60 um along it, and
+# a bump's 16 um pad joins every strap of its net beneath it.
 [power]
-sources.VDD = [["M9", 14.84, 25.0], ["M9", 14.84, 85.0], ["M9", 14.84, 145.0], ["M9", 90.134, 25.0], ["M9", 90.134, 85.0], ["M9", 90.134, 145.0], ["M9", 165.428, 25.0], ["M9", 165.428, 85.0], ["M9", 165.428, 145.0], ["M9", 240.722, 25.0], ["M9", 240.722, 85.0], ["M9", 240.722, 145.0]]
-sources.VSS = [["M9", 49.287, 25.0], ["M9", 49.287, 85.0], ["M9", 49.287, 145.0], ["M9", 124.581, 25.0], ["M9", 124.581, 85.0], ["M9", 124.581, 145.0], ["M9", 199.875, 25.0], ["M9", 199.875, 85.0], ["M9", 199.875, 145.0]]
+sources.VDD = [["M9", 10.81, 25.0], ["M9", 16.21, 25.0], ["M9", 21.61, 25.0], ["M9", 86.41, 25.0], ["M9", 91.81, 25.0], ["M9", 97.21, 25.0], ["M9", 162.01, 25.0], ["M9", 167.41, 25.0], ["M9", 237.61, 25.0], ["M9", 243.01, 25.0], ["M9", 10.81, 85.0], ["M9", 16.21, 85.0], ["M9", 21.61, 85.0], ["M9", 86.41, 85.0], ["M9", 91.81, 85.0], ["M9", 97.21, 85.0], ["M9", 162.01, 85.0], ["M9", 167.41, 85.0], ["M9", 237.61, 85.0], ["M9", 243.01, 85.0], ["M9", 10.81, 145.0], ["M9", 16.21, 145.0], ["M9", 21.61, 145.0], ["M9", 86.41, 145.0], ["M9", 91.81, 145.0], ["M9", 97.21, 145.0], ["M9", 162.01, 145.0], ["M9", 167.41, 145.0], ["M9", 237.61, 145.0], ["M9", 243.01, 145.0]]
+sources.VSS = [["M9", 45.91, 25.0], ["M9", 51.31, 25.0], ["M9", 121.51, 25.0], ["M9", 126.91, 25.0], ["M9", 197.11, 25.0], ["M9", 202.51, 25.0], ["M9", 45.91, 85.0], ["M9", 51.31, 85.0], ["M9", 121.51, 85.0], ["M9", 126.91, 85.0], ["M9", 197.11, 85.0], ["M9", 202.51, 85.0], ["M9", 45.91, 145.0], ["M9", 51.31, 145.0], ["M9", 121.51, 145.0], ["M9", 126.91, 145.0], ["M9", 197.11, 145.0], ["M9", 202.51, 145.0]]
 
 [[mode]]
 name = "func"
