@@ -2,10 +2,13 @@ include = "signoff/cooktown_lfs.limits.toml"
 design = "design.json"
 related_clocks = [["clk", "axil_clk"]]
 
+[vars]
+build = "build/cooktown_lfs"
+
 [files]
-synth = "build/cooktown_lfs/synth.v"
-def = "build/cooktown_lfs/final.def"
-gds = "build/cooktown_lfs/final.gds"
+synth = "$build/synth.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
 
 # Feed points stand where the top level's bumps land on our M9 straps.
 # Each rail has a bump every 75 um across the block and 60 um along it, and
@@ -31,6 +34,27 @@ name = "fakeram_256x64"
 [[macro]]
 name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
+
+# PORTS TIED BY THE INTERFACE
+[[allow]]
+what = "constant_output"
+names = ["m_out_tdata[24*]", "m_out_tdata[25*]"]
+reason = "the top 16 bits of every output beat are zero by the interface"
+
+[[allow]]
+what = "constant_output"
+names = ["m_out_tuser[12]", "m_out_tuser[13]", "m_out_tuser[14]", "m_out_tuser[15]", "m_out_tuser[28]", "m_out_tuser[29]", "m_out_tuser[30]", "m_out_tuser[31]"]
+reason = "block column and row are 16-bit fields, but the frame size registers hold 12 bits, so their top four bits are always zero"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp"]
+reason = "every AXI4-Lite response is OKAY; unmapped addresses read zero and ignore writes"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
+reason = "no writable register field lies in bits 15:12 or 31:28"
 
 [[crossing]]
 scheme = "reset"
