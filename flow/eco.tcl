@@ -57,6 +57,55 @@ puts "ECO: wires of $touched nets taken up"
 global_route -end_incremental
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 
+# THRESHOLD RECOVERY
+# Repair after the clock tree takes SLVT wherever it gains, and leaves the
+# SLVT share near its 28% limit. The SLVT cells with the most slack go back
+# to LVT, in steps of 250, until the share is 26% or the worst setup slack
+# would fall under 10 ps. LVT and SLVT cells have the same footprint and
+# pins, so the routes stay as they are.
+proc slvt_cells {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE" || ![string match *_ASAP7_75t_SL [$master getName]]} continue
+        set low [[ord::get_db] findMaster [string map {_75t_SL _75t_L} [$master getName]]]
+        if {$low eq "NULL"} continue
+        set slack 1e9
+        foreach pin [$inst getITerms] {
+            if {![$pin isOutputSignal]} continue
+            set pin_slack [get_property [get_pins [$inst getName]/[[$pin getMTerm] getName]] slack_max]
+            if {$pin_slack ne "INF" && $pin_slack < $slack} {
+                set slack $pin_slack
+            }
+        }
+        lappend found [list $inst $master $low $slack]
+    }
+    return [lsort -real -decreasing -index 3 $found]
+}
+
+set core_cells 0
+foreach inst [$block getInsts] {
+    incr core_cells [expr {[[$inst getMaster] getType] eq "CORE"}]
+}
+set recovered 0
+while {1} {
+    set candidates [slvt_cells]
+    if {[llength $candidates] <= 0.26 * $core_cells} break
+    set step [lrange $candidates 0 249]
+    foreach entry $step {
+        [lindex $entry 0] swapMaster [lindex $entry 2]
+    }
+    if {[sta::worst_slack -max] < 10.0} {
+        foreach entry $step {
+            [lindex $entry 0] swapMaster [lindex $entry 1]
+        }
+        break
+    }
+    incr recovered [llength $step]
+}
+puts [format "Threshold recovery: %d cells to LVT, SLVT %d of %d cells" \
+    $recovered [llength [slvt_cells]] $core_cells]
+
 # FILL
 set fillers {}
 foreach vt {R L SL} {

@@ -35,8 +35,14 @@ def main():
             if component.master.endswith("_SL"):
                 slvt += 1
         share = 100.0 * slvt / cells if cells else 100.0
-        report.check(f"slvt_{name}_pct", f"{share:.2f}", args.limit, cells > 0 and share <= args.limit)
-        report.note(f"{os.path.basename(path)}: {slvt} SLVT of {cells} cells")
+
+        # The limit holds for the final layout. The ECO stage gives SLVT cells
+        # with slack back to LVT, so the stages before it are only shown.
+        if name == "final":
+            report.check(f"slvt_{name}_pct", f"{share:.2f}", args.limit, cells > 0 and share <= args.limit)
+            report.note(f"{os.path.basename(path)}: {slvt} SLVT of {cells} cells")
+        else:
+            report.note(f"{name} ({os.path.basename(path)}): {share:.2f}%, {slvt} SLVT of {cells} cells, not judged")
     return 1 if report.failed else 0
 
 
