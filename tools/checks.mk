@@ -165,7 +165,7 @@ checks-selftest: $(SCAN_CELL_MODELS)
 	$(call expect_fail,$(FLOORPLAN_CHECK) --def $(SELFTEST)/m7_band.def,m7_band,m7_band_widest_um); \
 	$(call expect_fail,$(FLOORPLAN_CHECK) --def $(SELFTEST)/m7_wire.def,m7_wire,m7_band_metal_pieces); \
 	$(call expect_fail,$(FLOORPLAN_CHECK) --def $(SELFTEST)/chain_cut.def,chain_cut,scan_chains); \
-	$(call expect_fail,$(CHECK_PYTHON) scripts/slvt.py place=$(SELFTEST)/slvt.def,slvt,slvt_place_pct); \
+	$(call expect_fail,$(CHECK_PYTHON) scripts/slvt.py final=$(SELFTEST)/slvt.def,slvt,slvt_final_pct); \
 	$(call expect_fail,CHECK_CORNER=slow CHECK_DB=$(SELFTEST)/skewed.odb CHECK_PROPAGATED=1 $(LAYOUT_CHECK) scripts/skew.tcl,skew,clk_skew_slow_ps); \
 	$(call expect_fail,CHECK_CORNER=slow CHECK_DB=$(SELFTEST_DB) CHECK_PROPAGATED=1 CHECK_SDC=tests/checks/stall_multicycle.sdc $(LAYOUT) scripts/stall_broadcast.tcl,stall_exception,stall_broadcast_exceptions_slow); \
 	$(call expect_fail,CHECK_CORNER=slow CHECK_DB=$(SELFTEST_DB) CHECK_PROPAGATED=1 CHECK_SDC=tests/checks/stall_slow.sdc $(LAYOUT) scripts/stall_broadcast.tcl,stall_slack,stall_setup_slow_ps); \
