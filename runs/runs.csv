@@ -4,3 +4,10 @@ synthesis-trial-3,synthesis,-64,,,,,232570,52481,NUM_LANES=3 first RTL; slack is
 synthesis-trial-4,synthesis,-69,,,,,304863,65106,NUM_LANES=4 first RTL; slack is the synthesis estimate
 synthesis-1,synthesis,-95,,,,,71162,25642,NUM_LANES=1 reduced lane; 18535 registers; slack is the synthesis estimate
 place-1,placement,-13.9,-126.4,,0.0996,,78839,28105,NUM_LANES=1; ideal clocks; SLVT 21.7%; band store as one north row; hold and DRC not run
+route-1 clock tree,clock tree,+1.3,0,+9.1,,,,29569,router's estimate; 646 clock gate copies; 4203 hold buffers
+route-1 global route,global route,+7.2,0,+10.1,0,,,29723,7 gcell edges over the adjusted capacity with free tracks
+route-1 detailed route,detailed route,+11.4,0,+8.0,,0,,29927,router's extraction
+route-1 ECO,ECO route,+11.4,0,+11.8,,0,95885,30107,router's extraction; SLVT 26.3%
+signoff-1,whole sign-off,+15.0,0,+11.5,,0,95885,30107,SIGNOFF FAIL: structure (tied ports not listed) and IR drop 11.5% VDD and 10.2% VSS; timing and DRC passed
+ir-grid-1,IR check only,,,,,,99058,30573,new supply grid above M6: IR 2.04% VDD and 2.39% VSS; SLVT 28.1% before threshold recovery
+route-2 ECO,ECO route,+31.5,0,+11.5,,0,99058,30573,new supply grid; 2250 SLVT cells back to LVT; SLVT 25.8%
