@@ -591,15 +591,24 @@ bands free of our metal.
 Power grid
 ~~~~~~~~~~
 
-* Rails on M1 and M2 along the cell rows.
-* Straps on M8 and M9 over the whole core.
-* Via stacks from M2 to M8 only outside the M7 bands, since a stack needs
-  M7.
+* Rails on M1 and M2 along the cell rows, and a mesh of M5 and M6 straps
+  at a 5.4 um pitch over the whole core.
+* M8 and M9 straps of 1.6 um at a 5.4 um pitch for each net, which cover
+  about 60% of both layers. The block draws about 3 W/mm2, and M8 and M9
+  have about 0.4 ohm a square, so sparser straps dropped 11% (run
+  signoff-1).
+* M7 straps only in the seven gaps between the reserved M7 bands, five
+  pairs of 0.544 um in each gap, so every stack from M9 to M6 lies outside
+  the bands.
 * Under each band, horizontal M6 straps carry the supply across from the
   stacks on both sides. No point under a band is more than 7.5 um from a
   stack.
 * Over the SRAMs, vertical M5 straps reach the macros' M4 supply pins and
   join the M6 straps.
+
+The top level is assumed to feed each rail from bumps 75 um apart across
+the block and 60 um along it, with a 16 um pad that joins every M9 strap
+of its net beneath it. These are the feed points of the IR analysis.
 
 Static IR drop must stay within 2.5% of the supply on each rail (17.5 mV
 at 0.7 V) under the sustained workload, with the activity of the
@@ -614,7 +623,10 @@ Threshold voltages
 
 SLVT cells must be at most 28% of the cells, for the decoder's leakage
 budget. RVT and LVT are unrestricted. Synthesis maps to RVT and LVT, and
-SLVT comes in only through timing repair.
+SLVT comes in only through timing repair. Repair after the clock tree
+takes the share to about 29%, so the ECO stage gives the SLVT cells with
+the most slack back to LVT, in steps of 250, until the share is 26% or the
+worst setup slack would fall under 10 ps.
 
 Verification
 ------------
@@ -704,23 +716,20 @@ and each fails on a miss:
      - the latency run's figure, 128 cycles
 
 CI also holds the placed design and the flow's settings to the floorplan
-and scan targets above. Which tool runs each step is listed in
-``tools/README.rst``.
+and scan targets above. Which tool runs each step is listed in the tool
+notes (Tools, section Steps) in ``tools/``.
 
 Status
 ------
 
-Measured results are recorded in ``runs/`` and summarised in
-``runs/runs.csv``. At one lane the design is synthesised and placed
-(run place-1), with a worst setup slack of -13.9 ps at SS under ideal
-clocks. The clock tree, routing, hold, IR drop and the separate report
-of the stall and broadcast paths have not been run yet. Two points are
-open:
+The RTL is frozen (see RTL freeze). The one-lane design is routed to GDS
+with its hand-off views, and the whole sign-off and the project's own
+checks have run on it (runs route-1, signoff-1 and signoff-2, with the
+figures in the run table). Two points stay open:
 
 * One lane falls short of the seventh-of-a-row budget when the
   horizontal seam is held until the upper tiles' row completes (see
   Throughput and capacity).
-* The worst setup paths, in the chroma deblocking and CDEF pixel units,
-  must be closed after clock tree synthesis.
-
-Which tool runs each step is listed in ``tools/README.rst``.
+* The size limit in the locked sign-off limits is 160,000 cells, twice
+  the specification's 80,000. The design is held to the specification's
+  size.
