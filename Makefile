@@ -20,8 +20,9 @@ export SDC_FILE := constraints/func.sdc
 
 include tools/*.mk
 
-.DEFAULT_GOAL := place
-.PHONY: synth floorplan place cts route eco final gds views FORCE
+.DEFAULT_GOAL := all
+.PHONY: all synth floorplan place cts route eco final gds views signoff doc-images FORCE
+all: final gds views
 synth: $(BUILD)/synth.v $(BUILD)/synth_units.v
 floorplan: $(BUILD)/floorplan.odb
 place: $(BUILD)/place.odb $(BUILD)/images/place.png
@@ -135,6 +136,20 @@ $(BUILD)/views/$(DESIGN).lef: $(BUILD)/views.inputs
 	$(call run_stage,views_slow,CORNER=slow THREADS=$(LAYOUT_THREADS) $(LAYOUT) flow/views.tcl)
 	$(call run_stage,views_fast,CORNER=fast THREADS=$(LAYOUT_THREADS) $(LAYOUT) flow/views.tcl)
 
+# SIGN-OFF
+# Everything from an empty build to the hand-off views, then the whole
+# sign-off and the project's own checks. The sign-off needs about 36 GB at
+# four cores.
+SIGNOFF_CORES ?= 4
+signoff: all
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) --out build/so/full
+	$(MAKE) --no-print-directory checks
+
+# PICTURE FOR THE README
+# Generated from the routed layout's picture; commit it with the figures.
+doc-images: $(BUILD)/images/final.png
+	convert $< -resize 540x -colors 128 doc/images/layout.png
+
 # CI
 # The steps run in order from an empty build, and the first failure stops
 # the run. Each step prints its label and its time.
@@ -149,8 +164,9 @@ endef
 
 .PHONY: ci
 ci:
-	$(call ci_step,1/5 function,signoff run signoff/$(DESIGN).toml --only $(CI_FUNCTION_CHECKS) --out build/so/ci-function)
-	$(call ci_step,2/5 layout,$(MAKE) --no-print-directory final)
-	$(call ci_step,3/5 early sign-off,signoff run signoff/$(DESIGN).toml --early $(BUILD)/place.def --out build/so/ci-early)
-	$(call ci_step,4/5 own checks,$(MAKE) --no-print-directory check-floorplan check-route check-scan-shift sim-x)
-	$(call ci_step,5/5 equivalence,$(MAKE) --no-print-directory equiv)
+	$(call ci_step,1/6 function,signoff run signoff/$(DESIGN).toml --only $(CI_FUNCTION_CHECKS) --out build/so/ci-function)
+	$(call ci_step,2/6 layout,$(MAKE) --no-print-directory final)
+	$(call ci_step,3/6 early sign-off,signoff run signoff/$(DESIGN).toml --early $(BUILD)/place.def --out build/so/ci-early)
+	$(call ci_step,4/6 own checks,$(MAKE) --no-print-directory check-floorplan check-route check-scan-shift sim-x)
+	$(call ci_step,5/6 equivalence,$(MAKE) --no-print-directory equiv)
+	$(call ci_step,6/6 self-tests,$(MAKE) --no-print-directory checks-selftest equiv-selftest)
