@@ -62,6 +62,14 @@ repair alone. Repair still placed one cell per endpoint, mostly the
 smallest, and the count fell by only 360 cells, so the change was not
 kept.
 
+A later trial on the final flow (run route-2) lowered the hold margin of
+every repair from 10 ps to 4 ps. Each stage still inserted thousands of
+hold buffers (3,803 after the tree, 2,264 on global routes and 1,080 in
+the ECO, against 4,122, 2,643 and 2,401 at 10 ps), and the layout ended
+at 96,108 cells against 99,058, with setup slack down from +31.5 ps to
++15.5 ps and hold at +9.5 ps (the router's figures). Three percent of the
+cells did not justify a new sign-off run, so the margin stays at 10 ps.
+
 Results
 -------
 
