@@ -13,3 +13,4 @@ ir-grid-1,IR check only,,,,,,99058,30573,new supply grid above M6: IR 2.04% VDD 
 route-2 ECO,ECO route,+31.5,0,+11.5,,0,99058,30573,new supply grid; 2250 SLVT cells back to LVT; SLVT 25.8%
 signoff-2,whole sign-off,+36.6,0,+11.2,,0,99220,30573,SIGNOFF PASS; IR 2.04% VDD and 2.39% VSS; skew 29.9 ps; DRC on 89 of 442 windows
 hold-margin-4,ECO route,+15.5,0,+9.5,,0,96108,,trial: hold margin 4 ps in place of 10 ps; 2950 fewer cells; not kept
+drc-seeds,DRC only,,,,,0,99220,,DRC on three more window draws (--seed 2 3 4): all pass

@@ -49,8 +49,10 @@ What the run leaves out or estimates, from its notes:
 
 * The SRAMs have typical timing views only, so paths that touch them are
   estimates at SS and FF.
-* The DRC deck ran on 89 of the die's 442 windows. Another ``--seed``
-  draws others.
+* The DRC deck ran on 89 of the die's 442 windows. Three further DRC
+  runs on the same layout with ``--seed`` 2, 3 and 4 drew other windows
+  and passed as well (0 markers, 941 to 1,011 s each). Draws can overlap,
+  so the share of windows checked is not known.
 * The RTL comparison is not a full proof: 1,053 of 57,552 compare points
   rest on 20,000 random cycles. The project's own two-step equivalence
   proof covers the whole netlist.
