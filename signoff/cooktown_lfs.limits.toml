@@ -58,3 +58,11 @@ max = 32
 [[goal]]
 figure = "bench_block_latency_cycles"
 max = 128
+
+[[goal]]
+figure = "bench_block_cycles_per_job"
+max = 16
+
+[[goal]]
+figure = "die_area_um2"
+max = 42993.3
