@@ -47,7 +47,9 @@ set_keep_registers
 set_design_rules -same_polarity
 
 if {$units_run} {
-    set_keep_hierarchy {lfs_ingest lfs_band_store lfs_scheduler lfs_param_bcast lfs_lane lfs_packer lfs_regs lfs_reset_sync}
+    set_keep_hierarchy {lfs_ingest lfs_band_store lfs_scheduler lfs_param_bcast lfs_lane lfs_packer lfs_regs lfs_reset_sync
+        lfs_lane_load lfs_lane_ctrl lfs_lane_luma lfs_lane_chroma lfs_lane_cdef lfs_cdef_dir lfs_cdef_pixel
+        lfs_dbf_filter lfs_lane_taps}
 }
 
 # DESIGN
@@ -77,11 +79,19 @@ write_netlist -flat -paths $results/synth_units.v
 
 # CELLS PER UNIT
 # The netlist's instance names begin with their unit's path: the lanes
-# count apart, and cells of the top level count as top.
+# count apart, each lane's parts (load, control, luma, chroma, CDEF, and
+# inside them each filter unit, the direction search, the tap selects and
+# each pixel unit) count apart as well, and
+# cells of the top level count as top. Kept apart, the units lose the
+# optimisation across their edges, so their sum is a little above the flat
+# build's count.
 set netlist [open $results/synth_units.v]
 while {[gets $netlist line] >= 0} {
     if {![regexp {^\s+(\w+_ASAP7_75t_\w+|fakeram\w+)\s+\\?(\S+)\s+\(} $line -> cell name]} continue
-    if {![regexp {^(g_lane\[\d+\]\.u_lane|u_\w+)\.} $name -> unit]} {
+    if {[regexp {^(g_lane\[\d+\]\.u_lane\.u_\w+\.\S*?u_(unit|dir|taps|pixel))\.} $name -> unit]} {
+    } elseif {[regexp {^(g_lane\[\d+\]\.u_lane\.u_(load|ctrl|luma|chroma|cdef))\.} $name -> unit]} {
+    } elseif {[regexp {^(g_lane\[\d+\]\.u_lane|u_\w+)\.} $name -> unit]} {
+    } else {
         set unit top
     }
     if {![info exists cells($unit)]} {
