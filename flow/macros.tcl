@@ -64,42 +64,23 @@ foreach inst [$block getInsts] {
 }
 
 # DEBLOCK STORES
-# A single lane fills the core under the band store and puts its two
-# facing pairs side by side against the south edge, in the east half of
-# the core. With two lanes, each stripe keeps one facing pair against its own
-# core edge.
+# The facing pairs stand side by side against the south edge, in the east
+# half of the core under the band store: both pairs of a single lane, or
+# the one pair of each lane with two lanes.
 set packer_width 14.0
 set store_channel 12.0
-set lane_count 0
-foreach inst [$block getInsts] {
-    if {[regexp {g_lane\[(\d+)\]} [unescaped $inst] -> lane] && $lane >= $lane_count} {
-        set lane_count [expr {$lane + 1}]
-    }
-}
 set lanes_west [expr {$core_x + 0.45 * $core_width}]
 set lanes_east [expr {$core_x + $core_width - $packer_width}]
 set store_x [expr {($lanes_west + $lanes_east - 2 * $macro_width - $store_channel) / 2}]
-set stripe_height [expr {$core_height / $lane_count}]
-set north_y [expr {floor(($core_y + $core_height - 42.0) / $macro_step_y) * $macro_step_y}]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
     regexp {g_lane\[(\d+)\].*u_dbs_(\d)} [unescaped $inst] -> lane store
-    set pair [expr {$store / 2}]
-    set x $store_x
-    if {$lane_count == 1} {
-        set y $core_y
-        set x [expr {$store_x + ($pair - 0.5) * (2 * $macro_width + $store_channel + 24.0)}]
-    } elseif {$lane == 0} {
-        set y $core_y
-    } elseif {$lane == $lane_count - 1} {
-        set y $north_y
-    } else {
-        set y [expr {$core_y + ($lane + 0.5) * $stripe_height - 21.0}]
-    }
+    set slot [expr {$lane + $store / 2}]
+    set x [expr {$store_x + ($slot - 0.5) * (2 * $macro_width + $store_channel + 24.0)}]
     if {$store % 2 == 0} {
-        place_memory $inst $x $y MY
+        place_memory $inst $x $core_y MY
     } else {
-        place_memory $inst [expr {$x + $macro_width + $store_channel}] $y R0
+        place_memory $inst [expr {$x + $macro_width + $store_channel}] $core_y R0
     }
 }
 
