@@ -241,6 +241,135 @@ foreach entry $memory_pins {
     }
     puts [format "SRAM %s clock arrives at %.1f ps" $memory [get_property [get_pins $memory/clk] arrival_max_rise]]
 }
+
+# SCAN ORDER BY CLOCK LEAF
+# Chain neighbours on different leaves of the tree see the skew between
+# them on a path with no logic, and were 4,000 of the hold buffers. Each
+# chain keeps its flops, but takes them leaf by leaf now that the leaves
+# are known: the leaves in the order in which the placed chain first met
+# them, and the flops of a leaf in the placed order.
+proc scan_source {iterm} {
+    set net [$iterm getNet]
+    while {1} {
+        if {[llength [$net getBTerms]] > 0} {
+            return [lindex [$net getBTerms] 0]
+        }
+        set driver ""
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set driver $pin
+            }
+        }
+        if {$driver eq ""} {
+            error "Scan pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no driver"
+        }
+        set inst [$driver getInst]
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            return $inst
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
+set next_flop {}
+set first_flop {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set source [scan_source [$inst findITerm SI]]
+    if {[string match *dbBTerm* $source]} {
+        dict set first_flop [$source getName] $inst
+    } else {
+        dict set next_flop $source $inst
+    }
+}
+
+set synchroniser_prefixes {}
+foreach inst [$block getInsts] {
+    if {[string match DFFASRHQN* [[$inst getMaster] getName]]} {
+        lappend synchroniser_prefixes [string range [$inst getName] 0 [string last . [$inst getName]]]
+    }
+}
+proc in_synchroniser {flop} {
+    global synchroniser_prefixes
+    foreach prefix $synchroniser_prefixes {
+        if {[string first $prefix [$flop getName]] == 0} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set links_before 0
+set links_after 0
+for {set number 0} {$number < 16} {incr number} {
+    set flop [dict get $first_flop "scan_in\[$number\]"]
+    set chain {}
+    while {$flop ne ""} {
+        lappend chain $flop
+        set flop [expr {[dict exists $next_flop $flop] ? [dict get $next_flop $flop] : ""}]
+    }
+
+    set leaves {}
+    set previous ""
+    foreach flop $chain {
+        set leaf [[[$flop findITerm CLK] getNet] getName]
+        dict lappend leaves $leaf $flop
+        incr links_before [expr {$previous ne "" && $leaf ne $previous}]
+        set previous $leaf
+    }
+    set order [concat {*}[dict values $leaves]]
+    if {[in_synchroniser [lindex $order 0]]} {
+        set order [lreplace $order 0 1 [lindex $order 1] [lindex $order 0]]
+    }
+    if {[in_synchroniser [lindex $order end]]} {
+        set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
+    }
+
+    # The port buffers stay: the chain starts on the net that the first
+    # flop had, and ends on the input of the buffer before scan_out.
+    set from [[[lindex $chain 0] findITerm SI] getNet]
+    set end_pin [$block findBTerm "scan_out\[$number\]"]
+    foreach pin [[$end_pin getNet] getITerms] {
+        if {[$pin isOutputSignal]} {
+            set end_pin [[$pin getInst] findITerm A]
+        }
+    }
+    set previous ""
+    foreach flop $order {
+        set pin [$flop findITerm SI]
+        $pin disconnect
+        $pin connect $from
+        set from [[$flop findITerm QN] getNet]
+        set leaf [[[$flop findITerm CLK] getNet] getName]
+        incr links_after [expr {$previous ne "" && $leaf ne $previous}]
+        set previous $leaf
+    }
+    $end_pin disconnect
+    $end_pin connect $from
+    puts [format "Scan chain %2d: %5d flops on %d leaves" $number [llength $order] [dict size $leaves]]
+}
+
+# Buffers that fed only the old links are left without loads.
+set removed 1
+set buffers_removed 0
+while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match BUF* $master] && ![string match INV* $master]} continue
+        set output [$inst findITerm Y]
+        set net [$output getNet]
+        if {$net ne "NULL" && ([llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1)} continue
+        if {[$net getSigType] eq "CLOCK"} continue
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} {
+            odb::dbNet_destroy $net
+        }
+        incr buffers_removed
+        set removed 1
+    }
+}
+puts "Scan links between leaves: $links_before before, $links_after after; $buffers_removed unloaded buffers removed"
 detailed_placement
 
 # TIMING REPAIR
