@@ -1332,6 +1332,7 @@ module cooktown_lfs_tb;
 
   // TESTS
   task automatic run_workload();
+    real job_cycles;
     real lane_cycles;
     start_streams(frame_count);
     wait_output_done();
@@ -1339,8 +1340,12 @@ module cooktown_lfs_tb;
     if (block_count < 2) begin
       fail("the workload has fewer than two blocks");
     end
-    lane_cycles = real'(last_tlast_cycle - first_tlast_cycle) * lanes / (2.0 * (block_count - 1));
+
+    // A stitch block is two jobs, its luma and its chroma.
+    job_cycles = real'(last_tlast_cycle - first_tlast_cycle) / (2.0 * (block_count - 1));
+    lane_cycles = job_cycles * lanes;
     $display("FIGURE lane_cycles_per_block %0.2f", lane_cycles);
+    $display("FIGURE block_cycles_per_job %0.2f", job_cycles);
     if (lane_cycles > LANE_CYCLES_LIMIT) begin
       fail($sformatf("lane_cycles_per_block %0.2f over %0.0f", lane_cycles, LANE_CYCLES_LIMIT));
     end
