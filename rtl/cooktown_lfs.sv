@@ -1,6 +1,7 @@
 // Cooktown-LFS loop filter stitcher.
 module cooktown_lfs #(
-  parameter int NUM_LANES = 1   // 1 or 2
+  parameter int NUM_LANES   = 1,   // 1 or 2
+  parameter int PIXEL_UNITS = 4    // CDEF pixel units a lane, 2 or 4
 ) (
   input  logic         clk,
   input  logic         axil_clk,
@@ -50,6 +51,15 @@ module cooktown_lfs #(
 
   // A lane number is at least one bit wide, also with one lane.
   localparam int LANE_BITS = NUM_LANES > 1 ? $clog2(NUM_LANES) : 1;
+
+  // LEGAL SIZES
+  if (NUM_LANES < 1 || NUM_LANES > 2) begin : g_bad_lanes
+    $error("NUM_LANES must be 1 or 2");
+  end
+
+  if (PIXEL_UNITS != 2 && PIXEL_UNITS != 4) begin : g_bad_pixel_units
+    $error("PIXEL_UNITS must be 2 or 4");
+  end
 
   // Chains are stitched in the layout.
   assign scan_out = 16'd0;
@@ -143,9 +153,8 @@ module cooktown_lfs #(
   logic [NUM_LANES-1:0]        rd_valid;
   logic [959:0]                rd_data;
   logic [NUM_LANES-1:0]        out_valid;
-  logic [NUM_LANES-1:0][6:0]   out_index0;
-  logic [NUM_LANES-1:0][6:0]   out_index1;
-  logic [NUM_LANES-1:0][19:0]  out_data;
+  logic [NUM_LANES-1:0][PIXEL_UNITS-1:0][6:0] out_index;
+  logic [NUM_LANES-1:0][PIXEL_UNITS-1:0][9:0] out_data;
   logic [NUM_LANES-1:0]        out_last;
 
   logic                        ingest_busy;
@@ -306,7 +315,8 @@ module cooktown_lfs #(
     lfs_lane #(
       .LANE        (k),
       .LANE_BITS   (LANE_BITS),
-      .STORE_PAIRS (2 / NUM_LANES)
+      .STORE_PAIRS (2 / NUM_LANES),
+      .PIXEL_UNITS (PIXEL_UNITS)
     ) u_lane (
       .clk             (clk),
       .rst             (rst),
@@ -329,8 +339,7 @@ module cooktown_lfs #(
       .rd_valid        (rd_valid[k]),
       .rd_data         (rd_data),
       .out_valid       (out_valid[k]),
-      .out_index0      (out_index0[k]),
-      .out_index1      (out_index1[k]),
+      .out_index       (out_index[k]),
       .out_data        (out_data[k]),
       .out_last        (out_last[k])
     );
@@ -338,16 +347,16 @@ module cooktown_lfs #(
 
   // PACKER
   lfs_packer #(
-    .NUM_LANES (NUM_LANES),
-    .LANE_BITS (LANE_BITS)
+    .NUM_LANES   (NUM_LANES),
+    .LANE_BITS   (LANE_BITS),
+    .PIXEL_UNITS (PIXEL_UNITS)
   ) u_packer (
     .clk            (clk),
     .rst            (rst),
     .scan_en        (scan_en),
     .port_open      (core_open),
     .out_valid      (out_valid),
-    .out_index0     (out_index0),
-    .out_index1     (out_index1),
+    .out_index      (out_index),
     .out_data       (out_data),
     .out_last       (out_last),
     .order_push     (issue_fire),

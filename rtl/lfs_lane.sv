@@ -4,7 +4,8 @@ module lfs_lane
 #(
   parameter int LANE        = 0,
   parameter int LANE_BITS   = 3,
-  parameter int STORE_PAIRS = 2     // deblock store pairs, 1 or 2
+  parameter int STORE_PAIRS = 2,    // deblock store pairs, 1 or 2
+  parameter int PIXEL_UNITS = 2     // CDEF pixel units, 2 or 4
 ) (
   input  logic                 clk,
   input  logic                 rst,
@@ -27,9 +28,8 @@ module lfs_lane
   input  logic                 rd_valid,
   input  logic [959:0]         rd_data,
   output logic                 out_valid,
-  output logic [6:0]           out_index0,
-  output logic [6:0]           out_index1,
-  output logic [19:0]          out_data,
+  output logic [PIXEL_UNITS-1:0][6:0] out_index,
+  output logic [PIXEL_UNITS-1:0][9:0] out_data,
   output logic                 out_last
 );
 
@@ -83,6 +83,7 @@ module lfs_lane
   logic [5:0]                hp_mode;
   logic                      hp_busy;
   logic                      hp_done;
+  logic                      record_done;
   logic                      hp_feed;
   logic                      hp_valid;
   logic [3:0]                hp_index;
@@ -97,7 +98,7 @@ module lfs_lane
   logic                      front_active;
   logic [11:0][9:0]          hp_column;
   logic                      chroma_shift;
-  logic [1:0][7:0][4:0][9:0] chroma_window;
+  logic [1:0][7:0][7:0][9:0] chroma_window;
 
   // LOAD
   logic                  load_busy;
@@ -165,7 +166,8 @@ module lfs_lane
   logic read_pair;
 
   lfs_lane_ctrl #(
-    .STORE_PAIRS (STORE_PAIRS)
+    .STORE_PAIRS (STORE_PAIRS),
+    .PIXEL_UNITS (PIXEL_UNITS)
   ) u_ctrl (
     .clk          (clk),
     .rst          (rst),
@@ -177,6 +179,7 @@ module lfs_lane
     .hp_mode      (hp_mode),
     .hp_busy      (hp_busy),
     .hp_done      (hp_done),
+    .record_done  (record_done),
     .hp_feed      (hp_feed),
     .hp_valid     (hp_valid),
     .hp_index     (hp_index),
@@ -240,7 +243,8 @@ module lfs_lane
   logic                              cdef_busy;
 
   lfs_lane_cdef #(
-    .STORE_PAIRS (STORE_PAIRS)
+    .STORE_PAIRS (STORE_PAIRS),
+    .PIXEL_UNITS (PIXEL_UNITS)
   ) u_cdef (
     .clk              (clk),
     .rst              (rst),
@@ -251,6 +255,7 @@ module lfs_lane
     .hp_index         (hp_index),
     .hp_column        (hp_column),
     .hp_done          (hp_done),
+    .record_done      (record_done),
     .block_cdef       (block_cdef),
     .block_present    (block_present),
     .cdef_start       (cdef_start),
@@ -269,8 +274,7 @@ module lfs_lane
     .store_read_data  (store_read_data),
     .busy             (cdef_busy),
     .out_valid        (out_valid),
-    .out_index0       (out_index0),
-    .out_index1       (out_index1),
+    .out_index        (out_index),
     .out_data         (out_data),
     .out_last         (out_last)
   );

@@ -16,7 +16,7 @@ module lfs_lane_chroma
   input  logic                       ring_shift,
   input  logic                       cdef_shift,
   output logic [1:0][9:0][9:0]       next_column,     // [plane] position 0, rows -3..6
-  output logic [1:0][7:0][4:0][9:0]  window           // [plane][row + 2][position], rows -2..5
+  output logic [1:0][7:0][7:0][9:0]  window           // [plane][row + 2][position], rows -2..5
 );
 
   // ARRAYS
@@ -121,7 +121,7 @@ module lfs_lane_chroma
 
   for (genvar m = 0; m < 2; m++) begin : g_window_plane
     for (genvar r = 0; r < 8; r++) begin : g_window_row
-      assign window[m][r] = array[m][r + 1][4:0];
+      assign window[m][r] = array[m][r + 1];
     end
   end
 

@@ -2,7 +2,8 @@
 module lfs_lane_ctrl
   import lfs_pkg::*;
 #(
-  parameter int STORE_PAIRS = 2
+  parameter int STORE_PAIRS = 2,
+  parameter int PIXEL_UNITS = 2
 ) (
   input  logic       clk,
   input  logic       rst,
@@ -14,6 +15,7 @@ module lfs_lane_ctrl
   output logic [5:0] hp_mode,         // copies of hp_active for the row buffer
   output logic       hp_busy,         // the horizontal pass still needs the record
   output logic       hp_done,
+  output logic       record_done,     // last use of the record
   output logic       hp_feed,
   output logic       hp_valid,
   output logic [3:0] hp_index,
@@ -35,7 +37,8 @@ module lfs_lane_ctrl
   localparam int RING_STEPS = 9 + DBF_LAT;
   localparam int FEED_STEPS = (RING_STEPS > 12) ? RING_STEPS : 12;
   localparam int HP_STEPS   = 13 + DBF_LAT;
-  localparam int LAST_COUNT = 47;
+  localparam bit FAST       = (PIXEL_UNITS == 4);
+  localparam int LAST_COUNT = FAST ? 26 : 47;
 
   // The chroma arrays are free for the next vertical pass as the chroma
   // half reads its last taps: rows -2 and -1 last at cycle 13, the others at
@@ -45,12 +48,17 @@ module lfs_lane_ctrl
   // with the fifth, which a stall can bring right after the fourth.
   localparam int CHROMA_RELEASE = (DBF_LAT < 10) ? 10 - DBF_LAT : 0;
 
+  // With four pixel units the CDEF stage reads chroma from its own copy,
+  // which is loaded as the horizontal pass ends, and the arrays are free
+  // from then on.
+  //
   // The CDEF stage reads its deblock store pair last at cycle 35 with one
-  // pair and 39 with two (as lfs_lane_cdef schedules them). A horizontal
-  // pass into the same pair that starts at cycle STORE_RELEASE or later
-  // writes its first column DBF_LAT + 2 cycles after, past that read. With
-  // two pairs the next block always writes the other pair.
-  localparam int LAST_READ     = (STORE_PAIRS == 2) ? 39 : 35;
+  // pair and 39 with two, or at 22 with four pixel units (as lfs_lane_cdef
+  // schedules them). A horizontal pass into the same pair that starts at
+  // cycle STORE_RELEASE or later writes its first column DBF_LAT + 2 cycles
+  // after, past that read. With two pairs the next block always writes the
+  // other pair.
+  localparam int LAST_READ     = FAST ? 22 : (STORE_PAIRS == 2) ? 39 : 35;
   localparam int STORE_RELEASE = (DBF_LAT < LAST_READ - 1) ? LAST_READ - 1 - DBF_LAT : 0;
 
   logic       hp_pending;
@@ -65,12 +73,26 @@ module lfs_lane_ctrl
   // The vertical pass of the next block waits for the chroma arrays. The
   // horizontal pass starts as the last vertical results are written, unless
   // its deblock store pair is still being read, and the CDEF stage in the
-  // cycle the direction arrives.
+  // cycle the direction arrives. With the chroma copy the horizontal pass
+  // also waits until the last block's CDEF stage has started, because its
+  // end reloads the copy and the block fields.
   logic stores_free;
+  logic copy_free;
+  logic feed_end;
+  logic chroma_release;
+
+  assign copy_free = !FAST || !cdef_pending;
+  assign feed_end  = go && hp_active && hp_step == 5'(FEED_STEPS - 1);
+
+  if (FAST) begin : g_copy_release
+    assign chroma_release = hp_end;
+  end else begin : g_array_release
+    assign chroma_release = go && cdef_active && cdef_count == 6'(CHROMA_RELEASE);
+  end
 
   assign stores_free = !cdef_active || read_pair != write_pair || cdef_count >= 6'(STORE_RELEASE);
   assign vp_start_ok = !chroma_owned;
-  assign hp_start    = go && hp_pending && hp_wait == 3'd0 && !hp_active && stores_free;
+  assign hp_start    = go && hp_pending && hp_wait == 3'd0 && !hp_active && stores_free && copy_free;
   assign hp_end      = go && hp_active && hp_step == 5'(HP_STEPS - 1);
   assign cdef_start  = go && cdef_pending && (dir_ready || dir_now) && !cdef_active;
   assign cdef_end    = go && cdef_active && cdef_count == 6'(LAST_COUNT);
@@ -101,10 +123,16 @@ module lfs_lane_ctrl
 
       if (hp_start) begin
         hp_active <= 1'b1;
-        hp_mode   <= '1;
       end else if (hp_end) begin
         hp_active <= 1'b0;
-        hp_mode   <= '0;
+      end
+
+      // With four pixel units the row buffer is handed to the next block
+      // after the last feed, so its own mode ends there.
+      if (hp_start) begin
+        hp_mode <= '1;
+      end else if (FAST ? feed_end : hp_end) begin
+        hp_mode <= '0;
       end
 
       if (hp_start) begin
@@ -133,7 +161,7 @@ module lfs_lane_ctrl
 
       if (vp_begin) begin
         chroma_owned <= 1'b1;
-      end else if (go && cdef_active && cdef_count == 6'(CHROMA_RELEASE)) begin
+      end else if (chroma_release) begin
         chroma_owned <= 1'b0;
       end
     end
@@ -167,13 +195,26 @@ module lfs_lane_ctrl
   cdef_waits_once : assert property (@(posedge clk) disable iff (rst !== 1'b0)
                                      !(hp_end && cdef_pending && !cdef_start));
 
+  // The chroma copy is reloaded only after the chroma half of the last block.
+  copy_reload : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+                                 !(FAST && hp_end && cdef_active && cdef_count < 6'd7));
+
   // HORIZONTAL PASS STEPS
   assign hp_feed    = hp_active && hp_step < 5'(FEED_STEPS);
   assign hp_valid   = hp_active && hp_step > 5'(DBF_LAT) && hp_step < 5'(DBF_LAT + 13);
   assign hp_index   = 4'(hp_step - 5'(DBF_LAT + 1));
   assign ring_shift = hp_active && hp_step < 5'(RING_STEPS);
 
-  assign hp_busy = hp_pending || hp_active;
+  // With four pixel units the record is last used by the last feed, and the
+  // next block may be issued from the cycle after it.
+  if (FAST) begin : g_early_issue
+    assign hp_busy     = hp_pending || (hp_active && hp_step < 5'(FEED_STEPS));
+    assign record_done = feed_end;
+  end else begin : g_late_issue
+    assign hp_busy     = hp_pending || hp_active;
+    assign record_done = hp_end;
+  end
+
   assign hp_done = hp_end;
   assign busy    = hp_pending || hp_active || cdef_pending || cdef_active;
 

@@ -1,7 +1,8 @@
 // Output packer: per-lane result buffers, issue-order output and the stall.
 module lfs_packer #(
-  parameter int NUM_LANES = 1,   // 1 or 2
-  parameter int LANE_BITS = 1
+  parameter int NUM_LANES   = 1,   // 1 or 2
+  parameter int LANE_BITS   = 1,
+  parameter int PIXEL_UNITS = 2    // samples a lane writes a cycle, 2 or 4
 ) (
   input  logic                       clk,
   input  logic                       rst,
@@ -10,9 +11,8 @@ module lfs_packer #(
 
   // lane results
   input  logic [NUM_LANES-1:0]       out_valid,
-  input  logic [NUM_LANES-1:0][6:0]  out_index0,
-  input  logic [NUM_LANES-1:0][6:0]  out_index1,
-  input  logic [NUM_LANES-1:0][19:0] out_data,
+  input  logic [NUM_LANES-1:0][PIXEL_UNITS-1:0][6:0] out_index,
+  input  logic [NUM_LANES-1:0][PIXEL_UNITS-1:0][9:0] out_data,
   input  logic [NUM_LANES-1:0]       out_last,
 
   // issue order
@@ -38,6 +38,7 @@ module lfs_packer #(
   // the lanes busy.
   localparam int ORDER_DEPTH = 2 * NUM_LANES;
   localparam int ORDER_BITS  = $clog2(ORDER_DEPTH);
+  localparam int WRITE_BITS  = 17 * PIXEL_UNITS + 1;   // last, samples, sample numbers
 
   function automatic logic [1:0] beat_of(logic [6:0] index);
     if (index >= 7'd72) begin
@@ -150,19 +151,20 @@ module lfs_packer #(
   logic [NUM_LANES-1:0]             blocked;
 
   for (genvar k = 0; k < NUM_LANES; k++) begin : g_lane
-    logic        skid_full;
-    logic [34:0] skid_entry;
-    logic [34:0] lane_write;
-    logic        to_skid;
-    logic        flush;
-    logic        write_valid;
-    logic [34:0] write;
-    logic [6:0]  index0;
-    logic [6:0]  index1;
-    logic [3:0]  group_hit;
-    logic [3:0]  group_clk;
+    logic                        skid_full;
+    logic [WRITE_BITS-1:0]       skid_entry;
+    logic [WRITE_BITS-1:0]       lane_write;
+    logic                        to_skid;
+    logic                        flush;
+    logic                        write_valid;
+    logic [WRITE_BITS-1:0]       write;
+    logic [PIXEL_UNITS-1:0][6:0] index;
+    logic [PIXEL_UNITS-1:0][9:0] value;
+    logic                        last;
+    logic [3:0]                  group_hit;
+    logic [3:0]                  group_clk;
 
-    assign lane_write = {out_last[k], out_data[k], out_index1[k], out_index0[k]};
+    assign lane_write = {out_last[k], out_data[k], out_index[k]};
     assign to_skid    = out_valid[k] && (complete[k] || skid_full);
     assign flush      = skid_full && !complete[k];
 
@@ -194,15 +196,14 @@ module lfs_packer #(
     end
 
     // BUFFER WRITE
-    assign write_valid = flush || (out_valid[k] && !to_skid);
-    assign write       = flush ? skid_entry : lane_write;
-    assign index0      = write[6:0];
-    assign index1      = write[13:7];
+    assign write_valid           = flush || (out_valid[k] && !to_skid);
+    assign write                 = flush ? skid_entry : lane_write;
+    assign {last, value, index}  = write;
 
     always_ff @(posedge clk) begin
       if (rst) begin
         complete[k] <= 1'b0;
-      end else if (write_valid && write[34]) begin
+      end else if (write_valid && last) begin
         complete[k] <= 1'b1;
       end else if (drained[k]) begin
         complete[k] <= 1'b0;
@@ -211,7 +212,13 @@ module lfs_packer #(
 
     // One clock gate per output beat of 24 samples.
     for (genvar g = 0; g < 4; g++) begin : g_group
-      assign group_hit[g] = write_valid && (beat_of(index0) == g || beat_of(index1) == g);
+      logic [PIXEL_UNITS-1:0] unit_hit;
+
+      for (genvar u = 0; u < PIXEL_UNITS; u++) begin : g_unit
+        assign unit_hit[u] = beat_of(index[u]) == g;
+      end
+
+      assign group_hit[g] = write_valid && unit_hit != '0;
 
       lfs_clock_gate u_gate (
         .clk       (clk),
@@ -222,12 +229,13 @@ module lfs_packer #(
 
       logic [239:0] samples;
 
+      // The lowest unit that names a sample wins, as the last write here.
       always_ff @(posedge group_clk[g]) begin
         for (int s = 0; s < 24; s++) begin
-          if (index0 == 7'(24 * g + s)) begin
-            samples[10 * s +: 10] <= write[23:14];
-          end else if (index1 == 7'(24 * g + s)) begin
-            samples[10 * s +: 10] <= write[33:24];
+          for (int u = PIXEL_UNITS - 1; u >= 0; u--) begin
+            if (index[u] == 7'(24 * g + s)) begin
+              samples[10 * s +: 10] <= value[u];
+            end
           end
         end
       end

@@ -1,21 +1,22 @@
 // Unit test of lfs_packer: issue-order output, beat layout, the stall and its counters.
 `timescale 1ns/1ps
 module tb_lfs_packer #(
-  parameter int NUM_LANES = 1
+  parameter int NUM_LANES   = 1,
+  parameter int PIXEL_UNITS = 2
 );
 
   localparam int LANE_BITS = NUM_LANES > 1 ? $clog2(NUM_LANES) : 1;
   localparam int BLOCKS    = 120;
   localparam int LATENCY   = 8;
+  localparam int WRITES    = 96 / PIXEL_UNITS;   // lane writes a block
 
   logic clk = 1'b0;
   logic rst = 1'b1;
   logic port_open = 1'b0;
 
   logic [NUM_LANES-1:0]       out_valid;
-  logic [NUM_LANES-1:0][6:0]  out_index0;
-  logic [NUM_LANES-1:0][6:0]  out_index1;
-  logic [NUM_LANES-1:0][19:0] out_data;
+  logic [NUM_LANES-1:0][PIXEL_UNITS-1:0][6:0] out_index;
+  logic [NUM_LANES-1:0][PIXEL_UNITS-1:0][9:0] out_data;
   logic [NUM_LANES-1:0]       out_last;
   logic                       order_push;
   logic [LANE_BITS-1:0]       order_lane;
@@ -34,16 +35,16 @@ module tb_lfs_packer #(
   always #5 clk = !clk;
 
   lfs_packer #(
-    .NUM_LANES (NUM_LANES),
-    .LANE_BITS (LANE_BITS)
+    .NUM_LANES   (NUM_LANES),
+    .LANE_BITS   (LANE_BITS),
+    .PIXEL_UNITS (PIXEL_UNITS)
   ) dut (
     .clk            (clk),
     .rst            (rst),
     .scan_en        (1'b0),
     .port_open      (port_open),
     .out_valid      (out_valid),
-    .out_index0     (out_index0),
-    .out_index1     (out_index1),
+    .out_index      (out_index),
     .out_data       (out_data),
     .out_last       (out_last),
     .order_push     (order_push),
@@ -118,24 +119,32 @@ module tb_lfs_packer #(
     end
   end
 
-  // LANE MODELS
-  // Each lane writes its block two samples a cycle in a shuffled order,
-  // LATENCY lane cycles after the issue, and stops with its own stall copy.
-  for (genvar k = 0; k < NUM_LANES; k++) begin : g_lane
-    logic       stall_q;
-    int         delay;
-    int         pair;
-    int         order [48];
-    logic [6:0] first;
-    logic [6:0] second;
+  // Sample of unit u in write w: two units write across neighbouring beats,
+  // four units one sample in each beat.
+  function automatic int sample_of(input int w, input int u);
+    if (PIXEL_UNITS == 4) begin
+      return w + 24 * u;
+    end
+    return (w < 24 ? w : w + 24) + 24 * u;
+  endfunction
 
-    assign first         = 7'(order[pair] < 24 ? order[pair] : order[pair] + 24);
-    assign second        = 7'(order[pair] < 24 ? order[pair] + 24 : order[pair] + 48);
+  // LANE MODELS
+  // Each lane writes its block PIXEL_UNITS samples a cycle in a shuffled
+  // order, LATENCY lane cycles after the issue, and stops with its own stall
+  // copy.
+  for (genvar k = 0; k < NUM_LANES; k++) begin : g_lane
+    logic stall_q;
+    int   delay;
+    int   pair;
+    int   order [WRITES];
+
+    for (genvar u = 0; u < PIXEL_UNITS; u++) begin : g_unit
+      assign out_index[k][u] = 7'(sample_of(order[pair], u));
+      assign out_data[k][u]  = sample[lane_block[k]][sample_of(order[pair], u)];
+    end
+
     assign out_valid[k]  = lane_busy[k] && delay == 0 && !stall_q;
-    assign out_index0[k] = first;
-    assign out_index1[k] = second;
-    assign out_data[k]   = {sample[lane_block[k]][second], sample[lane_block[k]][first]};
-    assign out_last[k]   = pair == 47;
+    assign out_last[k]   = pair == WRITES - 1;
 
     always_ff @(posedge clk) begin
       stall_q <= rst ? 1'b0 : stall_req;
@@ -145,14 +154,14 @@ module tb_lfs_packer #(
         lane_busy[k] <= 1'b1;
         delay <= LATENCY;
         pair <= 0;
-        for (int i = 0; i < 48; i++) begin
+        for (int i = 0; i < WRITES; i++) begin
           order[i] = i;
         end
         order.shuffle();
       end else if (lane_busy[k] && !stall_q) begin
         if (delay != 0) begin
           delay <= delay - 1;
-        end else if (pair == 47) begin
+        end else if (pair == WRITES - 1) begin
           lane_busy[k] <= 1'b0;
         end else begin
           pair <= pair + 1;
@@ -248,7 +257,8 @@ module tb_lfs_packer #(
     if (busy) begin
       fail("busy at the end");
     end
-    $display("%0d lanes, %0d blocks, %0d stalled cycles, %0d skid writes", NUM_LANES, blocks, stalls, skid_writes);
+    $display("%0d lanes, %0d pixel units, %0d blocks, %0d stalled cycles, %0d skid writes",
+             NUM_LANES, PIXEL_UNITS, blocks, stalls, skid_writes);
     if (failures == 0) begin
       $display("tb_lfs_packer: 1 passed, 0 failed");
     end else begin

@@ -1,7 +1,8 @@
 `timescale 1ns / 1ps
 
 module lane_tb #(
-  parameter int STORE_PAIRS = 2
+  parameter int STORE_PAIRS = 2,
+  parameter int PIXEL_UNITS = 2
 );
 
   localparam int MAX_BLOCKS     = 4096;
@@ -9,7 +10,9 @@ module lane_tb #(
   localparam int STEADY_BLOCKS  = 72;     // then back to back, no stall, prompt grants
   localparam int WARM_BLOCKS    = 16;     // left out of the throughput figure
   localparam int TIMEOUT        = 20000;
-  localparam int COLUMN0_GAP    = 40;     // enabled cycles the direction search needs between blocks
+  // Enabled cycles between the blocks' column 0 at the direction search. Its
+  // own need is 7 + DIR_LAT, and the two-unit lane is held to its old margin.
+  localparam int COLUMN0_GAP    = (PIXEL_UNITS == 4) ? 7 + lfs_pkg::DIR_LAT : 40;
 
   // VECTORS
   logic [31:0]  count_mem  [1];
@@ -62,9 +65,8 @@ module lane_tb #(
   logic         rd_valid;
   logic [959:0] rd_data;
   logic         out_valid;
-  logic [6:0]   out_index0;
-  logic [6:0]   out_index1;
-  logic [19:0]  out_data;
+  logic [PIXEL_UNITS-1:0][6:0] out_index;
+  logic [PIXEL_UNITS-1:0][9:0] out_data;
   logic         out_last;
 
   always #1 clk = !clk;
@@ -72,7 +74,8 @@ module lane_tb #(
   lfs_lane #(
     .LANE        (0),
     .LANE_BITS   (3),
-    .STORE_PAIRS (STORE_PAIRS)
+    .STORE_PAIRS (STORE_PAIRS),
+    .PIXEL_UNITS (PIXEL_UNITS)
   ) u_lane (
     .clk             (clk),
     .rst             (rst),
@@ -95,8 +98,7 @@ module lane_tb #(
     .rd_valid        (rd_valid),
     .rd_data         (rd_data),
     .out_valid       (out_valid),
-    .out_index0      (out_index0),
-    .out_index1      (out_index1),
+    .out_index       (out_index),
     .out_data        (out_data),
     .out_last        (out_last)
   );
@@ -329,8 +331,9 @@ module lane_tb #(
           $display("lane_tb: cycle %0d: output with no block in the lane", cycle);
           errors++;
         end else begin
-          check_pair(out_index0, out_data[9:0]);
-          check_pair(out_index1, out_data[19:10]);
+          for (int u = 0; u < PIXEL_UNITS; u++) begin
+            check_pair(out_index[u], out_data[u]);
+          end
           if (out_last) begin
             if (seen_count != 96) begin
               $display("lane_tb: block %0d: last write after %0d samples", next_done, seen_count);
@@ -449,8 +452,8 @@ module lane_tb #(
     real per_block;
     per_block = real'(done_cycle[STEADY_BLOCKS - 1] - done_cycle[WARM_BLOCKS - 1])
                 / real'(STEADY_BLOCKS - WARM_BLOCKS);
-    $display("lane_tb: %0d stitch blocks, %0d reads checked, %0d cycles, %0d deblock store pairs",
-             next_done, reads_checked, cycle, STORE_PAIRS);
+    $display("lane_tb: %0d stitch blocks, %0d reads checked, %0d cycles, %0d deblock store pairs, %0d pixel units",
+             next_done, reads_checked, cycle, STORE_PAIRS, PIXEL_UNITS);
     $display("lane_latency_cycles %0d..%0d (issue to last write, idle lane)", latency_min, latency_max);
     $display("lane_cycles_per_block %0.1f (back to back, prompt grants, no stall)", per_block);
     $display("lane_column0_gap_min %0d (enabled cycles between blocks at the direction search)", column0_gap_min);
