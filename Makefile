@@ -1,5 +1,6 @@
 DESIGN := cooktown_lfs
 NUM_LANES ?= 1
+PIXEL_UNITS ?= 4
 BUILD ?= build/$(DESIGN)
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 THREADS ?= 4
@@ -13,7 +14,7 @@ RTL_FILES ?= rtl/lfs_pkg.sv $(filter-out rtl/lfs_pkg.sv,$(sort $(wildcard rtl/*.
 # its share of the cells under 28%.
 SLVT_PRICE ?= 0.04
 
-export PLATFORM_DIR THREADS NUM_LANES RTL_FILES SLVT_PRICE
+export PLATFORM_DIR THREADS NUM_LANES PIXEL_UNITS RTL_FILES SLVT_PRICE
 export RESULTS_DIR := $(BUILD)
 export REPORTS_DIR := $(BUILD)/reports
 export SDC_FILE := constraints/func.sdc
@@ -38,7 +39,7 @@ views: $(BUILD)/views/$(DESIGN).lef
 # Each stage has a stamp that holds the hashes of its inputs and settings,
 # and the stamp is rewritten only when they differ.
 synth_inputs := $(RTL_FILES) constraints/func.sdc tools/synth.tcl
-synth_settings = NUM_LANES=$(NUM_LANES) SLVT_PRICE=$(SLVT_PRICE) $(SYNTHESIS_VERSION)
+synth_settings = NUM_LANES=$(NUM_LANES) PIXEL_UNITS=$(PIXEL_UNITS) SLVT_PRICE=$(SLVT_PRICE) $(SYNTHESIS_VERSION)
 
 floorplan_inputs := $(BUILD)/synth.v constraints/func.sdc flow/setup.tcl flow/design.tcl flow/outline.tcl \
 	flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/power.tcl flow/scan_swap.tcl
