@@ -53,7 +53,7 @@ if {$units_run} {
 }
 
 # DESIGN
-read_rtl -top cooktown_lfs -parameter NUM_LANES=$::env(NUM_LANES) {*}$::env(RTL_FILES)
+read_rtl -top cooktown_lfs -parameter NUM_LANES=$::env(NUM_LANES) -parameter PIXEL_UNITS=$::env(PIXEL_UNITS) {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
 # Instantiated clock gates and synchroniser flops stay as written, also
