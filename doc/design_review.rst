@@ -4,7 +4,10 @@ Cooktown-LFS design review
 Each row is a fault shown by working a concrete case through the design
 specification, with the fix now in it and what covers it. R1 to R12 were
 found before design work started, C1 to C4 later from the specification
-itself, and T1 from trial synthesis. Tests are named by their testbench
+itself, and T1 from trial synthesis. K1 to K5 were found by reading the
+routed one-lane design against the requirements, and P1 to P7 by a
+review of the four-pixel-unit lane (``PIXEL_UNITS`` = 4) before it was
+built. Tests are named by their testbench
 run, and layout and synthesis results by their record in ``runs/``.
 
 .. list-table::
@@ -158,3 +161,95 @@ run, and layout and synthesis results by their record in ``runs/``.
        falls short of the capacity budget when the horizontal seam is
        held to the end of a row, which stays open.
      - synthesis-trial, place-1, workload, latency
+   * - K1
+     - The capacity model used a 4 x 2 tiling. Level 6.2 allows 64 tile
+       columns: at 8K120 with 64x64 superblocks, 63 vertical seams release
+       2,016 jobs at a row's end into a window of 26,000 cycles, which
+       needs 12.9 cycles per job, against the 270.8 that 4 x 2 needs.
+     - serious
+     - The model is redone at the worst tiling (``model/capacity.py``,
+       specification section Throughput and capacity). Two lanes of 32
+       cycles cover 52 tile columns, not 64; the gap stays open.
+     - capacity model, ``signoff/pending``
+   * - K2
+     - One lane is below the accepted 2 to 5 lanes, and the reason given
+       (two lanes at 161,000 cells) rested on a lane of 72,000 cells
+       measured before it was trimmed.
+     - serious
+     - A per-unit breakdown at one lane, then two attempts of different
+       kinds judged at synthesis and placement: two smaller lanes (cannot
+       fit, since the lane's arithmetic alone is 58% of its area) and one
+       faster lane (41 cycles per stitch block, built).
+     - closure-1
+   * - K3
+     - Hold repair added 9,487 buffers, 4,768 of them before scan inputs,
+       because chain neighbours sat on different clock leaves.
+     - moderate
+     - Each chain is ordered leaf by leaf once the tree is built: 1,519
+       links between leaves in place of 10,522.
+     - hold-1
+   * - K4
+     - Four mutants survived and were judged by reading only.
+     - moderate
+     - The issue-counter mutant is proved equivalent by the equivalence
+       tool. The others were drawn on the two-unit lane; the mutation run
+       of the built design is recorded with its survivors.
+     - ``make mutant-issue-counter``, closure-1
+   * - K5
+     - A pending row recorded the locked cell limit, which is no miss.
+     - minor
+     - Removed. The size is held by our own figure.
+     - ``signoff/pending``
+   * - P1
+     - At ``PIXEL_UNITS`` = 4 the lane gives 41 cycles per stitch block,
+       20.5 cycles per job before overheads, above the block goal of 16.
+     - serious
+     - Listed as open with the measured 23.05 cycles per job. A landing
+       skid of about 800 flops would reach 32 cycles per stitch block with
+       no margin.
+     - workload, ``signoff/pending``
+   * - P2
+     - Block n + 1's record fields are taken at its last horizontal feed,
+       one cycle after block n's CDEF stage reads them for its last
+       pixel, and would reach pixels still in the pipeline.
+     - moderate
+     - Already safe in the RTL: the CDEF stage copies its fields when it
+       starts, and the tap stage registers strength and damping with each
+       pixel. The specification now says so.
+     - lane bench (516 blocks with differing records under stalls)
+   * - P3
+     - As written, the stall request falls while the lane is frozen, and
+       a lane would then write into a full skid.
+     - moderate
+     - The request also stays raised while the skid is full, as the RTL
+       does; the specification now says so, and an assertion in the
+       packer catches a write into a full skid.
+     - stalls
+   * - P4
+     - The extra pixel units and the chroma copy take the start above the
+       63% that sized the outline.
+     - moderate
+     - The outline stays frozen. The floorplan check holds a later
+       netlist to at most 68% starting utilisation in it (67.5% here,
+       routed with no overflow and no DRC marker).
+     - floorplan check, closure-1
+   * - P5
+     - With one store pair the text says the horizontal pass waits for the
+       pair's last read, which gives 49 cycles, but the bench gives 46.
+     - minor
+     - The rule is that the first write follows the last read; one pair is
+       used only at two lanes, which is not built.
+     - lane bench at one pair
+   * - P6
+     - The four-sample write from the lane to the packer at the east edge
+       and the stall request formed from it are not in the timing budgets.
+     - minor
+     - Timed on the layout with the other paths, and the stall paths are
+       reported on their own at both corners.
+     - stall and broadcast check, sign-off timing
+   * - P7
+     - Latency, throughput and port-budget figures still give the
+       two-unit schedule.
+     - minor
+     - Restated at ``PIXEL_UNITS`` = 4 from the workload and latency runs.
+     - workload, latency

@@ -120,9 +120,9 @@ stages are:
    * - 4 chroma units
      - ``lfs_dbf_filter`` (chroma)
      - Cb and Cr edges at 0 and 4
-   * - 2 pixel units
+   * - ``PIXEL_UNITS`` pixel units (2 or 4)
      - ``lfs_cdef_pixel``
-     - CDEF filter, 2 pixels a cycle
+     - CDEF filter, one pixel a cycle each
    * - 1 direction search
      - ``lfs_cdef_dir``
      - direction and variance of the 8x8 luma block
@@ -154,6 +154,65 @@ bench gives the following figures at an idle lane with prompt grants:
 
 The single chroma array now limits the interval.
 
+Four pixel units
+~~~~~~~~~~~~~~~~
+
+``PIXEL_UNITS`` = 4 shortens the lane's interval. It is the built
+configuration; 2 gives the schedule above.
+
+* Four pixel units filter the chroma pixels in 8 cycles, one column of
+  one plane a cycle (counts 0 to 7), and the luma pixels in 16, half a
+  column a cycle (counts 11 to 26). The CDEF stage takes 27 cycles in
+  place of 48. The deblock store is read every other cycle from count 0
+  to 22, because a read is issued only after the shift that empties its
+  landing register, and filling the five-column window under that rule
+  leaves counts 8 to 10 without a pixel.
+* The CDEF stage reads chroma from a copy of rows -2 to 5 of both chroma
+  arrays (1,280 flops), loaded as the horizontal pass ends. The arrays are
+  released there, and the horizontal pass of the next block waits until
+  the CDEF stage of the one before has started, so the copy is never
+  loaded twice before it is read. An assertion checks this.
+* The next block is issued right after the last feed of the horizontal
+  pass, not at its end. The block's fields are taken at that feed. The
+  CDEF stage copies its record fields into a register of its own when it
+  starts, and the tap stage registers strength and damping with each
+  pixel, so the next block's fields never reach a pixel in flight.
+* The packer takes 4 samples a cycle from the lane.
+
+The horizontal pass feeds its columns through row 0 of the load's row
+buffer, so the next window cannot be read until that pass is done. This
+puts the window load, the vertical pass and the horizontal pass of one
+block in series, and they set the interval:
+
+.. list-table:: One block at ``PIXEL_UNITS`` = 4, back to back (lane bench)
+   :header-rows: 1
+
+   * - step
+     - cycle from issue
+   * - first vertical feed (3 reads and the record)
+     - 7
+   * - vertical pass, 12 feeds in 20 cycles
+     - 7 to 26
+   * - horizontal pass starts
+     - 28
+   * - last horizontal feed
+     - 40
+   * - next issue (the interval)
+     - 41
+   * - direction known, CDEF stage starts
+     - 54
+   * - CDEF stage ends
+     - 80
+   * - last write
+     - 87
+
+The lane bench gives 41 cycles per stitch block with two store pairs and
+46 with one, and 87 cycles from issue to the last write. The CDEF stage
+is idle 14 cycles of 41. About 34 cycles would need the horizontal pass
+fed straight from the arrays, and 32 or less a landing skid of about 800
+flops so that the next block row's reads can be granted before the last
+feed (run closure-1).
+
 Stall
 ~~~~~
 
@@ -164,6 +223,9 @@ lane drain.
 * The packer raises the stall request when a lane writes into a result
   buffer that still holds a whole block. That write goes into the
   one-entry skid, which empties into the buffer once the block has left.
+  The request stays raised as long as the skid is full, so the lane,
+  frozen one cycle later, never writes into a full skid (an assertion in
+  the packer checks this).
 * Each lane, the scheduler and the parameter broadcast register the
   request into a copy of their own, kept through synthesis.
 * The registered stall gates every pipeline enable and clock-gate enable
@@ -232,26 +294,26 @@ Port budgets at one lane
 A segment of N stitch lines is N + 2 lines of 4 input blocks and holds 2N
 stitch blocks, so it costs 2 + 4/N writes per stitch block. With 9 reads
 a stitch block takes 11.5 accesses at N = 8 and 15 at N = 1. Against one
-stitch block every 57 cycles:
+stitch block every 41 cycles (``PIXEL_UNITS`` = 4):
 
 .. list-table::
    :header-rows: 1
 
    * - memory
-     - accesses per 57 cycles
+     - accesses per 41 cycles
      - share
    * - band store, N = 8
      - 11.5
-     - 20%
+     - 28%
    * - band store, N = 1
      - 15
-     - 26%
-   * - each deblock store (every other block)
+     - 37%
+   * - each deblock store (24 accesses every other block)
      - 12
-     - 21%
+     - 29%
    * - each parameter bank
      - 8
-     - 14%
+     - 20%
 
 The ingest write always takes the band-store port first. It comes at most
 once in 4 cycles, because a block is 4 beats, so a window read waits at
@@ -262,59 +324,110 @@ span, and the rest lets the sender run ahead.
 Throughput and capacity
 -----------------------
 
-The workload run measures 28.60 cycles per job against the limit of 32,
-and the lane bench 57 cycles per stitch block back to back. We take 57 to
-58 cycles per stitch block for capacity. The demand of the decoder is
-estimated for 8K120 at level 6.2 under these assumptions:
+A job is one 8x8 luma block or its chroma equivalent, so a stitch block
+is two jobs. With one lane the lane's and the block's figures are the
+same. At ``PIXEL_UNITS`` = 4 the workload run measures 23.05 cycles per
+job and the lane bench 41 cycles per stitch block back to back; at 2 they
+are 28.60 and 57. The lane limit is 32 cycles per job. The block must
+reach 16 cycles per job, the rate of two lanes at the lane limit.
+
+The demand at 8K120 follows from these assumptions:
 
 * The frame is 7680 x 4320 at 120 frames per second, which is 1.485e9 /
   120 = 12.375 M cycles a frame.
-* Superblocks are 64x64, 120 x 68 of them.
-* The tile grid is 4x2 with one tile per core, each tile 30 superblocks
-  wide and 34 tall, and the cores keep pace with each other.
-* The stitcher has about a seventh of a superblock-row period after the
-  later core beside a seam has finished the row.
+* A vertical seam has a stitch block on each side in every 8-row band, so
+  a superblock row of height S gives it S / 4 stitch blocks, S / 2 jobs.
+* The stitcher has a seventh of a superblock-row period after the later
+  core beside a seam finishes the row. In the worst order every core
+  finishes the row at the same time, so all vertical seams of the row are
+  released together.
+* Level 6.2 allows at most 64 tile columns and 128 tiles (AV1 Bitstream
+  and Decoding Process Specification, Annex A). With 64x64 superblocks the
+  frame is 120 superblocks wide, so 64 columns are possible with unequal
+  tile widths and 60 with equal ones. With 128x128 superblocks it is 60
+  wide. Two tile rows remain within 128 tiles.
+* The horizontal seam between the tile rows is sent a superblock at a time
+  as the upper core finishes it, which spreads its 1,920 stitch blocks
+  over the row.
 
-Each core decodes 1,020 superblocks a frame, about 12,100 cycles each. A
-superblock row of a tile takes about 364,000 cycles, and a seventh of that
-is about 52,000 cycles, in which one lane finishes about 900 stitch
-blocks.
+``model/capacity.py`` gives the table below (lanes at 32 cycles per job):
 
-* Over a frame the seams hold 3 x 2 x 540 = 3,240 vertical and 1,920
-  horizontal stitch blocks, about 296,000 lane cycles or 2.4% of the
-  frame. The average does not bind.
-* At the end of each row the three vertical seams in both tile rows
-  release 3 x 2 x 16 = 96 stitch blocks, about 5,500 cycles.
-* The horizontal seam depends on the upper tiles' last row. Sent in
-  segments of one superblock as the upper cores finish them, it arrives
-  at 64 stitch blocks every 12,100 cycles, 0.30 of a lane, and about 160
-  stitch blocks are left at the row's end (about 9,200 cycles). One lane
-  carries this with a wide margin.
-* If the sender holds the horizontal seam until the row is complete, the
-  window holds 1,908 + 96 = 2,004 stitch blocks, about 115,000 cycles.
-  That needs 2.2 lanes for a strict seventh. One lane takes about 31% of
-  the row period instead of 14%.
+.. list-table::
+   :header-rows: 1
 
-One lane therefore falls short of the assumed budget when the horizontal
-seam is held to the end of the row. The earlier estimate at 64 cycles per
-stitch block gave 2.5 lanes for that case. Two lanes do not fit the size
-(see Size), so this is listed as open: either the decoder sends the
-horizontal seam per superblock, or the seventh-of-a-row assumption is
-relaxed for that seam.
+   * - superblock
+     - tile grid
+     - row period (cycles)
+     - window
+     - jobs at the row's end
+     - block cycles per job needed
+     - lanes of 32 cycles
+   * - 64
+     - 4 x 2
+     - 181,985
+     - 25,998
+     - 96
+     - 270.8
+     - 0.12
+   * - 64
+     - 52 x 2
+     - 181,985
+     - 25,998
+     - 1,632
+     - 15.9
+     - 2.01
+   * - 64
+     - 60 x 2
+     - 181,985
+     - 25,998
+     - 1,888
+     - 13.8
+     - 2.32
+   * - 64
+     - 64 x 2
+     - 181,985
+     - 25,998
+     - 2,016
+     - 12.9
+     - 2.48
+   * - 128
+     - 60 x 2
+     - 363,971
+     - 51,996
+     - 3,776
+     - 13.8
+     - 2.32
+
+The worst tiling that the level allows needs 12.9 cycles per job, 2.5
+lanes of 32 cycles. This disagrees with the requirement's two lanes: two
+lanes at 16 cycles per job cover up to 51 tile columns, and the last 13
+columns that the level allows are not covered. The requirement's figure
+matches a tiling of about 50 columns, or a window of about a sixth of the
+row. The built lane at 23.05 cycles per job needs 1.8 times the window at
+64 tile columns and covers 36. The 4 x 2 grid of the first estimate loads
+the block lightly, and it is not the requirement's case.
+
+If the sender held the horizontal seam until the row is complete, the
+window would hold 1,920 more stitch blocks, about 7 lanes' work. We
+therefore require the horizontal seam to be sent a superblock at a time
+(Cooktown-LFS integration notes).
+
+Both the goal of 16 cycles per job and the capacity gap to 12.9 are
+listed as open.
 
 Input bandwidth follows from the segment format. A vertical segment of 8
 stitch lines takes 10 sample beats and about 8 parameter words per stitch
-block, and the output 4 beats. At 57 cycles per stitch block the sample
-stream is 18% busy, the parameter stream 14% and the output stream 7%.
+block, and the output 4 beats. At 41 cycles per stitch block the sample
+stream is 25% busy, the parameter stream 20% and the output stream 10%.
 
 Latency
 -------
 
 The limit is 128 cycles from the later of the record's last word and the
 last input beat of a stitch block's window to the block's last output
-beat, with an idle lane and no output backpressure. The latency run
-measures 116 cycles, and the lane bench 108 from issue to the lane's last
-write. The lane's share follows from the package latencies:
+beat, with an idle lane and no output backpressure. At ``PIXEL_UNITS`` =
+4 the latency run measures 95 cycles, and the lane bench 87 from issue to
+the lane's last write:
 
 .. list-table::
    :header-rows: 1
@@ -324,30 +437,30 @@ write. The lane's share follows from the package latencies:
      - source
    * - input stage, block write, presence check and issue
      - about 4
-     - 116 less the parts below
+     - 95 less the parts below
    * - window load and vertical pass to the start of the horizontal pass
-     - about 29
-     - 108 less the parts below
+     - 28
+     - lane bench
    * - horizontal pass to column 7 (``DBF_LAT`` + 8), then the direction
        search (``DIR_LAT`` = 15)
-     - 25
-     - RTL
-   * - CDEF, 48 cycles, the pixel units (``CDEF_LAT`` = 5) and the lane
+     - 26
+     - lane bench (CDEF starts at 54)
+   * - CDEF, 27 cycles, the pixel units (``CDEF_LAT`` = 5) and the lane
        output
-     - 54
-     - RTL
-   * - issue to last write
-     - 108
+     - 33
      - lane bench
-   * - last pair in the result buffer to the fourth output beat
+   * - issue to last write
+     - 87
+     - lane bench
+   * - last samples in the result buffer to the fourth output beat
      - 4
      - latency run
    * - total
-     - 116
+     - 95
      - latency run
 
-This leaves 12 cycles (9%) to the limit. The largest part is the 48
-cycles of CDEF at two pixels a cycle, which pipelining does not shorten.
+This leaves 33 cycles (26%) to the limit. At ``PIXEL_UNITS`` = 2 the CDEF
+stage takes 48 cycles and the latency run measures 116.
 
 Clocks, resets and modes
 ------------------------
@@ -465,45 +578,89 @@ leave from registers beside theirs. AXI4-Lite has 606 ps each way on
 Size
 ----
 
-The sizing parameter is ``NUM_LANES``, legal at 1 and 2. The plan
-expected 2 lanes at about 80,000 cells, but trial synthesis at 2, 3 and 4
-lanes gave 160,884, 232,570 and 304,863 cells (run synthesis-trial), so
-two lanes exceed both the planned size and the roughly 110,000 cells that
-one sign-off level holds. The requirements allow the parameter below its
-planned range when trial synthesis gives more, and the block is built at
-one lane with all four deblock stores.
+The sizing parameters are ``NUM_LANES``, legal at 1 and 2, and
+``PIXEL_UNITS``, legal at 2 and 4. The plan expected 2 lanes at about
+80,000 cells, but trial synthesis at 2, 3 and 4 lanes gave 160,884,
+232,570 and 304,863 cells (run synthesis-trial), so two lanes exceed both
+the planned size and the roughly 110,000 cells that one sign-off level
+holds. The requirements allow the parameter below its planned range when
+trial synthesis gives more, and the block is built at one lane with all
+four deblock stores and four pixel units. With the trimmed lane, two
+lanes still give 141,994 cells and do not place in the frozen outline
+(run closure-1).
+
+The per-unit build keeps the units apart, so its sums lie a little above
+the flat build's figures. At one lane (``make synth``, report
+``synth_units.txt``):
 
 .. list-table::
    :header-rows: 1
 
-   * - figure at one lane
+   * - unit
+     - cells at 2 pixel units
+     - cells at 4
+     - registers at 4
+     - area at 4 (um2)
+   * - luma (array and 6 filter units)
+     - 24,396
+     - 24,097
+     - 4,976
+     - 3,492
+   * - chroma (arrays and 4 filter units)
+     - 9,657
+     - 10,079
+     - 2,328
+     - 1,459
+   * - window load
+     - 8,361
+     - 8,359
+     - 3,166
+     - 1,361
+   * - direction search
+     - 10,744
+     - 10,701
+     - 1,291
+     - 1,412
+   * - CDEF control, taps and pixel units
+     - 10,676
+     - 21,539
+     - 4,604
+     - 3,062
+   * - lane control and top of the lane
+     - 182
+     - 223
+     - 34
+     - 2,778 (with the four deblock stores)
+   * - shared logic (ingest, band store, scheduler, broadcast, packer, registers, resets)
+     - 13,245
+     - 14,965
+     - 4,597
+     - 14,002 (with ten SRAMs)
+   * - sum
+     - 77,261
+     - 89,963
+     - 20,996
+     - 27,565
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at one lane, ``PIXEL_UNITS`` = 4
      - value
      - source
    * - cells after synthesis
-     - 71,162
+     - 84,335
      - synthesis
    * - registers
-     - 18,535
+     - 20,996
      - synthesis
-   * - cells after placement
-     - 78,839
-     - place-1
-   * - SLVT share of placed cells
-     - 21.7% (limit 28%)
-     - place-1
-   * - the lane
-     - about 57,000 cells
-     - estimate from the total
-   * - shared logic (ingest, band store, scheduler, broadcast, packer,
-       registers)
-     - about 13,600 cells
-     - estimate from the total
+   * - starting utilisation in the frozen outline
+     - 67.5%
+     - closure-1
 
-The shared logic came out larger than the 12,000 cells first counted. The
-lane shrank from about 72,000 cells at the trial to about 57,000 once the
-deblocking filter and the direction search were reduced. The split
-between lane and shared logic at one lane is an estimate, since no
-separate per-unit build was made at one lane.
+The arithmetic of a lane (filter units, direction search, taps and pixel
+units) is 58% of its logic area at two pixel units, and the storage in
+registers 42%.
 
 Floorplan
 ---------
