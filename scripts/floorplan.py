@@ -75,7 +75,12 @@ def check_outline(report, design, masters, sites, outline_path):
     return core
 
 
-def check_utilisation(report, design, masters, sites):
+# The 63% start sized the outline at RTL freeze. A later netlist in that
+# outline may start denser, up to the densest start that has routed clean.
+FROZEN_START_CEILING = 68.0
+
+
+def check_utilisation(report, design, masters, sites, frozen):
     core = core_box(design, sites)
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / design.units ** 2
     area = 0.0
@@ -90,7 +95,11 @@ def check_utilisation(report, design, masters, sites):
         if master.kind.startswith("BLOCK"):
             macro_area += master.area
     utilisation = 100.0 * area / core_area
-    report.check("utilisation_pct", f"{utilisation:.2f}", "63+-0.5", abs(utilisation - 63.0) <= 0.5)
+    if frozen:
+        report.check("utilisation_pct", f"{utilisation:.2f}", f"<={FROZEN_START_CEILING:.0f} in the frozen outline",
+                     utilisation <= FROZEN_START_CEILING)
+    else:
+        report.check("utilisation_pct", f"{utilisation:.2f}", "63+-0.5", abs(utilisation - 63.0) <= 0.5)
     report.note(f"instances {area:.0f} um2 (macros {macro_area:.0f} um2) over core {core_area:.0f} um2")
 
 
@@ -467,7 +476,7 @@ def main():
         masters, lef_vias, sites = read_lef(kit_lef_paths())
         print(f"floorplan: {args.floorplan_def}, layout: {args.layout_def}")
         floorplan = read_def(args.floorplan_def, nets=False)
-        check_utilisation(report, floorplan, masters, sites)
+        check_utilisation(report, floorplan, masters, sites, bool(args.outline and os.path.isfile(args.outline)))
         design = read_def(args.layout_def)
         check_outline(report, design, masters, sites, args.outline)
         check_macros(report, design, masters, sites, args.flow)

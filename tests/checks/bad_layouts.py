@@ -61,9 +61,10 @@ def main():
     write(f"{args.out}/aspect.def", replace_once(
         layout, r"^DIEAREA \( 0 0 \) \( \d+ \d+ \) ;", f"DIEAREA ( 0 0 ) ( {width * 11 // 10} {height} ) ;"))
 
-    # The top twentieth of the rows gone from the floorplan, which shrinks the core.
+    # The top eighth of the rows gone from the floorplan, which shrinks the
+    # core past both the 63% start and the ceiling in the frozen outline.
     rows = [int(y) for y in re.findall(r"^ROW \S+ \S+ \d+ (\d+) ", floorplan, re.M)]
-    cut = max(rows) - (max(rows) - min(rows)) // 20
+    cut = max(rows) - (max(rows) - min(rows)) // 8
     kept = "".join(line for line in floorplan.splitlines(keepends=True)
                    if not (line.startswith("ROW ") and int(line.split()[4]) > cut))
     write(f"{args.out}/utilisation.def", kept)
