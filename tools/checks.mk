@@ -19,11 +19,11 @@ SCAN_DEF ?= $(patsubst %.v,%.def,$(SCAN_NETLIST))
 LAYOUT_CHECK = CHECK_SDC=$(CHECK_SDC) $(LAYOUT)
 propagated = $(if $(filter %/place.odb,$(1)),0,1)
 
-.PHONY: checks check-floorplan check-slvt check-skew check-stall-broadcast check-scan-shift check-route check-figures checks-selftest
+.PHONY: checks check-floorplan check-slvt check-skew check-stall-broadcast check-scan-shift check-route check-figures check-handoff checks-selftest
 
 checks:
 	@status=0; \
-	for check in floorplan slvt skew stall-broadcast scan-shift route figures; do \
+	for check in floorplan slvt skew stall-broadcast scan-shift route handoff figures; do \
 	  $(MAKE) --no-print-directory check-$$check || status=1; \
 	done; \
 	$(MAKE) --no-print-directory sim-x || status=1; \
@@ -154,9 +154,11 @@ checks-selftest: $(SCAN_CELL_MODELS)
 	  > $(SELFTEST)/broken_route.log 2>&1
 	$(MAKE) --no-print-directory $(SIM_RTL_LIST)
 	python3 tests/checks/unreset_output.py $(SIM_RTL_LIST) $(SELFTEST)/sim_x
+	python3 tests/checks/band_shape.py --floorplan-def $(HANDOFF_FLOORPLAN_DEF) --lef $(HANDOFF_VIEWS)/$(DESIGN).lef --out $(SELFTEST)/band_shape.lef
 	@status=0; \
 	$(call expect_fail,$(FLOORPLAN_CHECK) --def $(SELFTEST)/aspect.def,aspect,die_aspect); \
 	$(call expect_fail,$(CHECK_PYTHON) scripts/floorplan.py --floorplan-def $(SELFTEST)/utilisation.def --def $(BUILD)/place.def,utilisation,utilisation_pct); \
+	$(call expect_fail,$(CHECK_PYTHON) scripts/floorplan.py --floorplan-def $(SELFTEST)/utilisation.def --def $(BUILD)/place.def --outline flow/outline.tcl,utilisation_frozen,utilisation_pct); \
 	$(call expect_fail,$(FLOORPLAN_CHECK) --def $(BUILD)/place.def --outline $(SELFTEST)/outline.tcl,outline,outline_um); \
 	$(call expect_fail,$(FLOORPLAN_CHECK) --def $(SELFTEST)/macro_moved.def,macro_moved,macro_placement_faults); \
 	$(call expect_fail,$(FLOORPLAN_CHECK) --def $(SELFTEST)/macro_orient.def,macro_orient,macro_orientation_faults); \
@@ -174,4 +176,52 @@ checks-selftest: $(SCAN_CELL_MODELS)
 	$(call expect_fail,$(MAKE) --no-print-directory check-route ROUTE_DB=$(SELFTEST)/unrouted.odb ROUTE_LOG=$(SELFTEST)/route_wire.run.log,route_wire,unrouted_nets); \
 	$(call expect_fail,$(MAKE) --no-print-directory check-route ROUTE_DB=$(SELFTEST)/unpowered.odb ROUTE_LOG=$(SELFTEST)/route_supply.run.log,route_supply,supply_faults); \
 	$(call expect_bench_fail,$(MAKE) --no-print-directory sim-x SIM_BUILD=$(SELFTEST)/sim_x,sim_x,unknown ready or valid on a stream port); \
+	$(call expect_fail,$(HANDOFF_PYTHON) geometry --lef $(SELFTEST)/band_shape.lef --gds $(HANDOFF_GDS) --outline flow/outline.tcl --floorplan-def $(HANDOFF_FLOORPLAN_DEF) --plan doc/plan.rst,handoff_band,lef_m7_band_shapes); \
+	$(call expect_fail,$(HANDOFF_PYTHON) standalone tests/checks/sourcing.sdc,handoff_sdc,sdc_standalone_sourcing); \
 	exit $$status
+
+# HAND-OFF
+# The views as the top level receives them. Each mode and corner is timed
+# in sessions of its own: the block as one instance of its model under a
+# pass-through top, the block's netlist with the handed-off constraints,
+# and the same netlist with our own constraints.
+HANDOFF_BUILD ?= build/handoff
+HANDOFF_VIEWS ?= $(BUILD)/views
+HANDOFF_GDS ?= $(BUILD)/final.gds
+HANDOFF_FLOORPLAN_DEF ?= $(FLOORPLAN_DEF)
+HANDOFF_TOLERANCE_PS ?= 5
+HANDOFF_PYTHON = PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON_EXE) scripts/handoff.py
+HANDOFF_SESSIONS := $(foreach mode,func shift,$(foreach corner,slow fast,$(foreach session,model flat project,$(session).$(mode).$(corner))))
+
+handoff_session = HANDOFF_SESSION=$(word 1,$(subst ., ,$(1))) HANDOFF_MODE=$(word 2,$(subst ., ,$(1))) \
+  HANDOFF_CORNER=$(word 3,$(subst ., ,$(1))) HANDOFF_VIEWS=$(HANDOFF_VIEWS) HANDOFF_OUT=$(HANDOFF_BUILD)/$(1).tsv \
+  HANDOFF_WRAPPER=$(HANDOFF_BUILD)/top.v $(LAYOUT) scripts/handoff_timing.tcl > $(HANDOFF_BUILD)/$(1).log 2>&1
+
+.PHONY: check-handoff
+check-handoff:
+	@mkdir -p $(HANDOFF_BUILD)
+	@echo "views: $(HANDOFF_VIEWS), layout: $(HANDOFF_GDS)"
+	@start=$$(date +%s); status=0; \
+	$(HANDOFF_PYTHON) geometry --lef $(HANDOFF_VIEWS)/$(DESIGN).lef --gds $(HANDOFF_GDS) --outline flow/outline.tcl \
+	  --floorplan-def $(HANDOFF_FLOORPLAN_DEF) --plan doc/plan.rst --pin-table $(HANDOFF_BUILD)/pins.rst || status=1; \
+	$(HANDOFF_PYTHON) standalone $(foreach mode,func shift,$(foreach corner,slow fast,$(HANDOFF_VIEWS)/$(DESIGN)_$(mode)_$(corner).sdc)) || status=1; \
+	$(HANDOFF_PYTHON) wrapper --netlist $(HANDOFF_VIEWS)/$(DESIGN).v --out $(HANDOFF_BUILD)/top.v || status=1; \
+	rm -f $(HANDOFF_BUILD)/*.tsv; \
+	printf '%s\n' $(HANDOFF_SESSIONS) | xargs -P 4 -I{} $(MAKE) --no-print-directory handoff-session HANDOFF_RUN={} || status=1; \
+	for session in $(HANDOFF_SESSIONS); do \
+	  grep -A12 '^CHECK' $(HANDOFF_BUILD)/$$session.log | grep '^CHECK\|^  ' | grep -v 'PASS$$' | grep -B1 -A10 'FAIL$$'; \
+	  grep -h '^CHECK' $(HANDOFF_BUILD)/$$session.log | grep -q . || { echo "CHECK handoff_session_$$session crashed - FAIL"; tail -3 $(HANDOFF_BUILD)/$$session.log; status=1; }; \
+	done; \
+	grep -h '^CHECK' $(HANDOFF_BUILD)/model.*.log | sort | awk '{ print } END { print "  " NR " top-level session checks listed above" }'; \
+	grep -h -A1 '^CHECK insertion' $(HANDOFF_BUILD)/flat.func.*.log | grep -v '^--'; \
+	for mode in func shift; do for corner in slow fast; do \
+	  $(HANDOFF_PYTHON) compare --mode $$mode --corner $$corner --tolerance $(HANDOFF_TOLERANCE_PS) \
+	    --model $(HANDOFF_BUILD)/model.$$mode.$$corner.tsv --flat $(HANDOFF_BUILD)/flat.$$mode.$$corner.tsv \
+	    --project $(HANDOFF_BUILD)/project.$$mode.$$corner.tsv --sdc $(HANDOFF_VIEWS)/$(DESIGN)_$${mode}_$$corner.sdc || status=1; \
+	done; done; \
+	echo "run time $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+
+.PHONY: handoff-session
+handoff-session:
+	@$(call handoff_session,$(HANDOFF_RUN))
