@@ -152,8 +152,11 @@ proc ungated {net root} {
 
 # Each SRAM gets a leaf buffer of its own beside its clock pin, fed by the
 # parent of the nearest register leaf, so that it is clocked as that
-# leaf's registers are.
+# leaf's registers are. A parent feeds two SRAMs at most: band-store
+# banks lie up to 100 um from any register, and five of their wires hung
+# on one parent made its registers up to 60 ps late.
 set count 0
+set fed_parents {}
 foreach entry $memory_pins {
     lassign $entry pin root
     lassign [$pin getAvgXY] found pin_x pin_y
@@ -172,10 +175,12 @@ foreach entry $memory_pins {
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$parent ne "" && $distance >= $best_distance} continue
         set input [[$inst findITerm A] getNet]
+        if {[llength [lsearch -all -exact $fed_parents [$input getName]]] >= 2} continue
         if {![ungated $input $root]} continue
         set parent $input
         set best_distance $distance
     }
+    lappend fed_parents [$parent getName]
     $pin connect $parent
     set memory [[$pin getInst] getName]
     insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [get_pins $memory/clk] \
