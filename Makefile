@@ -166,8 +166,8 @@ endef
 .PHONY: ci
 ci:
 	$(call ci_step,1/6 function,signoff run signoff/$(DESIGN).toml --only $(CI_FUNCTION_CHECKS) --out build/so/ci-function)
-	$(call ci_step,2/6 layout,$(MAKE) --no-print-directory final)
+	$(call ci_step,2/6 layout,$(MAKE) --no-print-directory final gds views)
 	$(call ci_step,3/6 early sign-off,signoff run signoff/$(DESIGN).toml --early $(BUILD)/place.def --out build/so/ci-early)
-	$(call ci_step,4/6 own checks,$(MAKE) --no-print-directory check-floorplan check-route check-scan-shift sim-x)
-	$(call ci_step,5/6 equivalence,$(MAKE) --no-print-directory equiv)
-	$(call ci_step,6/6 self-tests,$(MAKE) --no-print-directory checks-selftest equiv-selftest)
+	$(call ci_step,4/6 own checks,$(MAKE) --no-print-directory check-floorplan check-route check-scan-shift check-handoff sim-x)
+	$(call ci_step,5/6 equivalence,$(MAKE) --no-print-directory equiv mutant-issue-counter)
+	$(call ci_step,6/6 self-tests,$(MAKE) --no-print-directory checks-selftest equiv-selftest mutant-issue-counter-control)
