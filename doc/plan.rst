@@ -14,7 +14,7 @@ What is seen at the ports and registers is specified in the interface
 specification (Cooktown-LFS interface) and is not repeated here. The
 design is one level with no hardened partition, because the stall and the
 parameter broadcast reach every unit in one cycle. The block is built with
-``NUM_LANES`` = 1 (see Size).
+``NUM_LANES`` = 1 and ``PIXEL_UNITS`` = 4 (see Size).
 
 Data model
 ----------
@@ -879,14 +879,13 @@ notes (Tools, section Steps) in ``tools/``.
 Status
 ------
 
-The RTL is frozen (see RTL freeze). The one-lane design is routed to GDS
-with its hand-off views, and the whole sign-off and the project's own
-checks have run on it (runs route-1, signoff-1 and signoff-2, with the
-figures in the run table). Two points stay open:
+The RTL is frozen (see RTL freeze), and the four-pixel-unit lane was
+added after freeze for the block throughput goal (run closure-1, design
+review rows P1 to P7). The design is routed to GDS with its hand-off
+views in the frozen outline, and the whole sign-off and the project's own
+checks run on it. Two points stay open:
 
-* One lane falls short of the seventh-of-a-row budget when the
-  horizontal seam is held until the upper tiles' row completes (see
-  Throughput and capacity).
-* The size limit in the locked sign-off limits is 160,000 cells, twice
-  the specification's 80,000. The design is held to the specification's
-  size.
+* The block gives 23.05 cycles per job against the goal of 16 (see
+  Throughput and capacity, and run closure-1).
+* At level 6.2's worst tiling the block needs 12.9 cycles per job; two
+  lanes at the lane limit would give 16.

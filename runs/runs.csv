@@ -14,3 +14,9 @@ route-2 ECO,ECO route,+31.5,0,+11.5,,0,99058,30573,new supply grid; 2250 SLVT ce
 signoff-2,whole sign-off,+36.6,0,+11.2,,0,99220,30573,SIGNOFF PASS; IR 2.04% VDD and 2.39% VSS; skew 29.9 ps; DRC on 89 of 442 windows
 hold-margin-4,ECO route,+15.5,0,+9.5,,0,96108,,trial: hold margin 4 ps in place of 10 ps; 2950 fewer cells; not kept
 drc-seeds,DRC only,,,,,0,99220,,DRC on three more window draws (--seed 2 3 4): all pass
+hold-1 ECO,ECO route,+9.1,0,+11.6,,0,94638,,scan chains ordered by clock leaf after the tree: 6178 hold buffers in place of 9487; SLVT 26.6%
+hold-1 sign-off groups,sign-off (timing groups and IR),+13.3,0,+11.1,,,94638,,slack electrical clocks routing power passed; IR 2.60% on VSS over 2.5 at a row end beside a parameter store; power 137.0 mW
+closure-1 two lanes,synthesis and placement,,,,,,141994,36005,attempt 1: PIXEL_UNITS=2 NUM_LANES=2; 33577 registers; instances at 88.2% of the frozen core; global placement stopped at 106% (GPL-0301)
+closure-1 four units placement,placement,-8.4,-16.7,,,,84335,27499,attempt 3: PIXEL_UNITS=4 one lane; 20996 registers; start 67.5% in the frozen outline
+closure-1 four units ECO,ECO route,+9.1,0,+12.3,0,0,113430,32695,global route 47 gcell edges over adjusted capacity with free tracks; 5867 hold buffers; SLVT 23.1%
+closure-1 four units sign-off groups,sign-off (timing groups and IR),+10.3,0,+11.9,,,113430,32695,clocks failed: port skew 38.4 ps over 33.7 (input stage); own skew check 69.2 ps over 60; IR 2.13% VDD and 2.43% VSS; power 148.2 mW
