@@ -20,3 +20,6 @@ closure-1 two lanes,synthesis and placement,,,,,,141994,36005,attempt 1: PIXEL_U
 closure-1 four units placement,placement,-8.4,-16.7,,,,84335,27499,attempt 3: PIXEL_UNITS=4 one lane; 20996 registers; start 67.5% in the frozen outline
 closure-1 four units ECO,ECO route,+9.1,0,+12.3,0,0,113430,32695,global route 47 gcell edges over adjusted capacity with free tracks; 5867 hold buffers; SLVT 23.1%
 closure-1 four units sign-off groups,sign-off (timing groups and IR),+10.3,0,+11.9,,,113430,32695,clocks failed: port skew 38.4 ps over 33.7 (input stage); own skew check 69.2 ps over 60; IR 2.13% VDD and 2.43% VSS; power 148.2 mW
+closure-1 release layout,sign-off (timing groups and IR),+10.1,0,+11.8,,,109261,32073,SRAM leaf buffers at most two per tree parent: skew 43.7 ps SS; clocks slack electrical power IR passed; IR 2.11% VDD and 2.41% VSS; power 147.7 mW
+signoff-3,whole sign-off,+10.1,0,+11.8,,0,109261,32073,release 1.0 from a clean clone: SIGNOFF OPEN with only bench_block_cycles_per_job open (23.05 against 16); 28 checks passed; own checks pass
+release-1,release sign-off,+10.1,0,+11.8,,0,109261,32073,release 1.0 from a clean clone with --release: SIGNOFF FAIL on the goal bench_block_cycles_per_job alone (23.05 against 16); 28 checks passed
