@@ -7,7 +7,8 @@ found before design work started, C1 to C4 later from the specification
 itself, and T1 from trial synthesis. K1 to K5 were found by reading the
 routed one-lane design against the requirements, and P1 to P7 by a
 review of the four-pixel-unit lane (``PIXEL_UNITS`` = 4) before it was
-built. Tests are named by their testbench
+built. O1 to O6 come from the review of the overlapped lane (release
+1.1, specification section Overlapped lane) and its cycle budget. Tests are named by their testbench
 run, and layout and synthesis results by their record in ``runs/``.
 
 .. list-table::
@@ -253,3 +254,55 @@ run, and layout and synthesis results by their record in ``runs/``.
      - minor
      - Restated at ``PIXEL_UNITS`` = 4 from the workload and latency runs.
      - workload, latency
+   * - O1
+     - The horizontal pass feeds its columns through row 0 of the row
+       buffer, so the next window waits for the pass to end. Window load,
+       vertical pass and horizontal pass run in series (41 cycles).
+     - serious
+     - The next block is issued at the last vertical feed, its first
+       block row lands in a skid during the horizontal pass, and moves
+       into the row buffer in the cycle after the pass's last column
+       leaves row 0.
+     - lane bench (28 cycles per stitch block)
+   * - O2
+     - Without a skid each later block row waits for its three reads after
+       the last feed of the row before, 4 cycles a row.
+     - serious
+     - A skid of two input blocks (parts 0 and 1, 1,760 flops) and the
+       band store's landing register (part 2) hold the next row; the row
+       moves in with the last feed of the row before.
+     - lane bench
+   * - O3
+     - A read granted before the move lands two cycles later whatever the
+       stall does, and would replace part 2 in the landing register before
+       a stalled move takes it.
+     - serious
+     - The next row's first grant comes no earlier than the move, with the
+       move's own enable.
+     - lane bench (stalls at every offset in its last phase)
+   * - O4
+     - The next block's record arrives during the horizontal pass, which
+       still reads the edge bytes, and the CDEF fields are taken at the
+       pass's last feed.
+     - serious
+     - The bytes of the horizontal edges, the window's present flags and
+       the CDEF fields are copied at the last vertical feed (214 flops).
+     - lane bench (differing records)
+   * - O5
+     - A block holds its place in the packer's order queue from issue to
+       its last beat, about 88 cycles, three intervals at 28. With two
+       places the scheduler waits (3.9 of the 5.1 cycles that separate the
+       workload from the lane bench at 41 cycles).
+     - serious
+     - Four places a lane.
+     - workload (idle-cycle probe)
+   * - O6
+     - The next block's vertical pass writes the chroma arrays before the
+       copy for the CDEF stage is taken.
+     - moderate
+     - Cannot happen at four pixel units: its first chroma row is written
+       DBF_LAT + 1 cycles after its first feed, and that feed comes after
+       the move, at step 13 of the horizontal pass or later; the copy is
+       taken at step 14. At two pixel units the pass still waits for the
+       arrays. An assertion in the lane checks it.
+     - lane bench, workload

@@ -146,13 +146,15 @@ bench gives the following figures at an idle lane with prompt grants:
      - cycles per stitch block, back to back
      - issue to last write
    * - 2 (one lane)
-     - 57
-     - 108
+     - 49
+     - 100
    * - 1 (two lanes)
      - 59
-     - 108
+     - 100
 
-The single chroma array now limits the interval.
+These are the figures with the overlapped load below; release 1.0 gave
+57 and 59 cycles and 108. The single chroma array now limits the
+interval.
 
 Four pixel units
 ~~~~~~~~~~~~~~~~
@@ -172,46 +174,125 @@ configuration; 2 gives the schedule above.
   released there, and the horizontal pass of the next block waits until
   the CDEF stage of the one before has started, so the copy is never
   loaded twice before it is read. An assertion checks this.
-* The next block is issued right after the last feed of the horizontal
-  pass, not at its end. The block's fields are taken at that feed. The
-  CDEF stage copies its record fields into a register of its own when it
-  starts, and the tap stage registers strength and damping with each
+* The CDEF stage copies its record fields into a register of its own when
+  it starts, and the tap stage registers strength and damping with each
   pixel, so the next block's fields never reach a pixel in flight.
 * The packer takes 4 samples a cycle from the lane.
 
-The horizontal pass feeds its columns through row 0 of the load's row
-buffer, so the next window cannot be read until that pass is done. This
-puts the window load, the vertical pass and the horizontal pass of one
-block in series, and they set the interval:
+Overlapped lane
+~~~~~~~~~~~~~~~
 
-.. list-table:: One block at ``PIXEL_UNITS`` = 4, back to back (lane bench)
+The horizontal pass feeds its columns through row 0 of the load's row
+buffer. In release 1.0 the next window was therefore read only after that
+pass, and window load, vertical pass and horizontal pass ran in series at
+41 cycles per stitch block. The lane now overlaps them:
+
+* The next block is issued in the cycle after the last vertical feed. The
+  bytes of the horizontal edges, the window's present flags and the CDEF
+  fields (214 flops) are copied at that feed, so the next record can
+  arrive while the horizontal pass and the CDEF stage still use them.
+* Each block row lands in a skid (input blocks 0 and 1 of the row, 1,760
+  flops) and in the band store's landing register (block 2), which only
+  this lane's next grant reloads at one lane. The row moves into the row
+  buffer at once: the first row in the cycle after the horizontal pass's
+  last column has left row 0, the later rows with the last feed of the
+  row before. At two lanes the landing register is shared, and block 2
+  takes a third skid part.
+* A grant lands two cycles later whatever the stall does, so the next
+  row's first grant comes no earlier than the move, with the move's own
+  enable. The lane keeps its own copy of the landing flag for the move,
+  which keeps the band store's output off the request path.
+* The CDEF stage starts every 28 cycles (27 counts and the start), which
+  now sets the interval. The horizontal pass waits for the last block's
+  CDEF stage to start, as before, and the front end follows the CDEF
+  stage with one cycle to spare.
+* With four pixel units the next vertical pass writes its first chroma row
+  DBF_LAT + 1 cycles after its first feed, after the copy for the CDEF
+  stage is taken at the end of the horizontal pass. At two pixel units it
+  still waits for the chroma arrays.
+* The packer keeps four blocks a lane in its order queue, because a block
+  holds its place from issue to its last beat (about 90 cycles), and a
+  skid of four lane writes, because the next block's first writes come
+  two cycles after the last block's last write, before its four beats
+  have left.
+
+.. list-table:: One block back to back (lane bench), from its issue
    :header-rows: 1
 
    * - step
-     - cycle from issue
-   * - first vertical feed (3 reads and the record)
-     - 7
-   * - vertical pass, 12 feeds in 20 cycles
-     - 7 to 26
-   * - horizontal pass starts
-     - 28
-   * - last horizontal feed
-     - 40
+     - cycle
+   * - first block row moves in, after the last horizontal feed of the
+       block before
+     - 15
+   * - vertical pass, 12 feeds in 12 cycles, rows 1 and 2 move in at 19
+       and 23
+     - 16 to 27
    * - next issue (the interval)
-     - 41
+     - 28
+   * - horizontal pass, after the CDEF stage of the block before has
+       started
+     - 30 to 44, last feed at 42
    * - direction known, CDEF stage starts
-     - 54
-   * - CDEF stage ends
-     - 80
+     - 57
    * - last write
-     - 87
+     - 90
 
-The lane bench gives 41 cycles per stitch block with two store pairs and
-46 with one, and 87 cycles from issue to the last write. The CDEF stage
-is idle 14 cycles of 41. About 34 cycles would need the horizontal pass
-fed straight from the arrays, and 32 or less a landing skid of about 800
-flops so that the next block row's reads can be granted before the last
-feed (run closure-1).
+The lane bench gives 28 cycles per stitch block with two store pairs and
+46 with one, and 79 cycles from issue to the last write at an idle lane.
+
+Cycle budget
+~~~~~~~~~~~~
+
+Every shared resource of the lane, its busy cycles in one stitch block of
+28 cycles, and what sets them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - busy cycles of 28
+     - note
+   * - band-store port
+     - 9 reads and 2.5 to 6 ingest writes (N = 8 to 1)
+     - rows 1 and 2 want their reads in the three cycles from the move;
+       an ingest write there costs one cycle
+   * - filter units
+     - 12 vertical feeds, 12 horizontal feeds, 2 cycles of DBF_LAT and
+       the move
+     - 27; the front end has one cycle to spare
+   * - luma result array
+     - 12 writes and 12 rotations
+     - 24
+   * - chroma arrays
+     - 10 row writes and 11 ring shifts
+     - the copy is taken at the end of the horizontal pass
+   * - row buffer
+     - 12 feeds, 12 horizontal columns and the move
+     - 25
+   * - skid
+     - holds the next block row from its landing to the move
+     - never waits for a row at prompt grants
+   * - deblock store pair
+     - 12 writes and 12 reads every second block
+     - 24 of 56
+   * - direction search
+     - 8 columns; column 0 at least 7 + DIR_LAT = 22 cycles apart
+     - 28 apart
+   * - CDEF stage
+     - 27 counts and the start
+     - 28, the interval
+   * - packer and output
+     - 24 lane writes, 4 output beats
+     - skid holds at most 3 writes, output port 14% busy
+   * - order queue
+     - a block's place from issue to its last beat, about 90 cycles
+     - 3.2 of 4 places
+   * - scheduler and broadcast
+     - one issue and 4 record words
+     - 14%
+
+The workload run gives 28.0 cycles per stitch block, 14.00 cycles per job,
+12.5% under the goal of 16.
 
 Stall
 ~~~~~
@@ -245,9 +326,11 @@ that cycle. Two rules cover every SRAM in the block:
 * The register that captures read data is not gated by the stall. It
   holds the word until the gated logic behind it takes it.
 
-The band store's landing register, the deblock store landing registers
-and the broadcast register follow these rules, and every SRAM output is
-registered before any logic.
+The band store's landing register, the lane's skid, the deblock store
+landing registers and the broadcast register follow these rules, and
+every SRAM output is registered before any logic. The landing register
+keeps its word until the next read lands, and a single lane takes a
+row's last input block from there at the move.
 
 Memories
 --------
@@ -294,26 +377,26 @@ Port budgets at one lane
 A segment of N stitch lines is N + 2 lines of 4 input blocks and holds 2N
 stitch blocks, so it costs 2 + 4/N writes per stitch block. With 9 reads
 a stitch block takes 11.5 accesses at N = 8 and 15 at N = 1. Against one
-stitch block every 41 cycles (``PIXEL_UNITS`` = 4):
+stitch block every 28 cycles:
 
 .. list-table::
    :header-rows: 1
 
    * - memory
-     - accesses per 41 cycles
+     - accesses per 28 cycles
      - share
    * - band store, N = 8
      - 11.5
-     - 28%
+     - 41%
    * - band store, N = 1
      - 15
-     - 37%
+     - 54%
    * - each deblock store (24 accesses every other block)
      - 12
-     - 29%
+     - 43%
    * - each parameter bank
      - 8
-     - 20%
+     - 29%
 
 The ingest write always takes the band-store port first. It comes at most
 once in 4 cycles, because a block is 4 beats, so a window read waits at
@@ -326,10 +409,10 @@ Throughput and capacity
 
 A job is one 8x8 luma block or its chroma equivalent, so a stitch block
 is two jobs. With one lane the lane's and the block's figures are the
-same. At ``PIXEL_UNITS`` = 4 the workload run measures 23.05 cycles per
-job and the lane bench 41 cycles per stitch block back to back; at 2 they
-are 28.60 and 57. The lane limit is 32 cycles per job. The block must
-reach 16 cycles per job, the rate of two lanes at the lane limit.
+same. The workload run measures 14.00 cycles per job and the lane bench
+28 cycles per stitch block back to back. Release 1.0, with the passes in
+series, gave 23.05 and 41. The lane limit is 32 cycles per job. The block
+must reach 16 cycles per job, the rate of two lanes at the lane limit.
 
 The demand at 8K120 follows from these assumptions:
 
@@ -403,8 +486,8 @@ lanes of 32 cycles. This disagrees with the requirement's two lanes: two
 lanes at 16 cycles per job cover up to 51 tile columns, and the last 13
 columns that the level allows are not covered. The requirement's figure
 matches a tiling of about 50 columns, or a window of about a sixth of the
-row. The built lane at 23.05 cycles per job needs 1.8 times the window at
-64 tile columns and covers 36. The 4 x 2 grid of the first estimate loads
+row. The built lane at 14.00 cycles per job needs 1.09 times the window
+at 64 tile columns and covers 58. The 4 x 2 grid of the first estimate loads
 the block lightly, and it is not the requirement's case.
 
 If the sender held the horizontal seam until the row is complete, the
@@ -412,22 +495,22 @@ window would hold 1,920 more stitch blocks, about 7 lanes' work. We
 therefore require the horizontal seam to be sent a superblock at a time
 (Cooktown-LFS integration notes).
 
-Both the goal of 16 cycles per job and the capacity gap to 12.9 are
-listed as open.
+The goal of 16 cycles per job is met. The capacity gap to 12.9 is listed
+as open.
 
 Input bandwidth follows from the segment format. A vertical segment of 8
 stitch lines takes 10 sample beats and about 8 parameter words per stitch
-block, and the output 4 beats. At 41 cycles per stitch block the sample
-stream is 25% busy, the parameter stream 20% and the output stream 10%.
+block, and the output 4 beats. At 28 cycles per stitch block the sample
+stream is 36% busy, the parameter stream 29% and the output stream 14%.
 
 Latency
 -------
 
 The limit is 128 cycles from the later of the record's last word and the
 last input beat of a stitch block's window to the block's last output
-beat, with an idle lane and no output backpressure. At ``PIXEL_UNITS`` =
-4 the latency run measures 95 cycles, and the lane bench 87 from issue to
-the lane's last write:
+beat, with an idle lane and no output backpressure. The latency run
+measures 88 cycles, and the lane bench 79 from issue to the lane's last
+write:
 
 .. list-table::
    :header-rows: 1
@@ -436,31 +519,30 @@ the lane's last write:
      - cycles
      - source
    * - input stage, block write, presence check and issue
-     - about 4
-     - 95 less the parts below
+     - about 5
+     - 88 less the parts below
    * - window load and vertical pass to the start of the horizontal pass
-     - 28
+     - 20
      - lane bench
    * - horizontal pass to column 7 (``DBF_LAT`` + 8), then the direction
        search (``DIR_LAT`` = 15)
      - 26
-     - lane bench (CDEF starts at 54)
+     - lane bench (CDEF starts at 46)
    * - CDEF, 27 cycles, the pixel units (``CDEF_LAT`` = 5) and the lane
        output
      - 33
      - lane bench
    * - issue to last write
-     - 87
+     - 79
      - lane bench
    * - last samples in the result buffer to the fourth output beat
      - 4
      - latency run
    * - total
-     - 95
+     - 88
      - latency run
 
-This leaves 33 cycles (26%) to the limit. At ``PIXEL_UNITS`` = 2 the CDEF
-stage takes 48 cycles and the latency run measures 116.
+This leaves 40 cycles (31%) to the limit. Release 1.0 measured 95.
 
 Clocks, resets and modes
 ------------------------
