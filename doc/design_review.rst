@@ -7,8 +7,9 @@ found before design work started, C1 to C4 later from the specification
 itself, and T1 from trial synthesis. K1 to K5 were found by reading the
 routed one-lane design against the requirements, and P1 to P7 by a
 review of the four-pixel-unit lane (``PIXEL_UNITS`` = 4) before it was
-built. O1 to O6 come from the review of the overlapped lane (release
-1.1, specification section Overlapped lane) and its cycle budget. Tests are named by their testbench
+built. O1 to O8 come from the review of the overlapped lane (release
+1.1, specification section Overlapped lane), O1 to O6 from its cycle
+budget and O7 and O8 from the first lane bench and workload runs. Tests are named by their testbench
 run, and layout and synthesis results by their record in ``runs/``.
 
 .. list-table::
@@ -306,3 +307,21 @@ run, and layout and synthesis results by their record in ``runs/``.
        taken at step 14. At two pixel units the pass still waits for the
        arrays. An assertion in the lane checks it.
      - lane bench, workload
+   * - O7
+     - The next block's first CDEF writes come two cycles after the last
+       block's last write, before its four beats have left, and the
+       packer stalled the lanes for them (2,172 stall cycles in the
+       workload without backpressure).
+     - serious
+     - The packer's skid holds four writes; the stall is raised only when
+       it would be full. At the lane's rate it holds at most three.
+     - workload (no stall without backpressure), stalls
+   * - O8
+     - The move made the read request depend on the band store's landing
+       flag in the same cycle, a long path out of the lane and back, which
+       the lane bench's cycle model also read a cycle late.
+     - moderate
+     - The lane keeps its own copy of the landing flag, two registers
+       behind its grants; an assertion compares it with the band store's.
+     - lane bench
+

@@ -316,7 +316,8 @@ module cooktown_lfs #(
       .LANE        (k),
       .LANE_BITS   (LANE_BITS),
       .STORE_PAIRS (2 / NUM_LANES),
-      .PIXEL_UNITS (PIXEL_UNITS)
+      .PIXEL_UNITS (PIXEL_UNITS),
+      .SHARED_LAND (NUM_LANES > 1)
     ) u_lane (
       .clk             (clk),
       .rst             (rst),

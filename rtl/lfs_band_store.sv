@@ -74,7 +74,9 @@ module lfs_band_store #(
 
   // LANDING REGISTER
   // Loaded in the cycle after every read and never held by the stall, so
-  // the lane that asked takes it exactly two cycles after its grant.
+  // the lane that asked takes it exactly two cycles after its grant. It
+  // keeps the word until the next read lands, and a single lane takes the
+  // last block of a row from here.
   logic [NUM_LANES-1:0] read_q;
   logic                 land_clk;
 

@@ -5,7 +5,8 @@ module lfs_lane
   parameter int LANE        = 0,
   parameter int LANE_BITS   = 3,
   parameter int STORE_PAIRS = 2,    // deblock store pairs, 1 or 2
-  parameter int PIXEL_UNITS = 2     // CDEF pixel units, 2 or 4
+  parameter int PIXEL_UNITS = 2,    // CDEF pixel units, 2 or 4
+  parameter bit SHARED_LAND = 1'b0  // other lanes also read the band store
 ) (
   input  logic                 clk,
   input  logic                 rst,
@@ -81,7 +82,6 @@ module lfs_lane
   // STAGE SIGNALS
   logic                      hp_active;
   logic [5:0]                hp_mode;
-  logic                      hp_busy;
   logic                      hp_done;
   logic                      record_done;
   logic                      hp_feed;
@@ -103,6 +103,7 @@ module lfs_lane
   // LOAD
   logic                  load_busy;
   logic                  vp_start_ok;
+  logic                  rows_free;
   logic                  vp_begin;
   logic                  vp_last;
   logic [1:0][21:0][9:0] luma_rows;
@@ -120,8 +121,9 @@ module lfs_lane
   logic [8:0]            block_present;
 
   lfs_lane_load #(
-    .LANE      (LANE),
-    .LANE_BITS (LANE_BITS)
+    .LANE        (LANE),
+    .LANE_BITS   (LANE_BITS),
+    .SHARED_LAND (SHARED_LAND)
   ) u_load (
     .clk            (clk),
     .rst            (rst),
@@ -141,6 +143,7 @@ module lfs_lane
     .rd_valid       (rd_valid),
     .rd_data        (rd_data),
     .vp_start_ok    (vp_start_ok),
+    .rows_free      (rows_free),
     .vp_begin       (vp_begin),
     .vp_last        (vp_last),
     .vp_write       (vp_write),
@@ -175,9 +178,9 @@ module lfs_lane
     .vp_begin     (vp_begin),
     .vp_last      (vp_last),
     .vp_start_ok  (vp_start_ok),
+    .rows_free    (rows_free),
     .hp_active    (hp_active),
     .hp_mode      (hp_mode),
-    .hp_busy      (hp_busy),
     .hp_done      (hp_done),
     .record_done  (record_done),
     .hp_feed      (hp_feed),
@@ -195,7 +198,7 @@ module lfs_lane
     .busy         (ctrl_busy)
   );
 
-  assign ready        = !load_busy && !hp_busy;
+  assign ready        = !load_busy;
   assign front_active = load_busy || vp_inflight || hp_active;
 
   // DEBLOCKING

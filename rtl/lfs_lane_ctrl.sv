@@ -11,9 +11,9 @@ module lfs_lane_ctrl
   input  logic       vp_begin,
   input  logic       vp_last,
   output logic       vp_start_ok,
+  output logic       rows_free,       // the row buffer may take the next block
   output logic       hp_active,
   output logic [5:0] hp_mode,         // copies of hp_active for the row buffer
-  output logic       hp_busy,         // the horizontal pass still needs the record
   output logic       hp_done,
   output logic       record_done,     // last use of the record
   output logic       hp_feed,
@@ -63,35 +63,55 @@ module lfs_lane_ctrl
 
   logic       hp_pending;
   logic       cdef_pending;
-  logic       chroma_owned;
+  logic       rows_busy;
   logic [2:0] hp_wait;
   logic       hp_start;
   logic       hp_end;
   logic       cdef_end;
 
   // HAND-OFFS
-  // The vertical pass of the next block waits for the chroma arrays. The
-  // horizontal pass starts as the last vertical results are written, unless
-  // its deblock store pair is still being read, and the CDEF stage in the
-  // cycle the direction arrives. With the chroma copy the horizontal pass
-  // also waits until the last block's CDEF stage has started, because its
-  // end reloads the copy and the block fields.
+  // The next block's first row moves into the row buffer once the
+  // horizontal pass has fed its last column through row 0. The horizontal
+  // pass starts as the last vertical results are written, unless its
+  // deblock store pair is still being read, and the CDEF stage in the cycle
+  // the direction arrives. With the chroma copy the horizontal pass also
+  // waits until the last block's CDEF stage has started, because its end
+  // reloads the copy and the block fields.
+  //
+  // With two pixel units the next vertical pass also waits for the chroma
+  // arrays. With four, its first chroma row is written DBF_LAT + 1 cycles
+  // after its first feed, which comes after the horizontal pass's last feed
+  // and the move, so always after the copy is taken at the pass's end.
   logic stores_free;
   logic copy_free;
   logic feed_end;
-  logic chroma_release;
 
   assign copy_free = !FAST || !cdef_pending;
   assign feed_end  = go && hp_active && hp_step == 5'(FEED_STEPS - 1);
 
   if (FAST) begin : g_copy_release
-    assign chroma_release = hp_end;
+    assign vp_start_ok = 1'b1;
   end else begin : g_array_release
+    logic chroma_owned;
+    logic chroma_release;
+
     assign chroma_release = go && cdef_active && cdef_count == 6'(CHROMA_RELEASE);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        chroma_owned <= 1'b0;
+      end else if (vp_begin) begin
+        chroma_owned <= 1'b1;
+      end else if (chroma_release) begin
+        chroma_owned <= 1'b0;
+      end
+    end
+
+    assign vp_start_ok = !chroma_owned;
   end
 
   assign stores_free = !cdef_active || read_pair != write_pair || cdef_count >= 6'(STORE_RELEASE);
-  assign vp_start_ok = !chroma_owned;
+  assign rows_free   = !rows_busy;
   assign hp_start    = go && hp_pending && hp_wait == 3'd0 && !hp_active && stores_free && copy_free;
   assign hp_end      = go && hp_active && hp_step == 5'(HP_STEPS - 1);
   assign cdef_start  = go && cdef_pending && (dir_ready || dir_now) && !cdef_active;
@@ -106,7 +126,7 @@ module lfs_lane_ctrl
       cdef_pending <= 1'b0;
       cdef_active  <= 1'b0;
       cdef_count   <= 6'd0;
-      chroma_owned <= 1'b0;
+      rows_busy    <= 1'b0;
       hp_wait      <= 3'd0;
     end else begin
       if (vp_last) begin
@@ -159,10 +179,10 @@ module lfs_lane_ctrl
         cdef_count <= cdef_count + 6'd1;
       end
 
-      if (vp_begin) begin
-        chroma_owned <= 1'b1;
-      end else if (chroma_release) begin
-        chroma_owned <= 1'b0;
+      if (vp_last) begin
+        rows_busy <= 1'b1;
+      end else if (FAST ? feed_end : hp_end) begin
+        rows_busy <= 1'b0;
       end
     end
   end
@@ -205,13 +225,10 @@ module lfs_lane_ctrl
   assign hp_index   = 4'(hp_step - 5'(DBF_LAT + 1));
   assign ring_shift = hp_active && hp_step < 5'(RING_STEPS);
 
-  // With four pixel units the record is last used by the last feed, and the
-  // next block may be issued from the cycle after it.
-  if (FAST) begin : g_early_issue
-    assign hp_busy     = hp_pending || (hp_active && hp_step < 5'(FEED_STEPS));
+  // The block fields are last used by the last feed with four pixel units.
+  if (FAST) begin : g_early_fields
     assign record_done = feed_end;
-  end else begin : g_late_issue
-    assign hp_busy     = hp_pending || hp_active;
+  end else begin : g_late_fields
     assign record_done = hp_end;
   end
 

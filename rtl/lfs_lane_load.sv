@@ -2,8 +2,9 @@
 module lfs_lane_load
   import lfs_pkg::*;
 #(
-  parameter int LANE      = 0,
-  parameter int LANE_BITS = 3
+  parameter int LANE         = 0,
+  parameter int LANE_BITS    = 3,
+  parameter bit SHARED_LAND  = 1'b0     // other lanes' reads also load the band store's landing register
 ) (
   input  logic                  clk,
   input  logic                  rst,
@@ -23,6 +24,7 @@ module lfs_lane_load
   input  logic                  rd_valid,
   input  logic [959:0]          rd_data,
   input  logic                  vp_start_ok,      // the result arrays may take a new block
+  input  logic                  rows_free,        // the horizontal pass no longer needs the row buffer
   output logic                  vp_begin,
   output logic                  vp_last,
   output logic                  vp_write,         // results of a feed leave the filters
@@ -39,38 +41,70 @@ module lfs_lane_load
   output logic [2:0][1:0]       luma_size,
   output logic [3:0][5:0]       chroma_level,     // Cb edges 0, 4, then Cr edges 0, 4
   output logic [3:0][1:0]       chroma_size,
-  output logic [12:0]           block_cdef,       // held until the next issue
+  output logic [12:0]           block_cdef,       // held from the last vertical feed to the next
   output logic [8:0]            block_present
 );
 
   logic [8:0]  present;
   logic [71:0] slots;
-  logic        read_open;
-  logic [1:0]  issued;
-  logic [1:0]  landed;
-  logic [1:0]  row;                // block row in the row buffer
-  logic [1:0]  step;               // feed step within the block row
-  logic [2:0]  words;              // record words received
+  logic        reading;          // block rows are still to land
+  logic [1:0]  read_row;         // block row that lands next
+  logic [1:0]  issued;           // grants of that row
+  logic [1:0]  landed;           // its input blocks landed
+  logic        loaded;           // the row buffer holds a row with feeds left
+  logic [1:0]  row;              // block row in the row buffer
+  logic [1:0]  step;             // feed step within the block row
+  logic [2:0]  words;            // record words received
   logic        record_ready;
+  logic        parts_ready;
+  logic        transfer;
   logic        grant;
   logic        feed;
 
   // READ SEQUENCE
-  // The reads of a block row are requested from the cycle of the previous
-  // row's last feed on, and a grant needs the same enable as that feed, so
-  // read data can land whatever the stall does.
-  assign rd_req  = read_open && go;
-  assign rd_slot = slots[7:0];
-  assign grant   = rd_req && rd_gnt;
+  // A block row lands in the skid while the row before it is fed, and moves
+  // into the row buffer with that row's last feed. The next row's reads may
+  // be granted from the cycle of that move on, and never earlier: a grant
+  // lands two cycles later whatever the stall does, and the move needs an
+  // enabled cycle. A grant needs the same enable as the move.
+  if (SHARED_LAND) begin : g_three_parts
+    assign parts_ready = reading && landed == 2'd3;
+  end else begin : g_two_parts
+    // A local copy of the landing flag keeps the band store's output off the
+    // request path.
+    logic granted;
+    logic landing;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        granted <= 1'b0;
+        landing <= 1'b0;
+      end else begin
+        granted <= grant;
+        landing <= granted;
+      end
+    end
+
+    assign parts_ready = reading && (landed == 2'd3 || (landed == 2'd2 && landing));
+
+    landing_copy : assert property (@(posedge clk) disable iff (rst !== 1'b0) landing == rd_valid);
+  end
+
+  assign transfer = go && parts_ready && (loaded ? (step == 2'd3 && record_ready) : rows_free);
+  assign rd_req   = go && reading && (issued != 2'd3 || (transfer && read_row != 2'd2));
+  assign rd_slot  = slots[7:0];
+  assign grant    = rd_req && rd_gnt;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      busy      <= 1'b0;
-      read_open <= 1'b0;
-      issued    <= 2'd0;
-      landed    <= 2'd0;
-      row       <= 2'd0;
-      step      <= 2'd0;
+      busy     <= 1'b0;
+      reading  <= 1'b0;
+      read_row <= 2'd0;
+      issued   <= 2'd0;
+      landed   <= 2'd0;
+      loaded   <= 1'b0;
+      row      <= 2'd0;
+      step     <= 2'd0;
     end else begin
       if (issue_valid) begin
         busy <= 1'b1;
@@ -78,18 +112,32 @@ module lfs_lane_load
         busy <= 1'b0;
       end
 
-      if (issue_valid || (feed && step == 2'd2 && row != 2'd2)) begin
-        read_open <= 1'b1;
-        issued    <= 2'd0;
-      end else if (grant) begin
-        read_open <= (issued != 2'd2);
-        issued    <= issued + 2'd1;
+      if (issue_valid) begin
+        reading  <= 1'b1;
+        read_row <= 2'd0;
+      end else if (transfer) begin
+        reading  <= (read_row != 2'd2);
+        read_row <= read_row + 2'd1;
       end
 
-      if (feed && step == 2'd3) begin
+      if (issue_valid) begin
+        issued <= 2'd0;
+      end else if (transfer) begin
+        issued <= {1'b0, grant};
+      end else if (grant) begin
+        issued <= issued + 2'd1;
+      end
+
+      if (issue_valid || transfer) begin
         landed <= 2'd0;
       end else if (rd_valid) begin
         landed <= landed + 2'd1;
+      end
+
+      if (transfer) begin
+        loaded <= 1'b1;
+      end else if (feed && step == 2'd3) begin
+        loaded <= 1'b0;
       end
 
       if (feed) begin
@@ -191,35 +239,71 @@ module lfs_lane_load
     end
   end
 
-  assign block_cdef    = {record[55][4:0], record[54]};
-  assign block_present = present;
+  // HORIZONTAL PASS FIELDS
+  // The next block is issued after the last vertical feed, so the fields
+  // that the horizontal pass and the CDEF stage still need are copied there.
+  logic             across_clk;
+  logic [23:0][7:0] across;           // record bytes 18..29, 36..41 and 48..53
+  logic [8:0]       across_present;
+  logic [12:0]      across_cdef;
+
+  lfs_clock_gate u_across_gate (
+    .clk       (clk),
+    .enable    (vp_last || rst),
+    .scan_en   (scan_en),
+    .gated_clk (across_clk)
+  );
+
+  always_ff @(posedge across_clk) begin
+    across         <= {record[53:48], record[41:36], record[29:18]};
+    across_present <= present;
+    across_cdef    <= {record[55][4:0], record[54]};
+  end
+
+  assign block_cdef    = across_cdef;
+  assign block_present = across_present;
 
   // FEED SEQUENCE
-  assign feed = go && busy && landed == 2'd3 && record_ready
-                && (row != 2'd0 || step != 2'd0 || vp_start_ok);
+  assign feed = go && loaded && record_ready && (row != 2'd0 || step != 2'd0 || vp_start_ok);
 
   assign vp_begin = feed && row == 2'd0 && step == 2'd0;
   assign vp_last  = feed && row == 2'd2 && step == 2'd3;
 
   // ROW BUFFER
-  // Each landing fills one block column of a block row. Every feed moves the
-  // rows up, luma by two and chroma by one, so the filters always see rows 0
-  // and 1. The bottom rows refill from the landing register, which holds
-  // nothing that is fed again. In the horizontal pass the next block is not
-  // issued yet, and row 0 takes the array columns instead: a column has the
-  // same line positions across its edges as a row.
-  logic [2:0] capture;
+  // Each block row moves in at once, parts 0 and 1 from the skid and part 2
+  // from the band store's landing register, which only this lane's next
+  // grant reloads. Every feed moves the rows up, luma by two and chroma by
+  // one, so the filters always see rows 0 and 1. The bottom rows refill with
+  // data that is never fed. In the horizontal pass row 0 takes the array
+  // columns instead: a column has the same line positions across its edges
+  // as a row.
+  localparam int SKID_PARTS = SHARED_LAND ? 3 : 2;
+
+  logic [2:0] land;
+  logic [2:0] skid_clk;
   logic [2:0] part_clk;
 
   for (genvar p = 0; p < 3; p++) begin : g_part
-    assign capture[p] = rd_valid && landed == 2'(p);
+    assign land[p] = rd_valid && landed == 2'(p);
 
     lfs_clock_gate u_gate (
       .clk       (clk),
-      .enable    (capture[p] || feed || hp_load || rst),
+      .enable    (transfer || feed || hp_load || rst),
       .scan_en   (scan_en),
       .gated_clk (part_clk[p])
     );
+
+    // Landings are taken whatever the stall, like the landing register.
+    if (p < SKID_PARTS) begin : g_skid_gate
+      lfs_clock_gate u_skid_gate (
+        .clk       (clk),
+        .enable    (land[p] || rst),
+        .scan_en   (scan_en),
+        .gated_clk (skid_clk[p])
+      );
+    end else begin : g_no_skid
+      assign skid_clk[p] = 1'b0;
+    end
   end
 
   for (genvar b = 0; b < 22; b++) begin : g_luma_column
@@ -227,20 +311,37 @@ module lfs_lane_load
     localparam int SOURCE = (b < 7) ? b + 1 : (b < 15) ? b - 7 : b - 15;
 
     logic [7:0][9:0] held;
+    logic [7:0][9:0] source;
+
+    if (PART < SKID_PARTS) begin : g_skid
+      logic [7:0][9:0] skid;
+
+      always_ff @(posedge skid_clk[PART]) begin
+        for (int r = 0; r < 8; r++) begin
+          skid[r] <= rd_data[120*r + 10*SOURCE +: 10];
+        end
+      end
+
+      assign source = skid;
+    end else begin : g_direct
+      for (genvar r = 0; r < 8; r++) begin : g_row
+        assign source[r] = rd_data[120*r + 10*SOURCE +: 10];
+      end
+    end
 
     always_ff @(posedge part_clk[PART]) begin
       if (hp_mode[PART]) begin
         held[0] <= luma_column[b];
-      end else if (capture[PART]) begin
-        held[0] <= rd_data[10*SOURCE +: 10];
+      end else if (transfer) begin
+        held[0] <= source[0];
       end else begin
         held[0] <= held[2];
       end
       for (int r = 1; r < 6; r++) begin
-        held[r] <= capture[PART] ? rd_data[120*r + 10*SOURCE +: 10] : held[r+2];
+        held[r] <= transfer ? source[r] : held[r+2];
       end
-      held[6] <= rd_data[120*6 + 10*SOURCE +: 10];
-      held[7] <= rd_data[120*7 + 10*SOURCE +: 10];
+      held[6] <= source[6];
+      held[7] <= source[7];
     end
 
     assign luma_rows[0][b] = held[0];
@@ -253,28 +354,50 @@ module lfs_lane_load
 
     logic [3:0][9:0] cb;
     logic [3:0][9:0] cr;
+    logic [3:0][9:0] cb_source;
+    logic [3:0][9:0] cr_source;
+
+    if (PART < SKID_PARTS) begin : g_skid
+      logic [3:0][9:0] cb_skid;
+      logic [3:0][9:0] cr_skid;
+
+      always_ff @(posedge skid_clk[PART]) begin
+        for (int r = 0; r < 4; r++) begin
+          cb_skid[r] <= rd_data[120*r + 80 + 10*SOURCE +: 10];
+          cr_skid[r] <= rd_data[120*(r+4) + 80 + 10*SOURCE +: 10];
+        end
+      end
+
+      assign cb_source = cb_skid;
+      assign cr_source = cr_skid;
+    end else begin : g_direct
+      for (genvar r = 0; r < 4; r++) begin : g_row
+        assign cb_source[r] = rd_data[120*r + 80 + 10*SOURCE +: 10];
+        assign cr_source[r] = rd_data[120*(r+4) + 80 + 10*SOURCE +: 10];
+      end
+    end
 
     always_ff @(posedge part_clk[PART]) begin
       if (hp_mode[3]) begin
         cb[0] <= chroma_column[0][b];
-      end else if (capture[PART]) begin
-        cb[0] <= rd_data[80 + 10*SOURCE +: 10];
+      end else if (transfer) begin
+        cb[0] <= cb_source[0];
       end else begin
         cb[0] <= cb[1];
       end
       if (hp_mode[4]) begin
         cr[0] <= chroma_column[1][b];
-      end else if (capture[PART]) begin
-        cr[0] <= rd_data[120*4 + 80 + 10*SOURCE +: 10];
+      end else if (transfer) begin
+        cr[0] <= cr_source[0];
       end else begin
         cr[0] <= cr[1];
       end
       for (int r = 1; r < 3; r++) begin
-        cb[r] <= capture[PART] ? rd_data[120*r + 80 + 10*SOURCE +: 10] : cb[r+1];
-        cr[r] <= capture[PART] ? rd_data[120*(r+4) + 80 + 10*SOURCE +: 10] : cr[r+1];
+        cb[r] <= transfer ? cb_source[r] : cb[r+1];
+        cr[r] <= transfer ? cr_source[r] : cr[r+1];
       end
-      cb[3] <= rd_data[120*3 + 80 + 10*SOURCE +: 10];
-      cr[3] <= rd_data[120*7 + 80 + 10*SOURCE +: 10];
+      cb[3] <= cb_source[3];
+      cr[3] <= cr_source[3];
     end
 
     assign chroma_rows[0][b] = cb[0];
@@ -342,7 +465,7 @@ module lfs_lane_load
 
   // Step s filters luma column s (s < 10) or s - 12, and chroma column
   // s - 2; the byte groups cover columns from -4 in steps of 4.
-  function automatic logic [6:0][7:0] horizontal_bytes(input logic [55:0][7:0] bytes,
+  function automatic logic [6:0][7:0] horizontal_bytes(input logic [23:0][7:0] bytes,
                                                        input logic [8:0]       blocks,
                                                        input logic [4:0]       s);
     logic [1:0] luma_group;
@@ -375,15 +498,15 @@ module lfs_lane_load
     chroma_inner = block_column(blocks, chroma_group);
 
     case (luma_group)
-      2'd0:    horizontal_bytes[2:0] = bytes[20:18];
-      2'd1:    horizontal_bytes[2:0] = bytes[23:21];
-      2'd2:    horizontal_bytes[2:0] = bytes[26:24];
-      default: horizontal_bytes[2:0] = bytes[29:27];
+      2'd0:    horizontal_bytes[2:0] = bytes[2:0];
+      2'd1:    horizontal_bytes[2:0] = bytes[5:3];
+      2'd2:    horizontal_bytes[2:0] = bytes[8:6];
+      default: horizontal_bytes[2:0] = bytes[11:9];
     endcase
     case (chroma_group)
-      2'd0:    horizontal_bytes[6:3] = {bytes[49:48], bytes[37:36]};
-      2'd1:    horizontal_bytes[6:3] = {bytes[51:50], bytes[39:38]};
-      default: horizontal_bytes[6:3] = {bytes[53:52], bytes[41:40]};
+      2'd0:    horizontal_bytes[6:3] = {bytes[19:18], bytes[13:12]};
+      2'd1:    horizontal_bytes[6:3] = {bytes[21:20], bytes[15:14]};
+      default: horizontal_bytes[6:3] = {bytes[23:22], bytes[17:16]};
     endcase
     if (!(luma_inner[0] && luma_inner[1])) begin
       horizontal_bytes[0][7:6] = 2'd0;
@@ -416,7 +539,7 @@ module lfs_lane_load
   assign later_row    = (step != 2'd3) ? row : (row == 2'd2) ? 2'd0 : row + 2'd1;
   assign bytes_now    = vertical_bytes(record, present, row, step);
   assign bytes_later  = vertical_bytes(record, present, later_row, later_step);
-  assign bytes_across = horizontal_bytes(record, present, hp_step);
+  assign bytes_across = horizontal_bytes(across, across_present, hp_step);
 
   lfs_clock_gate u_params_gate (
     .clk       (clk),

@@ -34,9 +34,9 @@ module lfs_packer #(
   output logic                       busy
 );
 
-  // Two blocks a lane in order, the one leaving and the one behind it, keep
-  // the lanes busy.
-  localparam int ORDER_DEPTH = 2 * NUM_LANES;
+  // A block keeps its entry from issue to its last beat, about three lane
+  // intervals, so four a lane keep the lanes busy.
+  localparam int ORDER_DEPTH = 4 * NUM_LANES;
   localparam int ORDER_BITS  = $clog2(ORDER_DEPTH);
   localparam int WRITE_BITS  = 17 * PIXEL_UNITS + 1;   // last, samples, sample numbers
 
@@ -144,15 +144,22 @@ module lfs_packer #(
 
   // RESULT BUFFERS
   // A write that finds its buffer still holding a complete block goes to
-  // a one-entry skid and raises the stall. The skid empties into the
-  // buffer once the block has left, while the lanes are still stopped.
+  // a skid of four writes, which empties into the buffer once the block has
+  // left. At the lane's rate the next block's first writes come while the
+  // last one drains, and take at most three places. The stall is raised
+  // when the skid would be full after this cycle, so the write that the
+  // lanes still make one cycle later always finds a place.
+  localparam int SKID_DEPTH = 4;
+
   logic [NUM_LANES-1:0][3:0][239:0] buffer;
-  logic [NUM_LANES-1:0]             skid_busy;
   logic [NUM_LANES-1:0]             blocked;
 
   for (genvar k = 0; k < NUM_LANES; k++) begin : g_lane
-    logic                        skid_full;
-    logic [WRITE_BITS-1:0]       skid_entry;
+    logic [SKID_DEPTH-1:0][WRITE_BITS-1:0] skid_entry;
+    logic [1:0]                  skid_head;
+    logic [1:0]                  skid_tail;
+    logic [2:0]                  skid_count;
+    logic [2:0]                  skid_next;
     logic [WRITE_BITS-1:0]       lane_write;
     logic                        to_skid;
     logic                        flush;
@@ -165,39 +172,54 @@ module lfs_packer #(
     logic [3:0]                  group_clk;
 
     assign lane_write = {out_last[k], out_data[k], out_index[k]};
-    assign to_skid    = out_valid[k] && (complete[k] || skid_full);
-    assign flush      = skid_full && !complete[k];
+    assign to_skid    = out_valid[k] && (complete[k] || skid_count != 3'd0);
+    assign flush      = skid_count != 3'd0 && !complete[k];
+    assign skid_next  = skid_count + 3'(to_skid) - 3'(flush);
 
-    assign blocked[k]   = to_skid;
-    assign skid_busy[k] = skid_full;
+    assign blocked[k] = skid_next == 3'(SKID_DEPTH);
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        skid_full <= 1'b0;
-      end else if (to_skid) begin
-        skid_full <= 1'b1;
-      end else if (flush) begin
-        skid_full <= 1'b0;
+        skid_count <= 3'd0;
+        skid_head  <= 2'd0;
+        skid_tail  <= 2'd0;
+      end else begin
+        skid_count <= skid_next;
+        if (to_skid) begin
+          skid_tail <= skid_tail + 2'd1;
+        end
+        if (flush) begin
+          skid_head <= skid_head + 2'd1;
+        end
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (to_skid) begin
-        skid_entry <= lane_write;
+    for (genvar e = 0; e < SKID_DEPTH; e++) begin : g_skid
+      logic entry_clk;
+
+      lfs_clock_gate u_gate (
+        .clk       (clk),
+        .enable    ((to_skid && skid_tail == 2'(e)) || rst),
+        .scan_en   (scan_en),
+        .gated_clk (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        skid_entry[e] <= lane_write;
       end
     end
 
-    // The lanes stop one cycle after the stall request and stay stopped
-    // while the skid is full, so a second write never comes.
+    // The lanes stop one cycle after the stall request, so a write never
+    // finds the skid full.
     always_ff @(posedge clk) begin
       if (!rst) begin
-        assert (!(to_skid && skid_full));
+        assert (!(to_skid && skid_count == 3'(SKID_DEPTH)));
       end
     end
 
     // BUFFER WRITE
     assign write_valid           = flush || (out_valid[k] && !to_skid);
-    assign write                 = flush ? skid_entry : lane_write;
+    assign write                 = flush ? skid_entry[skid_head] : lane_write;
     assign {last, value, index}  = write;
 
     always_ff @(posedge clk) begin
@@ -246,7 +268,7 @@ module lfs_packer #(
     assign drained[k] = order_pop && head_lane == LANE_BITS'(k);
   end
 
-  assign stall_req = blocked != '0 || skid_busy != '0;
+  assign stall_req = blocked != '0;
 
   // OUTPUT REGISTER
   logic [239:0] beat_data;

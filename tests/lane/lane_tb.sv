@@ -357,12 +357,10 @@ module lane_tb #(
         end
       end
 
-      // band store: landing of grants two cycles back
+      // band store: landing of grants two cycles back, held until the next
       rd_valid = landing_valid[1];
       if (landing_valid[1]) begin
         rd_data = window_data(loading, landing_slot[1], found);
-      end else begin
-        rd_data = filler[959:0];
       end
       landing_valid[1] = landing_valid[0];
       landing_slot[1]  = landing_slot[0];
