@@ -49,7 +49,7 @@ place_inputs := $(BUILD)/floorplan.odb constraints/func.sdc flow/setup.tcl flow/
 	flow/place.tcl flow/scan_stitch.tcl
 place_settings = $(LAYOUT_VERSION)
 
-picture_inputs := $(BUILD)/place.def flow/picture.tcl
+picture_inputs := $(BUILD)/place.def scripts/picture.py scripts/layout.py
 
 layout_common := flow/corners.tcl flow/design.tcl $(LAYOUT_SETTINGS)
 layout_settings = $(LAYOUT_VERSION) LAYOUT_THREADS=$(LAYOUT_THREADS)
@@ -66,7 +66,7 @@ eco_settings = $(layout_settings)
 final_inputs := $(BUILD)/eco.odb constraints/func.sdc $(layout_common) flow/final.tcl
 final_settings = $(layout_settings)
 
-final_picture_inputs := $(BUILD)/final.def flow/picture.tcl
+final_picture_inputs := $(BUILD)/final.def scripts/picture.py scripts/layout.py
 gds_inputs := $(BUILD)/final.def flow/gds.py
 gds_settings = $(STREAM_VERSION)
 
@@ -111,7 +111,7 @@ $(BUILD)/place.odb: $(BUILD)/place.inputs
 	$(call run_stage,place,$(LAYOUT) flow/place.tcl)
 
 $(BUILD)/images/place.png: $(BUILD)/picture.inputs
-	$(call run_stage,place_picture,STAGE=place $(PICTURE) flow/picture.tcl)
+	$(call run_stage,place_picture,$(PYTHON_EXE) scripts/picture.py --def $(BUILD)/place.def --out $@)
 
 $(BUILD)/clock.odb: $(BUILD)/clock.inputs
 	$(call run_stage,cts,THREADS=$(LAYOUT_THREADS) $(LAYOUT) flow/clock.tcl)
@@ -126,7 +126,7 @@ $(BUILD)/final.odb: $(BUILD)/final.inputs
 	$(call run_stage,final,THREADS=$(LAYOUT_THREADS) $(LAYOUT) flow/final.tcl)
 
 $(BUILD)/images/final.png: $(BUILD)/final_picture.inputs
-	$(call run_stage,final_picture,STAGE=final $(PICTURE) flow/picture.tcl)
+	$(call run_stage,final_picture,$(PYTHON_EXE) scripts/picture.py --def $(BUILD)/final.def --out $@)
 
 $(BUILD)/final.gds: $(BUILD)/gds.inputs
 	$(call run_stage,gds,$(STREAM) flow/gds.py)
