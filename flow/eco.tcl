@@ -60,9 +60,13 @@ detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 # THRESHOLD RECOVERY
 # Repair after the clock tree takes SLVT wherever it gains, and leaves the
 # SLVT share near its 28% limit. The SLVT cells with the most slack go back
-# to LVT, in steps of 250, until the share is 26% or the worst setup slack
-# would fall under 10 ps. LVT and SLVT cells have the same footprint and
-# pins, so the routes stay as they are.
+# to LVT in groups of 250 until the share is 26%, as long as the worst
+# setup slack stays at 10 ps, or at its value before recovery where that is
+# lower already. A group that breaks this is undone and tried again in
+# groups of 25, and those that still break it keep SLVT, because an LVT
+# cell's larger input pins can slow the critical path that drives it. Cells
+# with less than 20 ps of slack are left alone. LVT and SLVT cells have the
+# same footprint and pins, so the routes stay as they are.
 proc slvt_cells {} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -83,25 +87,41 @@ proc slvt_cells {} {
     return [lsort -real -decreasing -index 3 $found]
 }
 
+proc swap_group {group floor} {
+    foreach entry $group {
+        [lindex $entry 0] swapMaster [lindex $entry 2]
+    }
+    if {[sta::worst_slack -max] >= $floor} {
+        return [llength $group]
+    }
+    foreach entry $group {
+        [lindex $entry 0] swapMaster [lindex $entry 1]
+    }
+    return 0
+}
+
 set core_cells 0
 foreach inst [$block getInsts] {
     incr core_cells [expr {[[$inst getMaster] getType] eq "CORE"}]
 }
+set slack_floor [expr {min(10.0, [sta::worst_slack -max])}]
+set candidates {}
+foreach entry [slvt_cells] {
+    if {[lindex $entry 3] >= 20.0} {
+        lappend candidates $entry
+    }
+}
+set excess [expr {[llength [slvt_cells]] - int(0.26 * $core_cells)}]
 set recovered 0
-while {1} {
-    set candidates [slvt_cells]
-    if {[llength $candidates] <= 0.26 * $core_cells} break
-    set step [lrange $candidates 0 249]
-    foreach entry $step {
-        [lindex $entry 0] swapMaster [lindex $entry 2]
-    }
-    if {[sta::worst_slack -max] < 10.0} {
-        foreach entry $step {
-            [lindex $entry 0] swapMaster [lindex $entry 1]
+for {set first 0} {$first < [llength $candidates] && $recovered < $excess} {incr first 250} {
+    set group [lrange $candidates $first [expr {$first + 249}]]
+    set done [swap_group $group $slack_floor]
+    if {$done == 0} {
+        for {set part 0} {$part < [llength $group]} {incr part 25} {
+            incr done [swap_group [lrange $group $part [expr {$part + 24}]] $slack_floor]
         }
-        break
     }
-    incr recovered [llength $step]
+    incr recovered $done
 }
 puts [format "Threshold recovery: %d cells to LVT, SLVT %d of %d cells" \
     $recovered [llength [slvt_cells]] $core_cells]
