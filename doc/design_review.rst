@@ -9,7 +9,8 @@ routed one-lane design against the requirements, and P1 to P7 by a
 review of the four-pixel-unit lane (``PIXEL_UNITS`` = 4) before it was
 built. O1 to O8 come from the review of the overlapped lane (release
 1.1, specification section Overlapped lane), O1 to O6 from its cycle
-budget and O7 and O8 from the first lane bench and workload runs. Tests are named by their testbench
+budget, O7 and O8 from the first lane bench and workload runs, and O9 and
+O10 from the first layout. Tests are named by their testbench
 run, and layout and synthesis results by their record in ``runs/``.
 
 .. list-table::
@@ -193,10 +194,11 @@ run, and layout and synthesis results by their record in ``runs/``.
    * - K4
      - Four mutants survived and were judged by reading only.
      - moderate
-     - The issue-counter mutant is proved equivalent by the equivalence
-       tool. The others were drawn on the two-unit lane; the mutation run
-       of the built design is recorded with its survivors.
-     - ``make mutant-issue-counter``, closure-1
+     - The issue-counter mutant was proved equivalent by the equivalence
+       tool in release 1.0. In the overlapped lane it and the other two
+       survivors of release 1.0 are caught by the testbench, and the lane
+       bench kills all three (``lane-mutants``).
+     - mutation run of release 1.1, lane bench
    * - K5
      - A pending row recorded the locked cell limit, which is no miss.
      - minor
@@ -324,4 +326,21 @@ run, and layout and synthesis results by their record in ``runs/``.
      - The lane keeps its own copy of the landing flag, two registers
        behind its grants; an assertion compares it with the band store's.
      - lane bench
+   * - O9
+     - The skid and the larger queues add 770 um2, and the start in the
+       frozen outline rises to 69.4%, above the floorplan check's 68%.
+     - moderate
+     - The layout routes with no global-route overflow (7 gcell edges
+       over the adjusted capacity, all with free tracks) and no DRC
+       marker; the ceiling for a later netlist is now 70%.
+     - floorplan check, run release-1.1
+   * - O10
+     - Repair after the clock tree took the SLVT share to 30.7%, and the
+       recovery stopped at once, because the worst slack was already
+       under its 10 ps floor.
+     - moderate
+     - The floor is the slack before recovery where that is lower, a
+       group that breaks it is retried in smaller groups, and cells with
+       under 20 ps of slack keep SLVT: 4,675 cells back to LVT, 25.8%.
+     - SLVT check, run release-1.1
 

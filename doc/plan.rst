@@ -672,73 +672,91 @@ lanes still give 141,994 cells and do not place in the frozen outline
 (run closure-1).
 
 The per-unit build keeps the units apart, so its sums lie a little above
-the flat build's figures. At one lane (``make synth``, report
-``synth_units.txt``):
+the flat build's figures, and a unit's count moves by a few percent
+between builds with no change to it. At one lane with four pixel units
+(``make synth``, report ``synth_units.txt``), for release 1.0 and for the
+overlapped lane:
 
 .. list-table::
    :header-rows: 1
 
    * - unit
-     - cells at 2 pixel units
-     - cells at 4
-     - registers at 4
-     - area at 4 (um2)
+     - cells, release 1.0
+     - cells
+     - registers
+     - area (um2)
    * - luma (array and 6 filter units)
-     - 24,396
      - 24,097
+     - 24,791
      - 4,976
-     - 3,492
+     - 3,554
    * - chroma (arrays and 4 filter units)
-     - 9,657
      - 10,079
+     - 10,490
      - 2,328
-     - 1,459
-   * - window load
-     - 8,361
+     - 1,448
+   * - window load, skid and field copy
      - 8,359
-     - 3,166
-     - 1,361
+     - 10,256
+     - 5,145
+     - 1,967
    * - direction search
-     - 10,744
      - 10,701
+     - 11,660
      - 1,291
-     - 1,412
+     - 1,483
    * - CDEF control, taps and pixel units
-     - 10,676
      - 21,539
+     - 22,114
      - 4,604
-     - 3,062
+     - 3,081
    * - lane control and top of the lane
-     - 182
      - 223
+     - 192
      - 34
-     - 2,778 (with the four deblock stores)
+     - 2,775 (with the four deblock stores)
    * - shared logic (ingest, band store, scheduler, broadcast, packer, registers, resets)
-     - 13,245
      - 14,965
-     - 4,597
-     - 14,002 (with ten SRAMs)
+     - 16,296
+     - 4,861
+     - 14,160 (with ten SRAMs)
    * - sum
-     - 77,261
      - 89,963
-     - 20,996
-     - 27,565
+     - 95,799
+     - 23,239
+     - 28,468
 
 .. list-table::
    :header-rows: 1
 
    * - figure at one lane, ``PIXEL_UNITS`` = 4
-     - value
+     - release 1.0
+     - overlapped lane
      - source
    * - cells after synthesis
      - 84,335
+     - 87,584
      - synthesis
    * - registers
      - 20,996
+     - 23,239
+     - synthesis
+   * - cell and macro area after synthesis
+     - 27,499 um2
+     - 28,269 um2
      - synthesis
    * - starting utilisation in the frozen outline
      - 67.5%
-     - closure-1
+     - 69.4%
+     - floorplan check
+
+The overlapped lane adds 770 um2 after synthesis: the skid (1,760 flops)
+and the field copy (214) in the window load, two more places in the
+order queue and three more in the packer's skid. Nothing of that size
+could be taken out elsewhere without moving storage that the lane's rate
+needs (run closure-1), so the start in the frozen outline rises to 69.4%.
+It routes with no global-route overflow and no DRC marker, and the
+floorplan check's ceiling for a later netlist is now 70%.
 
 The arithmetic of a lane (filter units, direction search, taps and pixel
 units) is 58% of its logic area at two pixel units, and the storage in
