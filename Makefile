@@ -169,5 +169,5 @@ ci:
 	$(call ci_step,2/6 layout,$(MAKE) --no-print-directory final gds views)
 	$(call ci_step,3/6 early sign-off,signoff run signoff/$(DESIGN).toml --early $(BUILD)/place.def --out build/so/ci-early)
 	$(call ci_step,4/6 own checks,$(MAKE) --no-print-directory check-floorplan check-route check-scan-shift check-handoff sim-x)
-	$(call ci_step,5/6 equivalence,$(MAKE) --no-print-directory equiv mutant-issue-counter)
-	$(call ci_step,6/6 self-tests,$(MAKE) --no-print-directory checks-selftest equiv-selftest mutant-issue-counter-control)
+	$(call ci_step,5/6 equivalence and mutants,$(MAKE) --no-print-directory equiv && $(MAKE) --no-print-directory -f tests/lane/lane.mk lane-mutants)
+	$(call ci_step,6/6 self-tests,$(MAKE) --no-print-directory checks-selftest equiv-selftest && $(MAKE) --no-print-directory -f tests/lane/lane.mk lane-mutants-control)

@@ -46,3 +46,64 @@ $(LANE_BUILD)/good/lane_count.hex: $(LANE_MODEL)
 
 $(LANE_BUILD)/bad/lane_count.hex: $(LANE_MODEL)
 	PYTHONDONTWRITEBYTECODE=1 python3 tests/lane/gen_lane_vectors.py --out $(@D) --seed $(LANE_SEED) --blocks $(LANE_BLOCKS) --corrupt
+
+# MUTANT KILLS
+# A mutant is one edit of a copy of the lane RTL, a perl substitution that
+# must match exactly once. It is killed when the lane bench fails on the copy
+# in at least one configuration (pairs,pixels). A copy that does not build
+# stops the target, because that kills nothing.
+LANE_MUTANT_CONFIGS ?= 2,4 1,4 2,2
+LANE_MUTANT_TIMEOUT ?= 300
+LANE_MUTANT_FLIP    ?= 2\x27b10
+LANE_MUTANTS        := read-counter size-delay-enable chroma-gate-enable
+
+# bit 1 of the load's read counter increment inverted
+mutant_file_read-counter := rtl/lfs_lane_load.sv
+mutant_edit_read-counter  = s/(issued\s+<= )issued \+ 2\x27d1;/$$1(issued + 2\x27d1) ^ $(LANE_MUTANT_FLIP);/g
+
+# luma size delay enabled in every cycle
+mutant_file_size-delay-enable := rtl/lfs_lane_luma.sv
+mutant_edit_size-delay-enable := s/(u_size_delay \([^;]*?\.en\s+\()go && active\)/$${1}1\x27b1)/g
+
+# pipeline clock gate of the Cr edge 4 filter always open
+mutant_file_chroma-gate-enable := rtl/lfs_lane_chroma.sv
+mutant_edit_chroma-gate-enable := s/(\.en\s+\()go && active\)/$${1}(go && active) || (m == 1 && e == 1))/g
+
+.PHONY: lane-mutants $(addprefix lane-mutant-,$(LANE_MUTANTS))
+
+lane-mutants: $(addprefix lane-mutant-,$(LANE_MUTANTS))
+
+$(addprefix lane-mutant-,$(LANE_MUTANTS)): lane-mutant-%: $(LANE_BUILD)/good/lane_count.hex
+	rm -rf $(LANE_BUILD)/mutant_$* && mkdir -p $(LANE_BUILD)/mutant_$*/rtl
+	cp $(LANE_RTL) $(LANE_BUILD)/mutant_$*/rtl/
+	perl -0777 -i -pe '$$n = ($(mutant_edit_$*)); END { exit($$n != 1) }' \
+	  $(LANE_BUILD)/mutant_$*/rtl/$(notdir $(mutant_file_$*)) \
+	  || { echo "lane-mutant-$*: the edit does not match exactly once"; exit 1; }
+	@diff $(mutant_file_$*) $(LANE_BUILD)/mutant_$*/rtl/$(notdir $(mutant_file_$*)) | grep '^>' || true
+	@killed=""; \
+	for config in $(LANE_MUTANT_CONFIGS); do \
+	  pairs=$${config%,*}; pixels=$${config#*,}; dir=$(LANE_BUILD)/mutant_$*/pairs$${pairs}_pixels$${pixels}; \
+	  mkdir -p $$dir; \
+	  verilator $(LANE_FLAGS) -GSTORE_PAIRS=$$pairs -GPIXEL_UNITS=$$pixels --Mdir $$dir -o lane_tb \
+	    $(addprefix $(LANE_BUILD)/mutant_$*/rtl/,$(notdir $(LANE_RTL))) $(LANE_TB) > $$dir/verilate.log 2>&1 \
+	    || { tail -30 $$dir/verilate.log; echo "lane-mutant-$*: the copy does not build"; exit 1; }; \
+	  if timeout $(LANE_MUTANT_TIMEOUT) $$dir/lane_tb $(LANE_RUN_FLAGS) +vectors=$(LANE_BUILD)/good > $$dir/run.log 2>&1; then \
+	    echo "lane-mutant-$*: $$pairs pairs, $$pixels units: bench passed"; \
+	  else \
+	    echo "lane-mutant-$*: $$pairs pairs, $$pixels units: bench failed: $$(grep -m1 'lane_tb\|Assertion\|%Error' $$dir/run.log | cut -c1-160)"; \
+	    killed="$$killed $$pairs,$$pixels"; \
+	  fi; \
+	done; \
+	if [ -n "$$killed" ]; then echo "LANE MUTANT KILLED: $* (configurations$$killed)"; \
+	else echo "LANE MUTANT SURVIVED: $*"; exit 1; fi
+
+# The control leaves the read counter unchanged. It must fail, and only
+# because the bench passed every configuration.
+.PHONY: lane-mutants-control
+lane-mutants-control:
+	@mkdir -p $(LANE_BUILD)
+	! $(MAKE) --no-print-directory -f tests/lane/lane.mk lane-mutant-read-counter 'LANE_MUTANT_FLIP=2\x27b00' \
+	  LANE_BUILD=$(LANE_BUILD)/control > $(LANE_BUILD)/control.log 2>&1
+	@grep -q '^LANE MUTANT SURVIVED: read-counter' $(LANE_BUILD)/control.log \
+	  || { tail -20 $(LANE_BUILD)/control.log; echo "lane-mutants-control: the bench did not run to the end"; exit 1; }
+	@echo "lane-mutants-control: the lane bench passes the unchanged counter"
