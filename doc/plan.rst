@@ -487,7 +487,7 @@ lanes at 16 cycles per job cover up to 51 tile columns, and the last 13
 columns that the level allows are not covered. The requirement's figure
 matches a tiling of about 50 columns, or a window of about a sixth of the
 row. The built lane at 14.00 cycles per job needs 1.09 times the window
-at 64 tile columns and covers 58. The 4 x 2 grid of the first estimate loads
+at 64 tile columns and covers 59. The 4 x 2 grid of the first estimate loads
 the block lightly, and it is not the requirement's case.
 
 If the sender held the horizontal seam until the row is complete, the
@@ -575,9 +575,9 @@ The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and
 both clocks run at 200 MHz. There are 16 scan chains, 15 balanced chains
 in the core domain and chain 15 in the ``axil_clk`` domain, so no chain
 crosses clocks. The RTL ties ``scan_out`` to 0, and the chains are
-swapped in and stitched by location in the layout. At one lane the
-layout swaps 18,531 flops, and the core chains hold 1,228 or 1,229 flops
-each (run place-1).
+swapped in and stitched by location in the layout. In release 1.1 the
+layout swaps 23,235 flops, and the core chains hold 1,542 flops each (run
+release-1.1).
 
 Clock gating uses the kit's ICG cell behind ``lfs_clock_gate``, with SE
 tied to ``scan_en``, which makes the gates pass the clock in shift. Each
@@ -979,13 +979,14 @@ notes (Tools, section Steps) in ``tools/``.
 Status
 ------
 
-The RTL is frozen (see RTL freeze), and the four-pixel-unit lane was
-added after freeze for the block throughput goal (run closure-1, design
-review rows P1 to P7). The design is routed to GDS with its hand-off
-views in the frozen outline, and the whole sign-off and the project's own
-checks run on it. Two points stay open:
+The RTL is frozen (see RTL freeze). Two changes came after freeze for the
+block throughput goal: the four-pixel-unit lane (release 1.0, run
+closure-1, design review rows P1 to P7) and the overlapped lane (release
+1.1, run release-1.1, rows O1 to O10). The design is routed to GDS with
+its hand-off views in the frozen outline, and the whole sign-off and the
+project's own checks run on it. The block gives 14.00 cycles per job
+against the goal of 16. One point stays open:
 
-* The block gives 23.05 cycles per job against the goal of 16 (see
-  Throughput and capacity, and run closure-1).
-* At level 6.2's worst tiling the block needs 12.9 cycles per job; two
-  lanes at the lane limit would give 16.
+* At level 6.2's worst tiling the block needs 12.9 cycles per job, and
+  covers 59 of the 64 tile columns that the level allows; two lanes at
+  the lane limit would give 16 (see Throughput and capacity).
