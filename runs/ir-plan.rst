@@ -170,7 +170,7 @@ Result on the overlapped lane
 -----------------------------
 
 The overlapped lane's layout (the release 1.1 netlist, grid unchanged)
-draws 169.7 mW in sign-off, less than the 188 mW estimate, because the
+draws 169.5 mW in sign-off, less than the 188 mW estimate, because the
 ingest, registers and clock trunk do not speed up. From the release feed
 points it fails, and from the planned ones it passes:
 
@@ -183,9 +183,11 @@ points it fails, and from the planned ones it passes:
 The feed plan alone keeps the block within its 2.0%, so the grid stays
 as it is. The denser M5 grid was built once on the same netlist (layout
 r11c): it routed with no DRC marker and +10.8 ps of setup slack in the
-router, but its clock tree came out with 61.8 ps of skew at SS against
-our limit of 60, and its slow timing view differed from our port budgets
-by 0.5 ps. It was not taken further. The block therefore leaves the top
+router, and dropped 1.57% on VDD and 1.47% on VSS from the planned
+feed, but its clock tree came out with 61.8 ps of skew at SS against our
+limit of 60, and its slow timing view differed from our port budgets by
+0.5 ps. It was not taken further, and stays the next step should the
+block's power rise again. The block therefore leaves the top
 level 0.61% (4.3 mV) on VDD and 0.50% (3.5 mV) on VSS.
 
 Not checked
