@@ -208,10 +208,10 @@ run, and layout and synthesis results by their record in ``runs/``.
      - At ``PIXEL_UNITS`` = 4 the lane gives 41 cycles per stitch block,
        20.5 cycles per job before overheads, above the block goal of 16.
      - serious
-     - Listed as open with the measured 23.05 cycles per job. A landing
-       skid of about 800 flops would reach 32 cycles per stitch block with
-       no margin.
-     - workload, ``signoff/pending``
+     - Listed as open in release 1.0 with the measured 23.05 cycles per
+       job. Closed in release 1.1 by the overlapped lane (rows O1 to O8):
+       14.00 cycles per job.
+     - workload
    * - P2
      - Block n + 1's record fields are taken at its last horizontal feed,
        one cycle after block n's CDEF stage reads them for its last

@@ -23,3 +23,9 @@ closure-1 four units sign-off groups,sign-off (timing groups and IR),+10.3,0,+11
 closure-1 release layout,sign-off (timing groups and IR),+10.1,0,+11.8,,,109261,32073,SRAM leaf buffers at most two per tree parent: skew 43.7 ps SS; clocks slack electrical power IR passed; IR 2.11% VDD and 2.41% VSS; power 147.7 mW
 signoff-3,whole sign-off,+10.1,0,+11.8,,0,109261,32073,release 1.0 from a clean clone: SIGNOFF OPEN with only bench_block_cycles_per_job open (23.05 against 16); 28 checks passed; own checks pass
 release-1,release sign-off,+10.1,0,+11.8,,0,109261,32073,release 1.0 from a clean clone with --release: SIGNOFF FAIL on the goal bench_block_cycles_per_job alone (23.05 against 16); 28 checks passed
+ir-base,sign-off IR,,,,,,109261,32073,release 1.0 layout from release 1.0 feed points: 2.12% VDD 2.42% VSS at 147.7 mW
+ir-stagger,sign-off IR,,,,,,109261,32073,release 1.0 layout with bumps alternating the rails and pads centred on straps: 1.84% VDD 1.71% VSS
+r11 overlapped lane,ECO route,+5.1,0,+10.8,0,0,112985,33427,first layout of release 1.1 RTL; start 69.42%; 8 gcell edges over adjusted capacity with free tracks; SLVT 29.95% over 28 (recovery stopped at its 10 ps floor); sign-off slack electrical clocks power pass; 169.7 mW
+r11b overlapped lane,ECO route,+5.1,0,+10.8,0,0,112985,33427,release 1.1 layout: SLVT recovery from the starting slack gives 25.81%; skew 30.1 ps SS; IR 2.94% VSS from release 1.0 feed and 1.89% VDD 2.00% VSS from the planned feed; partial sign-off with --record: setup +9.0 ps hold +11.1 ps 169.45 mW
+r11c denser M5,ECO route,+10.8,0,+12.3,,0,111087,33256,M5 straps at 2.7 um: IR 1.57% VDD 1.47% VSS from the planned feed; own skew check 61.8 ps over 60 and slow view 0.5 ps off the port budgets; not taken
+signoff-4,whole sign-off,+9.0,0,+11.1,,0,112985,33427,release 1.1 (commit 284a693) from a clean clone: make signoff 3514 s exit 0; SIGNOFF PASS with 29 checks passed; IR 1.89% VDD 2.00% VSS at 169.45 mW; own checks pass
