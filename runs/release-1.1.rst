@@ -253,7 +253,16 @@ which the figures were recorded. The sign-off printed:
    SIGNOFF PASS cooktown_lfs: 29 passed; not applicable: frozen, antenna,
      rebuilt, levels, faults
 
-The own checks that ``make signoff`` ran afterwards all passed. Items 13
+The own checks that ``make signoff`` ran afterwards all passed. In the
+same clone, ``signoff run signoff/cooktown_lfs.toml --release`` (run
+release-2, 1,477 s) applied the release bars and printed:
+
+.. code-block:: text
+
+   SIGNOFF PASS cooktown_lfs: 29 passed; not applicable: frozen, antenna,
+     rebuilt, levels, faults
+
+Items 13
 and 14 of the requirements, measured again on release 1.1:
 
 .. list-table::

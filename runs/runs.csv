@@ -29,3 +29,4 @@ r11 overlapped lane,ECO route,+5.1,0,+10.8,0,0,112985,33427,first layout of rele
 r11b overlapped lane,ECO route,+5.1,0,+10.8,0,0,112985,33427,release 1.1 layout: SLVT recovery from the starting slack gives 25.81%; skew 30.1 ps SS; IR 2.94% VSS from release 1.0 feed and 1.89% VDD 2.00% VSS from the planned feed; partial sign-off with --record: setup +9.0 ps hold +11.1 ps 169.45 mW
 r11c denser M5,ECO route,+10.8,0,+12.3,,0,111087,33256,M5 straps at 2.7 um: IR 1.57% VDD 1.47% VSS from the planned feed; own skew check 61.8 ps over 60 and slow view 0.5 ps off the port budgets; not taken
 signoff-4,whole sign-off,+9.0,0,+11.1,,0,112985,33427,release 1.1 (commit 284a693) from a clean clone: make signoff 3514 s exit 0; SIGNOFF PASS with 29 checks passed; IR 1.89% VDD 2.00% VSS at 169.45 mW; own checks pass
+release-2,release sign-off,+9.0,0,+11.1,,0,112985,33427,release 1.1 (commit 284a693) in the same clone with --release: SIGNOFF PASS with 29 checks passed; 1477 s
