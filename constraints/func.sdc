@@ -1,6 +1,17 @@
+# GRADE
+# The core clock's period in ps is the speed grade's: 673.4 (1.485 GHz)
+# unless CLK_PERIOD_PS names another. The AXI4-Lite clock is the core
+# clock divided by two at every grade.
+if {[info exists ::env(CLK_PERIOD_PS)]} {
+    set clk_period $::env(CLK_PERIOD_PS)
+} else {
+    set clk_period 673.4
+}
+set axil_period [expr {2.0 * $clk_period}]
+
 # CLOCKS
-create_clock -name clk -period 673.4 [get_ports clk]
-create_clock -name axil_clk -period 1346.8 [get_ports axil_clk]
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name axil_clk -period $axil_period [get_ports axil_clk]
 set_clock_uncertainty -setup 20 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
@@ -63,13 +74,13 @@ for {set chain 0} {$chain < 15} {incr chain} {
     lappend core_scan_in [get_ports "scan_in\[$chain\]"]
     lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$core_outside -max 336.7 $core_scan_in
+set_input_delay {*}$core_outside -max [expr {$clk_period / 2.0}] $core_scan_in
 set_input_delay {*}$core_outside -min 0 $core_scan_in
-set_output_delay {*}$core_outside -max 336.7 $core_scan_out
+set_output_delay {*}$core_outside -max [expr {$clk_period / 2.0}] $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
-set_input_delay {*}$axil_outside -max 673.4 [get_ports {scan_in[15]}]
+set_input_delay {*}$axil_outside -max [expr {$axil_period / 2.0}] [get_ports {scan_in[15]}]
 set_input_delay {*}$axil_outside -min 0 [get_ports {scan_in[15]}]
-set_output_delay {*}$axil_outside -max 673.4 [get_ports {scan_out[15]}]
+set_output_delay {*}$axil_outside -max [expr {$axil_period / 2.0}] [get_ports {scan_out[15]}]
 set_output_delay {*}$axil_outside -min 0 [get_ports {scan_out[15]}]
 
 # RESETS
@@ -79,8 +90,8 @@ set_input_delay {*}$axil_outside 0 [get_ports axil_rst_n]
 # rst_n and axil_rst_n are asynchronous and go only to the preset and clear
 # pins of their synchronisers. Their bound is the wire to those pins, one
 # period of the domain's clock from the port, without the clock tree.
-set_max_delay -ignore_clock_latency 673.4 -from [get_ports rst_n]
-set_max_delay -ignore_clock_latency 1346.8 -from [get_ports axil_rst_n]
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $axil_period -from [get_ports axil_rst_n]
 
 # Removal against the clock has no meaning for an asynchronous reset, whose
 # release the synchroniser times on its own clock.

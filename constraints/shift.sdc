@@ -74,9 +74,15 @@ set_input_delay {*}$axil_outside 0 [get_ports axil_rst_n]
 
 # rst_n and axil_rst_n are asynchronous and go only to the preset and clear
 # pins of their synchronisers. Their bound is the wire to those pins, one
-# period of the functional clock of their domain, without the clock tree.
-set_max_delay -ignore_clock_latency 673.4 -from [get_ports rst_n]
-set_max_delay -ignore_clock_latency 1346.8 -from [get_ports axil_rst_n]
+# period of the functional clock of their domain at the speed grade
+# (CLK_PERIOD_PS, 673.4 unless set), without the clock tree.
+if {[info exists ::env(CLK_PERIOD_PS)]} {
+    set func_period $::env(CLK_PERIOD_PS)
+} else {
+    set func_period 673.4
+}
+set_max_delay -ignore_clock_latency $func_period -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency [expr {2.0 * $func_period}] -from [get_ports axil_rst_n]
 
 # Removal against the clock has no meaning for an asynchronous reset, whose
 # release the synchroniser times on its own clock.
