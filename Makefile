@@ -1,7 +1,25 @@
 DESIGN := cooktown_lfs
 NUM_LANES ?= 1
 PIXEL_UNITS ?= 4
-BUILD ?= build/$(DESIGN)
+
+# SPEED GRADES
+# One RTL, two clocks: 1.485 GHz is the block's grade, and 1.6335 GHz a
+# faster grade with a configuration and build of its own.
+GRADES := 1485 1633
+GRADE ?= 1485
+ifeq ($(GRADE),1485)
+CLK_PERIOD_PS := 673.4
+CONFIG := $(DESIGN)
+else ifeq ($(GRADE),1633)
+CLK_PERIOD_PS := 612.18
+CONFIG := $(DESIGN)_1633
+else
+$(error GRADE is 1485 or 1633, not $(GRADE))
+endif
+BUILD ?= build/$(CONFIG)
+CHECK_BUILD ?= $(BUILD)/checks
+HANDOFF_BUILD ?= $(BUILD)/handoff
+EQUIV_BUILD ?= $(BUILD)/equiv
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 THREADS ?= 4
 # The layout stages from the clock tree on run at a fixed eight threads,
@@ -14,7 +32,7 @@ RTL_FILES ?= rtl/lfs_pkg.sv $(filter-out rtl/lfs_pkg.sv,$(sort $(wildcard rtl/*.
 # its share of the cells under 28%.
 SLVT_PRICE ?= 0.04
 
-export PLATFORM_DIR THREADS NUM_LANES PIXEL_UNITS RTL_FILES SLVT_PRICE
+export PLATFORM_DIR THREADS NUM_LANES PIXEL_UNITS RTL_FILES SLVT_PRICE CLK_PERIOD_PS
 export RESULTS_DIR := $(BUILD)
 export REPORTS_DIR := $(BUILD)/reports
 export SDC_FILE := constraints/func.sdc
@@ -39,20 +57,20 @@ views: $(BUILD)/views/$(DESIGN).lef
 # Each stage has a stamp that holds the hashes of its inputs and settings,
 # and the stamp is rewritten only when they differ.
 synth_inputs := $(RTL_FILES) constraints/func.sdc tools/synth.tcl
-synth_settings = NUM_LANES=$(NUM_LANES) PIXEL_UNITS=$(PIXEL_UNITS) SLVT_PRICE=$(SLVT_PRICE) $(SYNTHESIS_VERSION)
+synth_settings = NUM_LANES=$(NUM_LANES) PIXEL_UNITS=$(PIXEL_UNITS) SLVT_PRICE=$(SLVT_PRICE) CLK_PERIOD_PS=$(CLK_PERIOD_PS) $(SYNTHESIS_VERSION)
 
 floorplan_inputs := $(BUILD)/synth.v constraints/func.sdc flow/setup.tcl flow/design.tcl flow/outline.tcl \
 	flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/power.tcl flow/scan_swap.tcl
-floorplan_settings = $(LAYOUT_VERSION)
+floorplan_settings = $(LAYOUT_VERSION) CLK_PERIOD_PS=$(CLK_PERIOD_PS)
 
 place_inputs := $(BUILD)/floorplan.odb constraints/func.sdc flow/setup.tcl flow/design.tcl \
 	flow/place.tcl flow/scan_stitch.tcl
-place_settings = $(LAYOUT_VERSION)
+place_settings = $(LAYOUT_VERSION) CLK_PERIOD_PS=$(CLK_PERIOD_PS)
 
 picture_inputs := $(BUILD)/place.def scripts/picture.py scripts/layout.py
 
 layout_common := flow/corners.tcl flow/design.tcl $(LAYOUT_SETTINGS)
-layout_settings = $(LAYOUT_VERSION) LAYOUT_THREADS=$(LAYOUT_THREADS)
+layout_settings = $(LAYOUT_VERSION) LAYOUT_THREADS=$(LAYOUT_THREADS) CLK_PERIOD_PS=$(CLK_PERIOD_PS)
 
 clock_inputs := $(BUILD)/place.odb constraints/func.sdc $(layout_common) flow/clock.tcl
 clock_settings = $(layout_settings)
@@ -138,12 +156,20 @@ $(BUILD)/views/$(DESIGN).lef: $(BUILD)/views.inputs
 	$(call run_stage,views_fast,CORNER=fast THREADS=$(LAYOUT_THREADS) $(LAYOUT) flow/views.tcl)
 
 # SIGN-OFF
-# Everything from an empty build to the hand-off views, then the whole
-# sign-off and the project's own checks. The sign-off needs about 36 GB at
-# four cores.
+# Each grade from an empty build to the hand-off views, then its whole
+# sign-off and the project's own checks. A sign-off needs about 36 GB at
+# four cores, so the grades run one after the other.
 SIGNOFF_CORES ?= 4
-signoff: all
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) --out build/so/full
+.PHONY: signoff-grade
+signoff:
+	@status=0; \
+	for grade in $(GRADES); do \
+	  $(MAKE) --no-print-directory signoff-grade GRADE=$$grade || status=1; \
+	done; \
+	exit $$status
+
+signoff-grade: all
+	signoff run signoff/$(CONFIG).toml -j $(SIGNOFF_CORES) --out build/so/full_$(GRADE)
 	$(MAKE) --no-print-directory checks
 
 # PICTURE FOR THE README
@@ -165,9 +191,17 @@ endef
 
 .PHONY: ci
 ci:
-	$(call ci_step,1/6 function,signoff run signoff/$(DESIGN).toml --only $(CI_FUNCTION_CHECKS) --out build/so/ci-function)
-	$(call ci_step,2/6 layout,$(MAKE) --no-print-directory final gds views)
-	$(call ci_step,3/6 early sign-off,signoff run signoff/$(DESIGN).toml --early $(BUILD)/place.def --out build/so/ci-early)
-	$(call ci_step,4/6 own checks,$(MAKE) --no-print-directory check-floorplan check-route check-scan-shift check-handoff sim-x)
-	$(call ci_step,5/6 equivalence and mutants,$(MAKE) --no-print-directory equiv && $(MAKE) --no-print-directory -f tests/lane/lane.mk lane-mutants)
-	$(call ci_step,6/6 self-tests,$(MAKE) --no-print-directory checks-selftest equiv-selftest && $(MAKE) --no-print-directory -f tests/lane/lane.mk lane-mutants-control)
+	$(call ci_step,1/7 function,signoff run signoff/$(DESIGN).toml --only $(CI_FUNCTION_CHECKS) --out build/so/ci-function)
+	$(call ci_step,2/7 layout,$(MAKE) --no-print-directory final gds views)
+	$(call ci_step,3/7 early sign-off,signoff run signoff/$(DESIGN).toml --early $(BUILD)/place.def --out build/so/ci-early)
+	$(call ci_step,4/7 own checks,$(MAKE) --no-print-directory check-floorplan check-route check-scan-shift check-handoff sim-x)
+	$(call ci_step,5/7 equivalence and mutants,$(MAKE) --no-print-directory equiv && $(MAKE) --no-print-directory -f tests/lane/lane.mk lane-mutants)
+	$(call ci_step,6/7 self-tests,$(MAKE) --no-print-directory checks-selftest equiv-selftest && $(MAKE) --no-print-directory -f tests/lane/lane.mk lane-mutants-control)
+	$(call ci_step,7/7 grade 1633 placement,$(MAKE) --no-print-directory ci-grade GRADE=1633)
+
+# The faster grade stops at placement in CI: its floorplan check and its
+# early sign-off. Its routed closure is judged by make signoff.
+.PHONY: ci-grade
+ci-grade: place
+	$(MAKE) --no-print-directory check-floorplan
+	signoff run signoff/$(CONFIG).toml --early $(BUILD)/place.def --out build/so/ci-early-$(GRADE)
