@@ -26,10 +26,6 @@ module lfs_dbf_filter #(
     beyond = {magnitude, difference[10]} > {limit, 1'b0};
   endfunction
 
-  function automatic logic [9:0] magnitude_of(input logic signed [10:0] difference);
-    magnitude_of = (difference[9:0] ^ {10{difference[10]}}) + 10'(difference[10]);
-  endfunction
-
   // (value >> 3) saturated to the 7-bit filter step
   function automatic logic signed [6:0] step(input logic signed [13:0] value);
     logic signed [10:0] shifted;
@@ -157,11 +153,16 @@ module lfs_dbf_filter #(
     assign flat_outer = 1'b0;
   end
 
-  logic [9:0] edge_pq0;
-  logic [9:0] edge_pq1;
+  // Both magnitudes stay in ones' complement and their sign bits join the
+  // sum as carries, which keeps two increments off the input path.
+  logic [9:0]  edge_pq0;
+  logic [9:0]  edge_pq1;
+  logic [11:0] edge_sum;
 
-  assign edge_pq0 = magnitude_of(diff_pq0);
-  assign edge_pq1 = magnitude_of(diff_pq1);
+  assign edge_pq0 = diff_pq0[9:0] ^ {10{diff_pq0[10]}};
+  assign edge_pq1 = diff_pq1[9:0] ^ {10{diff_pq1[10]}};
+  assign edge_sum = {1'b0, edge_pq0, 1'b0} + {3'b000, edge_pq1[9:1]}
+                    + {10'd0, diff_pq0[10], 1'b0} + 12'(edge_pq1[0] && diff_pq1[10]);
 
   logic [13:0][9:0]   s1_px;
   logic [1:0]         s1_size;
@@ -181,7 +182,7 @@ module lfs_dbf_filter #(
     s1_flat       <= flat;
     s1_flat_outer <= flat_outer;
     s1_hev        <= hev;
-    s1_edge_sum   <= {1'b0, edge_pq0, 1'b0} + {3'b000, edge_pq1[9:1]};
+    s1_edge_sum   <= edge_sum;
     s1_blimit     <= blimit[7:0];
 
     if (!hev) begin
@@ -236,16 +237,16 @@ module lfs_dbf_filter #(
     logic [11:0] s1_inner3_q;
     logic [11:0] s1_inner4_p;        // p0..p3
     logic [11:0] s1_inner4_q;
-    logic [11:0] s1_outer3_p;        // p4..p6
-    logic [11:0] s1_outer3_q;
+    logic [12:0] s1_inner5_p;        // p0..p4
+    logic [12:0] s1_inner5_q;
     logic [12:0] s1_half_p;          // p0..p6
     logic [12:0] s1_half_q;
-    logic [11:0] s1_span2_p;         // p2..p4
-    logic [11:0] s1_span2_q;
+    logic [12:0] s1_span2_p;         // p2..p4 + 3 p6
+    logic [12:0] s1_span2_q;
     logic [11:0] s1_span1_p;         // p1..p3
     logic [11:0] s1_span1_q;
-    logic [11:0] s1_triple_p;        // 3 p6
-    logic [11:0] s1_triple_q;
+    logic [12:0] s1_tail_p;          // p4 + p5 + 4 p6
+    logic [12:0] s1_tail_q;
 
     always_ff @(posedge clk_pipe) begin
       s1_inner2_p <= 11'(p[0]) + 11'(p[1]);
@@ -254,16 +255,16 @@ module lfs_dbf_filter #(
       s1_inner3_q <= 12'(q[0]) + 12'(q[1]) + 12'(q[2]);
       s1_inner4_p <= 12'(p[0]) + 12'(p[1]) + 12'(p[2]) + 12'(p[3]);
       s1_inner4_q <= 12'(q[0]) + 12'(q[1]) + 12'(q[2]) + 12'(q[3]);
-      s1_outer3_p <= 12'(p[4]) + 12'(p[5]) + 12'(p[6]);
-      s1_outer3_q <= 12'(q[4]) + 12'(q[5]) + 12'(q[6]);
+      s1_inner5_p <= 13'(p[0]) + 13'(p[1]) + 13'(p[2]) + 13'(p[3]) + 13'(p[4]);
+      s1_inner5_q <= 13'(q[0]) + 13'(q[1]) + 13'(q[2]) + 13'(q[3]) + 13'(q[4]);
       s1_half_p   <= 13'(p[0]) + 13'(p[1]) + 13'(p[2]) + 13'(p[3]) + 13'(p[4]) + 13'(p[5]) + 13'(p[6]);
       s1_half_q   <= 13'(q[0]) + 13'(q[1]) + 13'(q[2]) + 13'(q[3]) + 13'(q[4]) + 13'(q[5]) + 13'(q[6]);
-      s1_span2_p  <= 12'(p[2]) + 12'(p[3]) + 12'(p[4]);
-      s1_span2_q  <= 12'(q[2]) + 12'(q[3]) + 12'(q[4]);
+      s1_span2_p  <= 13'(p[2]) + 13'(p[3]) + 13'(p[4]) + 13'(p[6]) + {2'b00, p[6], 1'b0};
+      s1_span2_q  <= 13'(q[2]) + 13'(q[3]) + 13'(q[4]) + 13'(q[6]) + {2'b00, q[6], 1'b0};
       s1_span1_p  <= 12'(p[1]) + 12'(p[2]) + 12'(p[3]);
       s1_span1_q  <= 12'(q[1]) + 12'(q[2]) + 12'(q[3]);
-      s1_triple_p <= 12'(p[6]) + {1'b0, p[6], 1'b0};
-      s1_triple_q <= 12'(q[6]) + {1'b0, q[6], 1'b0};
+      s1_tail_p   <= 13'(p[4]) + 13'(p[5]) + {1'b0, p[6], 2'b00};
+      s1_tail_q   <= 13'(q[4]) + 13'(q[5]) + {1'b0, q[6], 2'b00};
     end
 
     // index 0 = p6, 13 = q6
@@ -274,16 +275,16 @@ module lfs_dbf_filter #(
     logic [13:0] inner3_q;
     logic [13:0] inner4_p;
     logic [13:0] inner4_q;
-    logic [13:0] outer3_p;
-    logic [13:0] outer3_q;
+    logic [13:0] inner5_p;
+    logic [13:0] inner5_q;
     logic [13:0] half_p;
     logic [13:0] half_q;
     logic [13:0] span2_p;
     logic [13:0] span2_q;
     logic [13:0] span1_p;
     logic [13:0] span1_q;
-    logic [13:0] triple_p;
-    logic [13:0] triple_q;
+    logic [13:0] tail_p;
+    logic [13:0] tail_q;
 
     always_comb begin
       for (int k = 0; k < 14; k++) begin
@@ -295,33 +296,33 @@ module lfs_dbf_filter #(
       inner3_q = 14'(s1_inner3_q);
       inner4_p = 14'(s1_inner4_p);
       inner4_q = 14'(s1_inner4_q);
-      outer3_p = 14'(s1_outer3_p);
-      outer3_q = 14'(s1_outer3_q);
+      inner5_p = 14'(s1_inner5_p);
+      inner5_q = 14'(s1_inner5_q);
       half_p   = 14'(s1_half_p);
       half_q   = 14'(s1_half_q);
       span2_p  = 14'(s1_span2_p);
       span2_q  = 14'(s1_span2_q);
       span1_p  = 14'(s1_span1_p);
       span1_q  = 14'(s1_span1_q);
-      triple_p = 14'(s1_triple_p);
-      triple_q = 14'(s1_triple_q);
+      tail_p   = 14'(s1_tail_p);
+      tail_q   = 14'(s1_tail_q);
     end
 
     // 14-tap sums
     logic [13:0] sum16 [1:12];
 
-    assign sum16[1]  = half_p + outer3_p + (x[0] << 2) + x[0] + x[7] + 14'd8;
-    assign sum16[2]  = half_p + outer3_p + triple_p + x[3] + inner2_q + 14'd8;
-    assign sum16[3]  = half_p + inner3_q + span2_p + triple_p + 14'd8;
+    assign sum16[1]  = half_p + tail_p + (x[0] << 1) + x[7] + 14'd8;
+    assign sum16[2]  = half_p + tail_p + x[3] + inner2_q + 14'd8;
+    assign sum16[3]  = half_p + inner3_q + span2_p + 14'd8;
     assign sum16[4]  = half_p + inner4_q + span1_p + (x[0] << 1) + 14'd8;
-    assign sum16[5]  = half_p + inner4_q + inner3_p + x[0] + x[11] + 14'd8;
-    assign sum16[6]  = half_p + inner4_q + inner2_p + x[7] + x[11] + x[12] + 14'd8;
-    assign sum16[7]  = half_q + inner4_p + inner2_q + x[6] + x[2] + x[1] + 14'd8;
-    assign sum16[8]  = half_q + inner4_p + inner3_q + x[13] + x[2] + 14'd8;
+    assign sum16[5]  = half_p + inner5_q + inner3_p + x[0] + 14'd8;
+    assign sum16[6]  = half_p + inner5_q + inner2_p + x[7] + x[12] + 14'd8;
+    assign sum16[7]  = half_q + inner5_p + inner2_q + x[6] + x[1] + 14'd8;
+    assign sum16[8]  = half_q + inner5_p + inner3_q + x[13] + 14'd8;
     assign sum16[9]  = half_q + inner4_p + span1_q + (x[13] << 1) + 14'd8;
-    assign sum16[10] = half_q + inner3_p + span2_q + triple_q + 14'd8;
-    assign sum16[11] = half_q + outer3_q + triple_q + x[10] + inner2_p + 14'd8;
-    assign sum16[12] = half_q + outer3_q + (x[13] << 2) + x[13] + x[6] + 14'd8;
+    assign sum16[10] = half_q + inner3_p + span2_q + 14'd8;
+    assign sum16[11] = half_q + tail_q + x[10] + inner2_p + 14'd8;
+    assign sum16[12] = half_q + tail_q + (x[13] << 1) + x[6] + 14'd8;
 
     // 8-tap sums, index 4 = p2
     logic [13:0] sum8 [4:9];
@@ -344,20 +345,33 @@ module lfs_dbf_filter #(
       end
     end
   end else begin : g_chroma
+    // inner pairs, registered with the samples
+    logic [10:0] s1_pair_p;          // p0 + p1
+    logic [10:0] s1_pair_q;          // q0 + q1
+
+    always_ff @(posedge clk_pipe) begin
+      s1_pair_p <= 11'(p[0]) + 11'(p[1]);
+      s1_pair_q <= 11'(q[0]) + 11'(q[1]);
+    end
+
     // 6-tap sums, index 5 = p1
     logic [12:0] x [4:9];
+    logic [12:0] pair_p;
+    logic [12:0] pair_q;
     logic [12:0] sum8 [5:8];
 
     always_comb begin
       for (int k = 4; k <= 9; k++) begin
         x[k] = 13'(s1_px[k]);
       end
+      pair_p = 13'(s1_pair_p);
+      pair_q = 13'(s1_pair_q);
     end
 
-    assign sum8[5] = (x[4] << 1) + x[4] + (x[5] << 1) + (x[6] << 1) + x[7] + 13'd4;
-    assign sum8[6] = x[4] + (x[5] << 1) + (x[6] << 1) + (x[7] << 1) + x[8] + 13'd4;
-    assign sum8[7] = x[5] + (x[6] << 1) + (x[7] << 1) + (x[8] << 1) + x[9] + 13'd4;
-    assign sum8[8] = x[6] + (x[7] << 1) + (x[8] << 1) + (x[9] << 1) + x[9] + 13'd4;
+    assign sum8[5] = (x[4] << 1) + x[4] + (pair_p << 1) + x[7] + 13'd4;
+    assign sum8[6] = x[4] + (pair_p << 1) + x[7] + pair_q + 13'd4;
+    assign sum8[7] = pair_p + x[6] + (pair_q << 1) + x[9] + 13'd4;
+    assign sum8[8] = x[6] + (pair_q << 1) + (x[9] << 1) + x[9] + 13'd4;
 
     always_comb begin
       wide_out = s1_px;
