@@ -90,7 +90,10 @@ module lfs_cdef_pixel (
   end
 
   // STAGE 2: CONSTRAIN, FIRST HALF OF THE CLIP RANGE
-  logic [5:0] magnitude [TAPS];
+  // A tap below the center keeps its magnitude inverted, and stage 3 adds the
+  // missing one with the sign bit. The inversion sits on the data inputs of
+  // the constrain select, so the select stays the last gate of the stage.
+  logic [5:0] flipped [TAPS];
   logic [5:0] above_held [TAPS];
   logic [5:0] below_held [TAPS];
 
@@ -106,14 +109,15 @@ module lfs_cdef_pixel (
       shifted  = s1_distance[k] >> shift;
       room     = ({4'd0, strength} > shifted) ? strength - shifted[5:0] : 6'd0;
 
-      magnitude[k]  = ({4'd0, room} < s1_distance[k]) ? room : s1_distance[k][5:0];
+      flipped[k]    = ({4'd0, room} < s1_distance[k]) ? room ^ {6{s1_below[k]}}
+                                                       : s1_distance[k][5:0] ^ {6{s1_below[k]}};
       above_held[k] = s1_below[k] ? 6'd0 : held(s1_distance[k]);
       below_held[k] = s1_below[k] ? held(s1_distance[k]) : 6'd0;
     end
   end
 
   logic [9:0] s2_center;
-  logic [5:0] s2_magnitude [TAPS];
+  logic [5:0] s2_flipped [TAPS];
   logic       s2_below [TAPS];
   logic       s2_tap_set;
   logic [5:0] s2_above_max [3];      // each over four taps
@@ -123,7 +127,7 @@ module lfs_cdef_pixel (
     s2_center  <= s1_center;
     s2_tap_set <= s1_pri_strength[2];
     for (int k = 0; k < TAPS; k++) begin
-      s2_magnitude[k] <= magnitude[k];
+      s2_flipped[k]   <= flipped[k];
       s2_below[k]     <= s1_below[k];
     end
     for (int g = 0; g < 3; g++) begin
@@ -135,18 +139,29 @@ module lfs_cdef_pixel (
   end
 
   // STAGE 3: SIGNED SUMS BY TAP WEIGHT, REST OF THE CLIP RANGE
-  logic signed [7:0] term [TAPS];
+  // The primary taps weigh 3, 3 or 4, 2 by the strength's bit 2, which is
+  // 3 (near + far) or 2 (2 near + far). This stage takes the sum in brackets.
+  logic signed [7:0] term [TAPS];    // tap value less one when below
+  logic              carry [TAPS];
+  logic signed [9:0] pri_sum;
 
   always_comb begin
     for (int k = 0; k < TAPS; k++) begin
-      term[k] = s2_below[k] ? -$signed({2'b00, s2_magnitude[k]}) : $signed({2'b00, s2_magnitude[k]});
+      term[k]  = $signed({{2{s2_below[k]}}, s2_flipped[k]});
+      carry[k] = s2_below[k];
+    end
+    if (s2_tap_set) begin
+      pri_sum = 10'(term[0]) + 10'(term[1]) + 10'(term[2]) + 10'(term[3])
+                + 10'(carry[0]) + 10'(carry[1]) + 10'(carry[2]) + 10'(carry[3]);
+    end else begin
+      pri_sum = (10'(term[0]) <<< 1) + (10'(term[1]) <<< 1) + 10'(term[2]) + 10'(term[3])
+                + {8'd0, carry[0], 1'b0} + {8'd0, carry[1], 1'b0} + 10'(carry[2]) + 10'(carry[3]);
     end
   end
 
   logic [9:0]        s3_center;
   logic              s3_tap_set;
-  logic signed [7:0] s3_pri_near;    // k = 0 pair
-  logic signed [7:0] s3_pri_far;     // k = 1 pair
+  logic signed [9:0] s3_pri;         // 3 or 2 times this in the sum
   logic signed [7:0] s3_sec_near;    // weight 2
   logic signed [7:0] s3_sec_far;     // weight 1
   logic [5:0]        s3_above_max;
@@ -155,23 +170,19 @@ module lfs_cdef_pixel (
   always_ff @(posedge clk_pipe) begin
     s3_center    <= s2_center;
     s3_tap_set   <= s2_tap_set;
-    s3_pri_near  <= term[0] + term[1];
-    s3_pri_far   <= term[2] + term[3];
-    s3_sec_near  <= term[4] + term[5] + term[8] + term[9];
-    s3_sec_far   <= term[6] + term[7] + term[10] + term[11];
+    s3_pri       <= pri_sum;
+    s3_sec_near  <= term[4] + term[5] + term[8] + term[9]
+                    + 8'(carry[4]) + 8'(carry[5]) + 8'(carry[8]) + 8'(carry[9]);
+    s3_sec_far   <= term[6] + term[7] + term[10] + term[11]
+                    + 8'(carry[6]) + 8'(carry[7]) + 8'(carry[10]) + 8'(carry[11]);
     s3_above_max <= larger(larger(s2_above_max[0], s2_above_max[1]), s2_above_max[2]);
     s3_below_max <= larger(larger(s2_below_max[0], s2_below_max[1]), s2_below_max[2]);
   end
 
   // STAGE 4: WEIGHTED SUM, CLIP BOUNDS
-  // primary taps 4, 2 or 3, 3 by the strength's bit 2, secondary taps 2, 1
-  logic signed [11:0] pri_near_x2;
-  logic signed [11:0] pri_near_x1;
-  logic signed [11:0] pri_far_x1;
+  logic signed [11:0] pri_once;
 
-  assign pri_near_x2 = s3_tap_set ? 12'(s3_pri_near) <<< 1 : 12'(s3_pri_near) <<< 2;
-  assign pri_near_x1 = s3_tap_set ? 12'(s3_pri_near) : 12'sd0;
-  assign pri_far_x1  = s3_tap_set ? 12'(s3_pri_far) : 12'sd0;
+  assign pri_once = s3_tap_set ? 12'(s3_pri) : 12'sd0;
 
   logic [9:0]         s4_center;
   logic signed [11:0] s4_sum;
@@ -182,8 +193,7 @@ module lfs_cdef_pixel (
 
   always_ff @(posedge clk_pipe) begin
     s4_center    <= s3_center;
-    s4_sum       <= pri_near_x2 + pri_near_x1 + (12'(s3_pri_far) <<< 1) + pri_far_x1
-                    + (12'(s3_sec_near) <<< 1) + 12'(s3_sec_far);
+    s4_sum       <= (12'(s3_pri) <<< 1) + pri_once + (12'(s3_sec_near) <<< 1) + 12'(s3_sec_far);
     s4_upper     <= {1'b0, s3_center} + {5'd0, s3_above_max};
     s4_lower     <= $signed({1'b0, s3_center}) - $signed({5'd0, s3_below_max});
     s4_above_max <= s3_above_max;
