@@ -38,11 +38,12 @@ module lfs_cdef_dir (
   // Folded partial products of the low ten bits, each cross term once at double
   // weight. A negative line adds 2^20 - 2^11 low, taken modulo 2^21 as
   // (~low + 513) << 11, which saves the negation in front of the squarer.
+  // The constant is a row of its own, so that no adder sits ahead of the tree.
   function automatic logic [20:0] square(input line_t line);
     logic [9:0] low;
 
     low    = line[9:0];
-    square = (({~low, 11'd0} + 21'(513 << 11)) & {21{line[10]}});
+    square = ({~low, 11'd0} & {21{line[10]}}) + (21'(513 << 11) & {21{line[10]}});
     for (int i = 0; i < 10; i++) begin
       square = square + ((21'({low >> (i + 1), 2'b01}) << (2 * i)) & {21{low[i]}});
     end
