@@ -57,16 +57,19 @@ module lfs_stream_skid #(
   end
 
   // ENTRIES
+  // The write entry is always empty, so it loads whenever the port is ready
+  // and only the count looks at in_valid. This keeps the input pin a single
+  // register away, off the clock gate enables.
   lfs_clock_gate u_gate_0 (
     .clk       (clk),
-    .enable    ((push && !write_index) || rst),
+    .enable    ((in_ready && !write_index) || rst),
     .scan_en   (scan_en),
     .gated_clk (entry_0_clk)
   );
 
   lfs_clock_gate u_gate_1 (
     .clk       (clk),
-    .enable    ((push && write_index) || rst),
+    .enable    ((in_ready && write_index) || rst),
     .scan_en   (scan_en),
     .gated_clk (entry_1_clk)
   );
