@@ -343,4 +343,45 @@ run, and layout and synthesis results by their record in ``runs/``.
        group that breaks it is retried in smaller groups, and cells with
        under 20 ps of slack keep SLVT: 4,675 cells back to LVT, 25.8%.
      - SLVT check, run release-1.1
-
+   * - O11
+     - At 612.18 ps the chroma filter units missed by 71 ps at placement
+       (``s1_px`` to ``s2_px`` through the 6-tap sums, 114 endpoints) and the
+       luma units by 47 ps (stage 1 partial sums to ``s2_px`` through the
+       14-tap sums, 312 endpoints). The edge sum at the input missed by 55 ps.
+     - serious
+     - Chroma units register the inner pairs p0 + p1 and q0 + q1, which
+       brings every 6-tap sum to four operands (22 flops a unit). Luma units
+       register p0..p4, p4 + p5 + 4 p6 and p2..p4 + 3 p6 in place of p4..p6
+       and 3 p6 (6 flops a unit). The edge sum adds the magnitudes in ones'
+       complement with the signs as carries. ``DBF_LAT`` stays 2. Placed at
+       612.18 ps: chroma -5.7 ps, luma -6.1 ps.
+     - unit bench (DBF luma and chroma), lane bench
+   * - O12
+     - The direction search missed by 49 ps (line registers to ``squared``,
+       320 endpoints with ``weighted`` and the lines behind the filters).
+     - serious
+     - The constant of a negative line is a row of the squarer's tree
+       instead of an adder ahead of it. No flops change and ``DIR_LAT``
+       stays 15. Placed at 612.18 ps: -7.5 ps, on the lines that are loaded
+       from the luma filters' outputs.
+     - unit bench (direction search), lane bench
+   * - O13
+     - The pixel units missed by 45 ps (``s3_sec_near`` to ``s4_sum``, 248
+       endpoints), with stages 2, 3 and 5 also short of the period.
+     - serious
+     - Stage 2 stores a below-center magnitude inverted, and stage 3 adds
+       the missing one with the sign bit. Stage 3 also sums the primary taps
+       by the strength's bit 2, so stage 4 adds four operands instead of six
+       (6 flops fewer a unit). ``CDEF_LAT`` stays 5, although one more stage
+       would not lengthen the 28-cycle interval, because the CDEF stage
+       starts without waiting for the pixel pipeline to drain. Placed at
+       612.18 ps: -3.0 ps.
+     - unit bench (CDEF pixel), lane bench
+   * - O14
+     - ``s_smp_tvalid`` reached the skid's entry clock-gate enables through
+       the push term (-50 ps on the routed layout at 612 ps).
+     - moderate
+     - The write entry, which is always empty, loads whenever the port is
+       ready, and ``in_valid`` only updates the count. Placed at 612.18 ps
+       the input ports have 29.2 ps of slack.
+     - top-level testbench (workload, stalls, resets)

@@ -643,6 +643,32 @@ mask logic, the filter arithmetic, the constrain function and the
 direction search are each cut to that depth. A stage that starts at an
 SRAM output holds no logic beyond the route to its capture register.
 
+At the faster grade of 1.6335 GHz (612.18 ps) the same derivation leaves
+427 ps from flop to flop. The RTL is cut so that it closes there as well,
+with the latencies unchanged. The cuts cost 132 flops in all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - change
+     - flops
+   * - chroma filter (6 units)
+     - inner pairs registered in stage 1
+     - +22 a unit
+   * - luma filter (4 units)
+     - partial sums p0..p4, p4 + p5 + 4 p6, p2..p4 + 3 p6
+     - +6 a unit
+   * - pixel unit (4 units)
+     - primary taps summed in stage 3
+     - -6 a unit
+   * - direction search, input skids
+     - none
+     - 0
+
+Placed at 612.18 ps the worst setup slack is -7.5 ps (57 endpoints), at a
+start of 69.7% in the frozen outline.
+
 The paths that bind across the floorplan are the stall request and its
 fan-out, the record broadcast, the window read request (lane request,
 grant, band-store address and enable pins, budget 465 ps), the window
