@@ -24,6 +24,54 @@ report_tns -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
+# THRESHOLD UPGRADE
+# Sizing after routing stops at the worst endpoint, and at a faster grade
+# many paths are still a few picoseconds short. Every RVT and LVT cell on a
+# path with less than 5 ps of setup slack takes its SLVT twin of the same
+# size, round after round, while the SLVT share stays under 27.5% of the
+# core cells. The twins have the same footprint and pins, so the routes
+# stay, and the hold repair below sees the faster cells. The 5 ps cover
+# input ports whose hold buffers read up to 4 ps slower in sign-off's
+# extraction than in ours.
+proc core_counts {} {
+    set cells 0
+    set slvt 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE"} continue
+        incr cells
+        incr slvt [string match *_ASAP7_75t_SL [$master getName]]
+    }
+    return [list $cells $slvt]
+}
+
+lassign [core_counts] core_cells slvt_count
+set slvt_ceiling [expr {int(0.275 * $core_cells)}]
+set upgraded 0
+for {set round 1} {$round <= 8 && $slvt_count < $slvt_ceiling} {incr round} {
+    set swapped 0
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 5.0] {
+        foreach pin [[$path_end path] pins] {
+            set inst [$pin instance]
+            if {$inst eq "NULL" || $slvt_count >= $slvt_ceiling} continue
+            set db_inst [$block findInst [get_full_name $inst]]
+            if {$db_inst eq "NULL"} continue
+            set master [[$db_inst getMaster] getName]
+            if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem]} continue
+            set twin [[ord::get_db] findMaster ${stem}SL]
+            if {$twin eq "NULL"} continue
+            $db_inst swapMaster $twin
+            incr swapped
+            incr slvt_count
+        }
+    }
+    incr upgraded $swapped
+    puts [format "Threshold upgrade round %d: %d cells to SLVT, worst setup slack %.1f ps" \
+        $round $swapped [sta::worst_slack -max]]
+    if {$swapped == 0} break
+}
+puts [format "Threshold upgrade: %d cells to SLVT, SLVT %d of %d cells" $upgraded $slvt_count $core_cells]
+
 # REPAIR
 # Fillers leave the rows for the repair and come back after it. Only nets
 # whose cells changed or moved lose their wires, and the router takes up
@@ -100,10 +148,7 @@ proc swap_group {group floor} {
     return 0
 }
 
-set core_cells 0
-foreach inst [$block getInsts] {
-    incr core_cells [expr {[[$inst getMaster] getType] eq "CORE"}]
-}
+lassign [core_counts] core_cells slvt_count
 set slack_floor [expr {min(10.0, [sta::worst_slack -max])}]
 set candidates {}
 foreach entry [slvt_cells] {
