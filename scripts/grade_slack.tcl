@@ -116,9 +116,10 @@ proc path_class {path_end} {
     if {[is_stall_or_broadcast $start] || [is_stall_or_broadcast $end]} {
         return stall_broadcast
     }
-    return register_logic
+    return register_to_register
 }
 
+set classes {input_port output_port sram_output sram_input register_to_register stall_broadcast axi4_lite reset_max_delay}
 set bins {-1e9 -80 -60 -40 -20 0 20 40 60 1e9}
 proc bin_of {slack} {
     global bins
@@ -156,7 +157,7 @@ proc collect {} {
     }
 }
 
-proc table {out title key_index} {
+proc table {out title key_index {keys {}}} {
     global endpoints bins
     set nbins [expr {[llength $bins] - 1}]
     array set count {}
@@ -187,8 +188,18 @@ proc table {out title key_index} {
         append header [format " %8s" [bin_label $i]]
     }
     puts $out $header
+    foreach key $keys {
+        if {![info exists worst($key)]} {
+            set worst($key) [expr {1e9}]
+            set tns($key) 0.0
+        }
+    }
     foreach key [lsort [array names worst]] {
-        set line [format "%-34s %8.1f %10.1f" $key $worst($key) $tns($key)]
+        if {$worst($key) > 1e8} {
+            set line [format "%-34s %8s %10.1f" $key none $tns($key)]
+        } else {
+            set line [format "%-34s %8.1f %10.1f" $key $worst($key) $tns($key)]
+        }
         for {set i 0} {$i < $nbins} {incr i} {
             set n [expr {[info exists count($key,$i)] ? $count($key,$i) : 0}]
             append line [format " %8d" $n]
@@ -242,7 +253,7 @@ if {[llength $endpoints] == 0} {
 summary $out "as built"
 puts $out [format "SLVT share as built: %.2f%% of standard cells" [slvt_share]]
 table $out "By unit (endpoint's unit), endpoints per slack bin in ps" 1
-table $out "By path class, endpoints per slack bin in ps" 2
+table $out "By path class, endpoints per slack bin in ps" 2 $classes
 
 puts $out ""
 puts $out "Worst 40 endpoints"
@@ -290,7 +301,7 @@ if {[info exists ::env(SLVT_BOUND)] && $::env(SLVT_BOUND)} {
             break
         }
     }
-    table $out "After the SLVT rounds, by path class" 2
+    table $out "After the SLVT rounds, by path class" 2 $classes
 }
 close $out
 puts "GRADE_SLACK done: $::env(CHECK_OUT)"
