@@ -159,7 +159,9 @@ $(BUILD)/views/$(DESIGN).lef: $(BUILD)/views.inputs
 # Each grade from an empty build to the hand-off views, then its whole
 # sign-off and the project's own checks. A sign-off needs about 36 GB at
 # four cores, so the grades run one after the other.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_CORES ?= 4
+SIGNOFF_FLAGS ?=
 .PHONY: signoff-grade
 signoff:
 	@status=0; \
@@ -169,7 +171,7 @@ signoff:
 	exit $$status
 
 signoff-grade: all
-	signoff run signoff/$(CONFIG).toml -j $(SIGNOFF_CORES) --out build/so/full_$(GRADE)
+	signoff run signoff/$(CONFIG).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/so/full_$(GRADE)
 	$(MAKE) --no-print-directory checks
 
 # PICTURE FOR THE README

@@ -385,3 +385,15 @@ run, and layout and synthesis results by their record in ``runs/``.
        ready, and ``in_valid`` only updates the count. Placed at 612.18 ps
        the input ports have 29.2 ps of slack.
      - top-level testbench (workload, stalls, resets)
+   * - O15
+     - At 612.18 ps the routed ECO's repair works from the worst endpoint
+       and stopped at -44.2 ps on an input port path, leaving 335 other
+       endpoints short (run grade-1).
+     - serious
+     - The ECO stage first gives every cell on a path with less than 5 ps
+       of routed setup slack its SLVT twin of the same size, round by
+       round, up to 27.5% SLVT, and then repairs and fixes hold. The
+       threshold recovery after routing still returns cells with slack to
+       LVT. At 1.485 GHz it lifts the input-port paths that sign-off read
+       0.9 ps short.
+     - sign-off slack at both grades, SLVT check, run release-1.2
