@@ -19,6 +19,10 @@ SCAN_DEF ?= $(patsubst %.v,%.def,$(SCAN_NETLIST))
 LAYOUT_CHECK = CHECK_SDC=$(CHECK_SDC) $(LAYOUT)
 propagated = $(if $(filter %/place.odb,$(1)),0,1)
 
+# The routed layout is timed with the ECO's extraction, the others with the
+# placement estimate.
+routed_spef = $(if $(filter %/final.odb,$(1)),$(BUILD)/eco.spef)
+
 .PHONY: checks check-floorplan check-slvt check-skew check-stall-broadcast check-scan-shift check-route check-figures check-handoff checks-selftest
 
 checks:
@@ -43,7 +47,8 @@ check-skew:
 	@echo "clock tree: $(TREE_DB)"
 	@status=0; \
 	for corner in slow fast; do \
-	  CHECK_CORNER=$$corner CHECK_DB=$(TREE_DB) CHECK_PROPAGATED=1 $(LAYOUT_CHECK) scripts/skew.tcl \
+	  CHECK_CORNER=$$corner CHECK_DB=$(TREE_DB) CHECK_SPEF=$(call routed_spef,$(TREE_DB)) CHECK_PROPAGATED=1 \
+	    $(LAYOUT_CHECK) scripts/skew.tcl \
 	    > $(CHECK_BUILD)/skew.$$corner.log 2>&1 || status=1; \
 	  grep -A3 '^CHECK' $(CHECK_BUILD)/skew.$$corner.log | grep -v '^--' \
 	    || { tail -5 $(CHECK_BUILD)/skew.$$corner.log; status=1; }; \
@@ -54,8 +59,8 @@ check-stall-broadcast:
 	@echo "layout: $(CHECK_DB), constraints: $(CHECK_SDC)"
 	@status=0; \
 	for corner in slow fast; do \
-	  CHECK_CORNER=$$corner CHECK_DB=$(CHECK_DB) CHECK_PROPAGATED=$(call propagated,$(CHECK_DB)) \
-	    $(LAYOUT_CHECK) scripts/stall_broadcast.tcl > $(CHECK_BUILD)/stall_broadcast.$$corner.log 2>&1 || status=1; \
+	  CHECK_CORNER=$$corner CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(call routed_spef,$(CHECK_DB)) \
+	    CHECK_PROPAGATED=$(call propagated,$(CHECK_DB)) $(LAYOUT_CHECK) scripts/stall_broadcast.tcl > $(CHECK_BUILD)/stall_broadcast.$$corner.log 2>&1 || status=1; \
 	  grep -A2 '^CHECK' $(CHECK_BUILD)/stall_broadcast.$$corner.log | grep -v '^--' \
 	    || { tail -5 $(CHECK_BUILD)/stall_broadcast.$$corner.log; status=1; }; \
 	done; \
