@@ -26,7 +26,21 @@ source flow/design.tcl
 
 set ::clock_tree_built $::env(CHECK_PROPAGATED)
 read_sdc $::env(CHECK_SDC)
-estimate_parasitics -placement
+# A routed layout is timed with its extracted parasitics where CHECK_SPEF
+# names them, since the placement estimate of a routed clock tree's wires
+# is tens of picoseconds off. Other layouts take the estimate.
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+    if {![file exists $::env(CHECK_SPEF)]} {
+        puts "CHECK input_spef_$corner missing - FAIL"
+        puts "  no parasitics $::env(CHECK_SPEF)"
+        exit 1
+    }
+    read_spef $::env(CHECK_SPEF)
+    puts "parasitics: $::env(CHECK_SPEF)"
+} else {
+    estimate_parasitics -placement
+    puts "parasitics: placement estimate"
+}
 
 proc check {name value limit passed} {
     global failed
