@@ -221,6 +221,7 @@ puts [format "Mean latency: clk %.1f ps, axil_clk %.1f ps after %d root buffers"
 
 # An SRAM whose buffer is fed too late, far from its leaf, is fed one level
 # higher up the tree.
+set memory_delays 0
 foreach entry $memory_pins {
     lassign $entry pin root
     set memory [[$pin getInst] getName]
@@ -243,6 +244,19 @@ foreach entry $memory_pins {
         $input disconnect
         $input connect $higher
         estimate_parasitics -placement
+    }
+
+    # An SRAM clocked well ahead of the registers widens the skew, so it
+    # gets up to two more buffers in front of its own.
+    set added 0
+    while {$added < 2 && [get_property [get_pins $memory/clk] arrival_max_rise] < $core_latency - 5.0} {
+        lassign [$buffer getLocation] buffer_x buffer_y
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [$buffer getName]/A] \
+            -location [list [ord::dbu_to_microns $buffer_x] [ord::dbu_to_microns $buffer_y]] \
+            -buffer_name clkmem_delay_${memory_delays} -net_name clkmem_delay_net_${memory_delays}
+        estimate_parasitics -placement
+        incr added
+        incr memory_delays
     }
     puts [format "SRAM %s clock arrives at %.1f ps" $memory [get_property [get_pins $memory/clk] arrival_max_rise]]
 }
