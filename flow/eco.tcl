@@ -45,6 +45,17 @@ proc core_counts {} {
     return [list $cells $slvt]
 }
 
+# A path's pins include its launch clock path. The tree's buffers and gates
+# keep their threshold, or the skew would move.
+proc on_clock_tree {inst} {
+    foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL" && [[$pin getNet] getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
 lassign [core_counts] core_cells slvt_count
 set slvt_ceiling [expr {int(0.275 * $core_cells)}]
 set upgraded 0
@@ -55,7 +66,7 @@ for {set round 1} {$round <= 8 && $slvt_count < $slvt_ceiling} {incr round} {
             set inst [$pin instance]
             if {$inst eq "NULL" || $slvt_count >= $slvt_ceiling} continue
             set db_inst [$block findInst [get_full_name $inst]]
-            if {$db_inst eq "NULL"} continue
+            if {$db_inst eq "NULL" || [on_clock_tree $db_inst]} continue
             set master [[$db_inst getMaster] getName]
             if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem]} continue
             set twin [[ord::get_db] findMaster ${stem}SL]

@@ -262,6 +262,16 @@ foreach endpoint [lrange [lsort -real -index 0 $endpoints] 0 39] {
     puts $out [format "%8.1f %-16s %-28s %s <- %s" $slack $class $unit $end $start]
 }
 
+# The launch clock path is part of a path's pins; the tree keeps its cells.
+proc on_clock_tree {inst} {
+    foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL" && [[$pin getNet] getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # SIZING BOUND
 # Each round swaps every cell of every failing path to the SLVT cell of the
 # same function and size, which is what a threshold swap alone can give
@@ -279,7 +289,7 @@ if {[info exists ::env(SLVT_BOUND)] && $::env(SLVT_BOUND)} {
                 }
                 set name [get_full_name $inst]
                 set db_inst [[ord::get_db_block] findInst $name]
-                if {$db_inst eq "NULL"} {
+                if {$db_inst eq "NULL" || [on_clock_tree $db_inst]} {
                     continue
                 }
                 set master [[$db_inst getMaster] getName]
