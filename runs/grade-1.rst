@@ -58,20 +58,25 @@ fourth stage. No path that starts at an SRAM output comes within 100 ps,
 and the stall and broadcast paths keep 65 ps.
 
 With ``SLVT_BOUND=1`` the script then swaps every RVT and LVT cell on a
-failing path to its SLVT twin, round after round, which bounds what a
-threshold change alone can give on this placement:
+failing data path (the clock tree keeps its cells) to its SLVT twin,
+round after round, which bounds what a threshold change alone can give on
+this placement:
 
 .. code-block:: text
 
-   SLVT round 1 (674 cells swapped): worst -20.5 ps, 45 endpoints below 0
-   SLVT round 2 (168 cells swapped): worst -15.0 ps, 21 endpoints below 0
-   SLVT round 6 (13 cells swapped): worst -14.9 ps, 18 endpoints below 0
-     SLVT share 26.60%
+   SLVT round 1 (464 cells swapped): worst -50.1 ps, 75 endpoints below 0
+   SLVT round 4 (2 cells swapped): worst -50.1 ps, 66 endpoints below 0
+     SLVT share 26.25%
+   register_to_register   worst -22.1 ps, 38 endpoints below 0
+   input_port             worst -50.1 ps, 28 endpoints below 0
 
-Sizing alone would take the SLVT share from 25.8% to 26.6%, inside the
-28% limit, and close the register paths to -9.2 ps, but the input port
-path stays at -14.9 ps: only the RTL can take the port off the gate
-enables.
+Threshold swaps alone take the SLVT share from 25.8% to 26.25%, inside
+the 28% limit, but leave the register paths 22.1 ps short, and the input
+port path does not move, because its last cells are the clock gates.
+Sizing and swaps cannot close the grade on this netlist: the stages must
+be cut, and the port must leave the gate enables. A first version of the
+script also swapped clock-tree cells on the launch path and read -14.9 ps
+at 26.6%, which is not a threshold bound and is not used.
 
 Attempts
 --------
@@ -109,9 +114,11 @@ on the input port path, since repair works from the worst endpoint, and
 left the other 335 endpoints as they were. Swapping the cells of failing
 paths to SLVT in the ECO took it to +2.1 ps in the router's extraction
 (2,303 cells, 26.0% SLVT after recovery), but sign-off still read
--10.2 ps on the same input port path (16 endpoints). That step stays in
-the ECO for every layout (review row O15), and the RTL cuts remove the
-port path.
+-10.2 ps on the same input port path (16 endpoints). That first version
+of the step also swapped clock buffers on the launch paths, which later
+moved a group of registers 50 ps early on the 1.485 GHz layout; the step
+now leaves the clock tree alone. It stays in the ECO for every layout
+(review row O15), and the RTL cuts remove the port path.
 
 After the cuts, by unit at placement:
 

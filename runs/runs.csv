@@ -30,3 +30,9 @@ r11b overlapped lane,ECO route,+5.1,0,+10.8,0,0,112985,33427,release 1.1 layout:
 r11c denser M5,ECO route,+10.8,0,+12.3,,0,111087,33256,M5 straps at 2.7 um: IR 1.57% VDD 1.47% VSS from the planned feed; own skew check 61.8 ps over 60 and slow view 0.5 ps off the port budgets; not taken
 signoff-4,whole sign-off,+9.0,0,+11.1,,0,112985,33427,release 1.1 (commit 284a693) from a clean clone: make signoff 3514 s exit 0; SIGNOFF PASS with 29 checks passed; IR 1.89% VDD 2.00% VSS at 169.45 mW; own checks pass
 release-2,release sign-off,+9.0,0,+11.1,,0,112985,33427,release 1.1 (commit 284a693) in the same clone with --release: SIGNOFF PASS with 29 checks passed; 1477 s
+grade-r11b-612,timing only,-50.1,-3053.1,,,,112985,33427,release 1.1 layout timed at 612.18 ps with sign-off's SS parasitics; 206 endpoints below 0 (input port into the sample skid's clock gates -50.1; filter units -49.1; direction search -39.9); threshold swaps of data-path cells alone reach -22.1 ps on register paths at 26.25% SLVT and leave the port path at -50.1
+grade-a0,synthesis and placement,-71.0,-16206.1,,,,99317,31279,release 1.1 RTL synthesized and placed at 612.18 ps; 1004 endpoints below 0; start 69.6%; SLVT 21.0% placed
+grade-a0s,ECO route,+2.1,0,+9.3,0,0,115434,33320,as grade-a0 with SLVT priced at 0.01: placed -43.6 ps (882 endpoints); ECO repair stopped at -44.2 ps on the input port path until the ECO's threshold upgrade (2303 cells); sign-off slack -10.2 ps on s_smp_tvalid to the skid clock gates; SLVT 26.0%
+grade-cuts,synthesis and placement,-7.5,-146.7,,,,99679,,RTL cuts (review rows O11 to O14) placed at 612.18 ps; 57 endpoints below 0; start 69.7%; latencies unchanged; 132 flops added
+g1485-1,ECO route,+5.3,0,+12.3,0,0,113712,33368,1.485 GHz layout of the cut RTL; sign-off slack +3.3 ps setup +10.9 ps hold after the ECO threshold upgrade at 5 ps (-0.9 ps on two input-port paths at 2 ps); own skew check 61.6 ps over 60 (SRAM bank 1 clocked 15 ps early); hand-off model 5.41 ps off the flat netlist at m_out_tready (tolerance 5)
+g1633-1,ECO route,+7.0,0,+10.4,0,0,116070,33408,1.6335 GHz layout of the cut RTL before the SRAM clock balance; sign-off slack +6.5 ps setup +7.5 ps hold; clocks pass (skew 31.3 ps); SLVT 16.5%; 5467 hold buffers; own checks pass (skew 58.9 ps with the routed extraction)
