@@ -580,9 +580,9 @@ The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and
 both clocks run at 200 MHz. There are 16 scan chains, 15 balanced chains
 in the core domain and chain 15 in the ``axil_clk`` domain, so no chain
 crosses clocks. The RTL ties ``scan_out`` to 0, and the chains are
-swapped in and stitched by location in the layout. In release 1.1 the
-layout swaps 23,235 flops, and the core chains hold 1,542 flops each (run
-release-1.1).
+swapped in and stitched by location in the layout. In release 1.2 the
+layout swaps 23,367 flops, and the core chains hold 1,550 or 1,551 flops
+each (run release-1.2).
 
 Clock gating uses the kit's ICG cell behind ``lfs_clock_gate``, with SE
 tied to ``scan_en``, which makes the gates pass the clock in shift. Each
@@ -721,7 +721,8 @@ At 612.18 ps the stage budgets of Timing budgets become:
 
 The release 1.1 layout timed at 612.18 ps misses by 50 ps at 206
 endpoints, and the same RTL synthesized and placed at the grade misses by
-71 ps at 1,004 (run grade-1, with the slack by unit and path class). We
+71 ps at 1,004 (run grade-1, with the slack by unit and path class).
+Threshold swaps alone leave its register paths 22 ps short. We
 cut the worst stages again by moving logic between the registers that
 they already have, so no latency changes and the cycle budget stays as it
 is (interval 28 cycles, filter units 27 of 28, direction search 22 of 28):
@@ -987,10 +988,12 @@ Threshold voltages
 
 SLVT cells must be at most 28% of the cells, for the decoder's leakage
 budget. RVT and LVT are unrestricted. Synthesis maps to RVT and LVT, and
-SLVT comes in only through timing repair. Repair after the clock tree
-takes the share to about 29%, so the ECO stage gives the SLVT cells with
-the most slack back to LVT, in steps of 250, until the share is 26% or the
-worst setup slack would fall under 10 ps.
+SLVT comes in only through timing repair. The ECO stage first gives the
+data-path cells of every path with less than 5 ps of routed setup slack
+their SLVT twins, up to 27.5%, and then gives the SLVT cells with the
+most slack back to LVT, in steps of 250, until the share is 26% or the
+worst setup slack would fall under 10 ps. The clock tree keeps its
+cells. Release 1.2 ends at 20.0% at 1.485 GHz and 19.0% at 1.6335 GHz.
 
 Verification
 ------------
@@ -1086,14 +1089,17 @@ notes (Tools, section Steps) in ``tools/``.
 Status
 ------
 
-The RTL is frozen (see RTL freeze). Two changes came after freeze for the
-block throughput goal: the four-pixel-unit lane (release 1.0, run
-closure-1, design review rows P1 to P7) and the overlapped lane (release
-1.1, run release-1.1, rows O1 to O10). The design is routed to GDS with
-its hand-off views in the frozen outline, and the whole sign-off and the
-project's own checks run on it. The block gives 14.00 cycles per job
-against the goal of 16. One point stays open:
+The RTL is frozen (see RTL freeze). Three changes came after freeze: the
+four-pixel-unit lane (release 1.0, run closure-1, design review rows P1
+to P7) and the overlapped lane (release 1.1, run release-1.1, rows O1 to
+O10) for the block throughput goal, and the cuts for the 1.6335 GHz
+grade (release 1.2, runs grade-1 and release-1.2, rows O11 to O15). Both
+grades are routed to GDS with their hand-off views in the frozen outline,
+and the whole sign-off and the project's own checks run on each. The
+block gives 14.00 cycles per job against the goal of 16, and against
+14.18 at the faster grade. One point stays open:
 
-* At level 6.2's worst tiling the block needs 12.9 cycles per job, and
-  covers 59 of the 64 tile columns that the level allows; two lanes at
-  the lane limit would give 16 (see Throughput and capacity).
+* At 1.485 GHz, level 6.2's worst tiling needs 12.89 cycles per job, and
+  the block covers 59 of the 64 tile columns that the level allows; two
+  lanes at the lane limit would give 16 (see Throughput and capacity).
+  The 1.6335 GHz grade covers the worst tiling.
