@@ -16,6 +16,8 @@ gds = "$build/final.gds"
 # centred on a strap of its own net, so its 16 um joins three straps, and
 # each strap is fed at the three M8 crossings under the pad.
 [power]
+# The workload runs at the grade's clock, so that power counts its rate.
+workload = "test=workload +period_ns=0.61218"
 sources.VDD = [
     # pad at (16.21, 25)
     ["M9", 10.81, 19.6], ["M9", 10.81, 25.0], ["M9", 10.81, 30.4],
