@@ -36,3 +36,8 @@ grade-a0s,ECO route,+2.1,0,+9.3,0,0,115434,33320,as grade-a0 with SLVT priced at
 grade-cuts,synthesis and placement,-7.5,-146.7,,,,99679,,RTL cuts (review rows O11 to O14) placed at 612.18 ps; 57 endpoints below 0; start 69.7%; latencies unchanged; 132 flops added
 g1485-1,ECO route,+5.3,0,+12.3,0,0,113712,33368,1.485 GHz layout of the cut RTL; sign-off slack +3.3 ps setup +10.9 ps hold after the ECO threshold upgrade at 5 ps (-0.9 ps on two input-port paths at 2 ps); own skew check 61.6 ps over 60 (SRAM bank 1 clocked 15 ps early); hand-off model 5.41 ps off the flat netlist at m_out_tready (tolerance 5)
 g1633-1,ECO route,+7.0,0,+10.4,0,0,116070,33408,1.6335 GHz layout of the cut RTL before the SRAM clock balance; sign-off slack +6.5 ps setup +7.5 ps hold; clocks pass (skew 31.3 ps); SLVT 16.5%; 5467 hold buffers; own checks pass (skew 58.9 ps with the routed extraction)
+g1485-2,ECO route,+5.6,0,+10.6,0,0,118853,,1.485 GHz release layout: early SRAMs get clock delay buffers and the ECO's threshold upgrade leaves the clock tree alone; 89 cells to SLVT; SLVT 20.0%; own skew 55.1 ps SS; 7763 hold buffers; sign-off slack +7.9 ps setup +8.5 ps hold
+g1633-2,ECO route,+4.4,0,+12.1,0,0,116792,,1.6335 GHz release layout: 6 cells to SLVT; SLVT 19.0%; own skew 40.0 ps SS; 6068 hold buffers; sign-off slack +5.5 ps setup +11.8 ps hold
+signoff-5 1485,whole sign-off,+7.9,0,+8.5,,0,119003,,make signoff SIGNOFF_FLAGS=--record from a clean clone of 78f2656: SIGNOFF PASS cooktown_lfs with 28 checks passed; own checks pass; 169.18 mW; IR 1.88% VDD 1.80% VSS
+signoff-5 1633,whole sign-off,+5.5,0,+11.8,,0,116941,,same clone: first FAIL on power (workload at the block's clock); after 34b5df4 make signoff-grade GRADE=1633 --record: SIGNOFF PASS cooktown_lfs_1633 with 28 checks passed; own checks pass; 183.65 mW; IR 2.05% VDD 1.92% VSS; 3460 s
+ci-12,CI,,,,,,,,.ci/run in a clean clone of 738717d with an empty HOME: exit 0 in 1646 s; grade 1633 placement and early sign-off 295 s
