@@ -44,7 +44,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 1.485 GHz
+     - core clock, 1.485 GHz, or 1.6335 GHz in the faster speed grade
    * - ``axil_clk``
      - in
      - 1
