@@ -168,10 +168,15 @@ minutes with its own checks. Runs release-3 are ``signoff run ...
    1.485 GHz  setup_slack_ns=0.007912 hold_slack_ns=0.00846 power_mw=169.18 drop/VDD 1.8847 % drop/VSS 1.803 %
    1.6335 GHz setup_slack_ns=0.005484 hold_slack_ns=0.011762 power_mw=183.65 drop/VDD 2.0507 % drop/VSS 1.9243 %
    1.6335 GHz goals: 14 (at most 14.18), 14 (at most 32), 88 (at most 128), 14 (at most 16)
-   RELEASE_LINES
+   release-3  PASS  record  18 of 18 items passed
+   release-3  SIGNOFF PASS cooktown_lfs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Record is not applicable in a run that writes runs/signoff.csv; the
-release runs compare against it.
+release runs compare against it. The 1.485 GHz release run (clone of
+14a51b3, two jobs, 6,833 s) passed with the record. The 1.6335 GHz
+release run started in the same clone had passed lock, design, crossings,
+equivalence, slack, corners, IR, bench and routing when this record was
+committed; its verdict is not recorded here.
 
 .. list-table::
    :header-rows: 1

@@ -41,3 +41,5 @@ g1633-2,ECO route,+4.4,0,+12.1,0,0,116792,,1.6335 GHz release layout: 6 cells to
 signoff-5 1485,whole sign-off,+7.9,0,+8.5,,0,119003,,make signoff SIGNOFF_FLAGS=--record from a clean clone of 78f2656: SIGNOFF PASS cooktown_lfs with 28 checks passed; own checks pass; 169.18 mW; IR 1.88% VDD 1.80% VSS
 signoff-5 1633,whole sign-off,+5.5,0,+11.8,,0,116941,,same clone: first FAIL on power (workload at the block's clock); after 34b5df4 make signoff-grade GRADE=1633 --record: SIGNOFF PASS cooktown_lfs_1633 with 28 checks passed; own checks pass; 183.65 mW; IR 2.05% VDD 1.92% VSS; 3460 s
 ci-12,CI,,,,,,,,.ci/run in a clean clone of 738717d with an empty HOME: exit 0 in 1646 s; grade 1633 placement and early sign-off 295 s
+release-3 1485,release sign-off,+7.9,0,+8.5,,0,119003,,signoff run signoff/cooktown_lfs.toml --release in a clone of 14a51b3 on the signoff-5 layout: SIGNOFF PASS with 29 checks passed (record 18 of 18); 6833 s at two jobs
+release-3 1633,release sign-off,,,,,,,,signoff run signoff/cooktown_lfs_1633.toml --release in the same clone: not finished when recorded (lock design crossings equiv slack corners ir bench routing had passed)
