@@ -170,13 +170,17 @@ minutes with its own checks. Runs release-3 are ``signoff run ...
    1.6335 GHz goals: 14 (at most 14.18), 14 (at most 32), 88 (at most 128), 14 (at most 16)
    release-3  PASS  record  18 of 18 items passed
    release-3  SIGNOFF PASS cooktown_lfs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   release-3  PASS  record  18 of 18 items passed (1.6335 GHz)
+   release-3  SIGNOFF PASS cooktown_lfs_1633: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Record is not applicable in a run that writes runs/signoff.csv; the
 release runs compare against it. The 1.485 GHz release run (clone of
-14a51b3, two jobs, 6,833 s) passed with the record. The 1.6335 GHz
-release run started in the same clone had passed lock, design, crossings,
-equivalence, slack, corners, IR, bench and routing when this record was
-committed; its verdict is not recorded here.
+14a51b3, two jobs, 6,833 s) passed with the record. The first 1.6335 GHz
+release run, started in the same clone, was ended by a stop of the
+machine before its verdict. It was run again in a clean clone of
+b31675c: ``make GRADE=1633 all`` built the grade's layout and views from
+an empty build, and ``signoff run signoff/cooktown_lfs_1633.toml
+--release -j 8`` passed with the record (2,193 s with the build).
 
 .. list-table::
    :header-rows: 1

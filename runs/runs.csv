@@ -42,4 +42,4 @@ signoff-5 1485,whole sign-off,+7.9,0,+8.5,,0,119003,,make signoff SIGNOFF_FLAGS=
 signoff-5 1633,whole sign-off,+5.5,0,+11.8,,0,116941,,same clone: first FAIL on power (workload at the block's clock); after 34b5df4 make signoff-grade GRADE=1633 --record: SIGNOFF PASS cooktown_lfs_1633 with 28 checks passed; own checks pass; 183.65 mW; IR 2.05% VDD 1.92% VSS; 3460 s
 ci-12,CI,,,,,,,,.ci/run in a clean clone of 738717d with an empty HOME: exit 0 in 1646 s; grade 1633 placement and early sign-off 295 s
 release-3 1485,release sign-off,+7.9,0,+8.5,,0,119003,,signoff run signoff/cooktown_lfs.toml --release in a clone of 14a51b3 on the signoff-5 layout: SIGNOFF PASS with 29 checks passed (record 18 of 18); 6833 s at two jobs
-release-3 1633,release sign-off,,,,,,,,signoff run signoff/cooktown_lfs_1633.toml --release in the same clone: not finished when recorded (lock design crossings equiv slack corners ir bench routing had passed)
+release-3 1633,release sign-off,+5.5,0,+11.8,,0,116941,,signoff run signoff/cooktown_lfs_1633.toml --release -j 8 in a clean clone of b31675c after make GRADE=1633 all: SIGNOFF PASS with 29 checks passed (record 18 of 18); 2193 s with the layout build
