@@ -1045,6 +1045,10 @@ top-level runs:
        segments ending at a vertical band, and segments from 1 stitch line
        upward
 
+The bench reads the lane count from CONFIG, and the same runs pass with
+the block at two lanes, where they also cover the third skid part of the
+load stage (run two-lanes-1).
+
 Sign-off runs the testbench on RTL and netlists, coverage and mutants,
 equivalence, timing, the layout checks and IR drop. The project's own
 scripts cover the targets that the sign-off command does not measure,
