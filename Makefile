@@ -196,9 +196,9 @@ ci:
 	$(call ci_step,1/7 function,signoff run signoff/$(DESIGN).toml --only $(CI_FUNCTION_CHECKS) --out build/so/ci-function)
 	$(call ci_step,2/7 layout,$(MAKE) --no-print-directory final gds views)
 	$(call ci_step,3/7 early sign-off,signoff run signoff/$(DESIGN).toml --early $(BUILD)/place.def --out build/so/ci-early)
-	$(call ci_step,4/7 own checks,$(MAKE) --no-print-directory check-floorplan check-route check-scan-shift check-handoff sim-x)
+	$(call ci_step,4/7 own checks,$(MAKE) --no-print-directory check-floorplan check-route check-scan-shift check-handoff sim-x two-lanes)
 	$(call ci_step,5/7 equivalence and mutants,$(MAKE) --no-print-directory equiv && $(MAKE) --no-print-directory -f tests/lane/lane.mk lane-mutants)
-	$(call ci_step,6/7 self-tests,$(MAKE) --no-print-directory checks-selftest equiv-selftest && $(MAKE) --no-print-directory -f tests/lane/lane.mk lane-mutants-control)
+	$(call ci_step,6/7 self-tests,$(MAKE) --no-print-directory checks-selftest equiv-selftest two-lanes-selftest && $(MAKE) --no-print-directory -f tests/lane/lane.mk lane-mutants-control)
 	$(call ci_step,7/7 grade 1633 placement,$(MAKE) --no-print-directory ci-grade GRADE=1633)
 
 # The faster grade stops at placement in CI: its floorplan check and its
