@@ -158,8 +158,14 @@ passes the bench ``+period_ns=0.61218`` for the power run (commit
 34b5df4, which changes nothing else that either grade builds from), and
 the grade's half (``make signoff-grade GRADE=1633``, which is what
 ``make signoff`` runs for it) then passed in the same clone, in 58
-minutes with its own checks. Runs release-3 are ``signoff run ...
---release`` on each configuration in a clone of the recorded commit.
+minutes with its own checks. Run signoff-6 repeats the whole command,
+both grades in one go, in a clean clone of e3271c9 at eight sign-off
+jobs. Both configurations gave SIGNOFF PASS with every own check passing,
+in 72 minutes, with the same figures and an unchanged
+``runs/signoff.csv``. The final DEF, the routed SPEF and the netlist of
+each grade were byte for byte those of signoff-5. Runs release-3 are
+``signoff run ... --release`` on each configuration in a clone of the
+recorded commit.
 
 .. code-block:: text
 
@@ -168,6 +174,8 @@ minutes with its own checks. Runs release-3 are ``signoff run ...
    1.485 GHz  setup_slack_ns=0.007912 hold_slack_ns=0.00846 power_mw=169.18 drop/VDD 1.8847 % drop/VSS 1.803 %
    1.6335 GHz setup_slack_ns=0.005484 hold_slack_ns=0.011762 power_mw=183.65 drop/VDD 2.0507 % drop/VSS 1.9243 %
    1.6335 GHz goals: 14 (at most 14.18), 14 (at most 32), 88 (at most 128), 14 (at most 16)
+   signoff-6  SIGNOFF PASS cooktown_lfs: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   signoff-6  SIGNOFF PASS cooktown_lfs_1633: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    release-3  PASS  record  18 of 18 items passed
    release-3  SIGNOFF PASS cooktown_lfs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    release-3  PASS  record  18 of 18 items passed (1.6335 GHz)
