@@ -35,3 +35,45 @@ probe-idle-fault: probe-list
 	! grep -qx 'PROBE PASS' $(PROBE_BUILD)/poppy.fault.log
 	@grep '^PROBE FAIL' $(PROBE_BUILD)/poppy.fault.log
 	@echo "probe self-check refused a dropped category"
+
+# LANES PROBE
+# Every lane and the band-store port in the workload run, at one lane, at two,
+# and at two with two store pairs a lane. The last is a simulation what-if
+# with eight deblock stores, not a configuration that can be built.
+PROBE_LANES_SOURCE := tests/probe/lfs_lanes_probe.sv
+PROBE_LANES_DROP ?= TURN_STORE_PAIR
+
+probe_two_lanes := tests/two_lanes/lfs_two_lanes.sv --top lfs_two_lanes
+probe_two_pairs := $(probe_two_lanes) tests/probe/lfs_two_lanes_two_pairs.sv --top lfs_two_lanes_two_pairs
+probe_lanes_poppy = poppy sim -f $(probe_list) $(PROBE_LANES_SOURCE) $(1) --top cooktown_lfs_tb --timescale 1ns/1ps \
+  --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --seed 1 \
+  +test=$(PROBE_TEST) +cases=$(probe_root)/tests/cases +period_ns=$(SIM_PERIOD_NS)
+
+# A run counts only with its lanes read back from CONFIG, the bench's pass
+# and the probe's pass.
+probe_lanes_run = $(call probe_lanes_poppy,$(2)) > $(PROBE_BUILD)/poppy.lanes.$(1).log 2>&1 \
+    || { grep '^PROBE' $(PROBE_BUILD)/poppy.lanes.$(1).log; tail -5 $(PROBE_BUILD)/poppy.lanes.$(1).log; false; }; \
+  grep -qx 'CONFIG: NUM_LANES $(3)' $(PROBE_BUILD)/poppy.lanes.$(1).log; \
+  grep -qx 'BENCH PASS' $(PROBE_BUILD)/poppy.lanes.$(1).log; \
+  grep '^PROBE' $(PROBE_BUILD)/poppy.lanes.$(1).log | tail -1 | grep -qx 'PROBE PASS'; \
+  echo "== $(1): $$(grep '^FIGURE block_cycles_per_job' $(PROBE_BUILD)/poppy.lanes.$(1).log | cut -d' ' -f2-)"; \
+  grep '^PROBE' $(PROBE_BUILD)/poppy.lanes.$(1).log | grep -v ' 0 *0.00 *0.00$$' | cut -c7-
+
+.PHONY: probe-lanes probe-lanes-fault
+
+probe-lanes: probe-list
+	@$(call probe_lanes_run,one_lane,,1) | tee $(PROBE_BUILD)/lanes.summary.txt
+	@$(call probe_lanes_run,two_lanes,$(probe_two_lanes),2) | tee -a $(PROBE_BUILD)/lanes.summary.txt
+	@$(call probe_lanes_run,two_pairs,$(probe_two_pairs),2) | tee -a $(PROBE_BUILD)/lanes.summary.txt
+
+# Drops the store-pair wait at two lanes, which the sum check of each lane
+# must refuse although the bench passes.
+probe-lanes-fault: probe-list
+	! $(call probe_lanes_poppy,$(probe_two_lanes)) +probe_drop=$(PROBE_LANES_DROP) > $(PROBE_BUILD)/poppy.lanes.fault.log 2>&1
+	grep -qx 'CONFIG: NUM_LANES 2' $(PROBE_BUILD)/poppy.lanes.fault.log
+	grep -qx 'BENCH PASS' $(PROBE_BUILD)/poppy.lanes.fault.log
+	grep -q '^PROBE FAIL: lane 0 categories sum to' $(PROBE_BUILD)/poppy.lanes.fault.log
+	grep -q '^PROBE FAIL: lane 1 categories sum to' $(PROBE_BUILD)/poppy.lanes.fault.log
+	! grep -qx 'PROBE PASS' $(PROBE_BUILD)/poppy.lanes.fault.log
+	@grep '^PROBE FAIL' $(PROBE_BUILD)/poppy.lanes.fault.log
+	@echo "lanes probe refused a dropped category"
