@@ -46,3 +46,4 @@ release-3 1633,release sign-off,+5.5,0,+11.8,,0,116941,,signoff run signoff/cook
 two-lanes-1,RTL simulation,,,,,,,,make two-lanes: 13 of 13 testbench runs pass at NUM_LANES=2 (CONFIG: NUM_LANES 2 and BENCH PASS) in 9.8 s at four threads; 11.47 cycles per job against 14.00 at one lane; latency 90; stall run 40998 cycles; make two-lanes-selftest refuses its three bad inputs (the two-part skid fails at block 2); Verilator / coverage / mutants / layout at two lanes not run
 signoff-6 1485,whole sign-off,+7.9,0,+8.5,,0,119003,,make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=8 from a clean clone of e3271c9: SIGNOFF PASS cooktown_lfs with 28 checks passed; own checks pass; figures and runs/signoff.csv unchanged from signoff-5; final DEF and route SPEF equal to signoff-5's
 signoff-6 1633,whole sign-off,+5.5,0,+11.8,,0,116941,,same make command and clone: SIGNOFF PASS cooktown_lfs_1633 with 28 checks passed; own checks pass; both grades in 4320 s
+ci-13,CI,,,,,,,,.ci/run in a clean clone of abc0376 with an empty HOME: exit 0 in 1454 s; two-lane runs and their self-test included
