@@ -47,3 +47,4 @@ two-lanes-1,RTL simulation,,,,,,,,make two-lanes: 13 of 13 testbench runs pass a
 signoff-6 1485,whole sign-off,+7.9,0,+8.5,,0,119003,,make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=8 from a clean clone of e3271c9: SIGNOFF PASS cooktown_lfs with 28 checks passed; own checks pass; figures and runs/signoff.csv unchanged from signoff-5; final DEF and route SPEF equal to signoff-5's
 signoff-6 1633,whole sign-off,+5.5,0,+11.8,,0,116941,,same make command and clone: SIGNOFF PASS cooktown_lfs_1633 with 28 checks passed; own checks pass; both grades in 4320 s
 ci-13,CI,,,,,,,,.ci/run in a clean clone of abc0376 with an empty HOME: exit 0 in 1454 s; two-lane runs and their self-test included
+ci-14,CI,,,,,,,,.ci/run in a clean clone of e2b3c6f with an empty HOME: exit 0 in 1616 s; two-lane runs and their self-test included
