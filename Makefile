@@ -174,6 +174,37 @@ signoff-grade: all
 	signoff run signoff/$(CONFIG).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/so/full_$(GRADE)
 	$(MAKE) --no-print-directory checks
 
+# POWER BY CLASS
+# Cell power of the final layout by class and by unit, and the cells that
+# each stage added, on the activity and extraction of the grade's sign-off
+# run (make signoff), whose own per-instance figures it must match.
+POWER_RUN ?= build/so/full_$(GRADE)
+POWER_BUILD ?= $(BUILD)/power
+.PHONY: power-classes power-selftest
+power-classes:
+	@mkdir -p $(POWER_BUILD)
+	@test -f $(POWER_RUN)/activity/activity.tcl || { echo "no sign-off run in $(POWER_RUN): make signoff first"; exit 1; }
+	POWER_ACTIVITY=$(POWER_RUN)/activity/activity.tcl POWER_SPEF=$(POWER_RUN)/parasitics/TT.spef \
+	  POWER_DEF=$(BUILD)/final.def POWER_OUT=$(POWER_BUILD)/final.tsv PLATFORM_DIR=$(PLATFORM_DIR) \
+	  CLK_PERIOD_PS=$(CLK_PERIOD_PS) openroad -no_splash -threads $(THREADS) -exit scripts/power_classes.tcl \
+	  > $(POWER_BUILD)/final.log 2>&1 || { tail -5 $(POWER_BUILD)/final.log; exit 1; }
+	python3 scripts/power_table.py --classes $(POWER_BUILD)/final.tsv --label "$(CONFIG), sign-off run $(POWER_RUN)" \
+	  --instances $(POWER_RUN)/power/instances.tsv --activity $(POWER_RUN)/activity/activity.tcl \
+	  | tee $(POWER_BUILD)/final.txt
+	python3 scripts/cell_origins.py --synth $(BUILD)/synth.v \
+	  $(foreach stage,place clock route final,$(if $(wildcard $(BUILD)/$(stage).def),--stage $(stage)=$(BUILD)/$(stage).def)) \
+	  | tee $(POWER_BUILD)/origins.txt
+
+# The table refuses a sign-off figure that its own analysis does not
+# reproduce: one clock buffer's figure is raised a hundredfold.
+power-selftest: power-classes
+	awk -F'\t' 'BEGIN{OFS="\t"} NR>1 && !done && $$1 ~ /^clkbuf_0_clk$$/ {$$6 = $$6 * 100; done = 1} {print}' \
+	  $(POWER_RUN)/power/instances.tsv > $(POWER_BUILD)/instances_bad.tsv
+	@if python3 scripts/power_table.py --classes $(POWER_BUILD)/final.tsv \
+	  --instances $(POWER_BUILD)/instances_bad.tsv > $(POWER_BUILD)/selftest.log 2>&1; then \
+	  echo "POWER SELFTEST FAIL: a changed sign-off table passed"; exit 1; \
+	else grep FAIL $(POWER_BUILD)/selftest.log; echo "POWER SELFTEST PASS"; fi
+
 # PICTURE FOR THE README
 # Generated from the routed layout's picture; commit it with the figures.
 doc-images: $(BUILD)/images/final.png

@@ -10,8 +10,11 @@ review of the four-pixel-unit lane (``PIXEL_UNITS`` = 4) before it was
 built. O1 to O8 come from the review of the overlapped lane (release
 1.1, specification section Overlapped lane), O1 to O6 from its cycle
 budget, O7 and O8 from the first lane bench and workload runs, and O9 and
-O10 from the first layout. Tests are named by their testbench
-run, and layout and synthesis results by their record in ``runs/``.
+O10 from the first layout. O11 to O15 come from the faster speed grade
+(release 1.2), and O16 to O19 from the power review of release 1.3, which
+worked the measured cell power (run power-1) through the clock structure
+before it was changed. Tests are named by their testbench run, and
+layout and synthesis results by their record in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -397,3 +400,62 @@ run, and layout and synthesis results by their record in ``runs/``.
        LVT. At 1.485 GHz it lifts the input-port paths that sign-off read
        0.9 ps short.
      - sign-off slack at both grades, SLVT check, run release-1.2
+   * - O16
+     - Every gate copy, which feeds at most 32 registers, drives a root
+       buffer that the tree builder sizes as the clock's root (BUFx24): 575
+       such buffers drew 9.06 mW at 1.485 GHz and 838 drew 14.35 mW at
+       1.6335 GHz, a ninth and a sixth of the cell power (run power-1).
+     - moderate
+     - After the tree is built, each gated branch's root takes the
+       smallest buffer that keeps the slew at its registers within 45 ps
+       at the slow corner and their clock between 3 ps earlier and 6 ps
+       later than the tree builder left it, so that the tree's balance,
+       the skew and the hold at the registers stay. A smaller root loads
+       its gate less: a BUFx6f led its registers by 4 ps against the
+       BUFx24, which the bound refuses. The gates' enables, scan and test
+       are untouched.
+     - own skew check, sign-off clocks and slack at both grades, run
+       release-1.3
+   * - O17
+     - Gate copies for groups of 32 registers give 931 clock gates and as
+       many gated roots, each toggling with the clock at its input; the
+       copies were made for the enables' timing, which depends on how far
+       ahead of its registers a copy is clocked, not on the group's size.
+     - moderate
+     - Copies serve groups of up to 64 registers (470 gates). Each copy
+       still stands in the middle of its group, and its root buffer,
+       sized as in O16, keeps the copy one buffer ahead of its registers,
+       as before. Enable paths are timed at both corners as before, and
+       scan enters each copy's test enable from its own buffer.
+     - sign-off gating and setup checks at both grades, run release-1.3
+   * - O18
+     - The SRAMs are hung on the register tree and delayed towards the
+       registers' mean; at the fast corner they arrive up to 25 ps after
+       it, and their inputs need 50 ps of hold, so 3,284 hold buffers guard
+       SRAM inputs at 1.485 GHz (1,583 in release 1.1).
+     - minor
+     - Each SRAM is fed from its parent leaf or up to three levels higher,
+       by one of four buffer sizes, and takes the feed whose estimated
+       arrival lies nearest 4 ps after the earliest register, an early one
+       priced three times since it widens the skew. The SRAMs stay inside
+       the registers' spread, and their read paths gain what their inputs
+       give up in setup, which is 50 ps of setup against paths that start
+       at a register.
+     - own skew check, sign-off hold and setup at both grades, hold causes
+       (``scripts/hold_causes.tcl``), run release-1.3
+   * - O19
+     - Setup repair after the tree rebuilt 22,118 synthesized cells into
+       36,241 at 1.485 GHz and kept whatever slack it won, so about 13,300
+       of the 30,846 cells added after synthesis are grown logic, and the
+       repairs never judged power.
+     - moderate
+     - From the clock tree on, repair gives slack beyond its target back
+       to area and power, and the tree builder and the repairs price power
+       on the workload: the layout tool replays the workload run's port
+       dump on the netlist, with 1% of power worth 5% of area, while the
+       price of period stays four times higher. The SRAMs' read data
+       cannot be simulated there and move at random, so the repairs see
+       data and logic power high; sign-off judges the result on the real
+       workload.
+     - sign-off power and slack at both grades, SLVT check, run
+       release-1.3

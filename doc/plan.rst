@@ -995,6 +995,81 @@ most slack back to LVT, in steps of 250, until the share is 26% or the
 worst setup slack would fall under 10 ps. The clock tree keeps its
 cells. Release 1.2 ends at 20.0% at 1.485 GHz and 19.0% at 1.6335 GHz.
 
+Cell power
+~~~~~~~~~~
+
+Sign-off measures power on the workload run at the grade's clock, at TT.
+About 93 mW at 1.485 GHz and 98 mW at 1.6335 GHz are the SRAMs: their
+Liberty power, a fixed energy per clock edge and leakage, and the access
+estimates above, which the limits fix. The rest is cell power, the part
+that the design controls. Release 1.2 draws 76.33 mW of cell power at
+1.485 GHz and 85.15 mW at 1.6335 GHz (run power-1), in these classes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - 1.485 GHz (mW)
+     - 1.6335 GHz (mW)
+   * - clock tree buffers, of which the roots of gated branches
+     - 20.18, 9.06
+     - 25.00, 14.35
+   * - clock gates
+     - 2.38
+     - 2.56
+   * - register clock pins
+     - 19.48
+     - 21.50
+   * - register data
+     - 11.27
+     - 12.24
+   * - logic
+     - 17.97
+     - 17.32
+   * - hold buffers, other repair buffers, port buffers
+     - 0.76, 4.12, 0.16
+     - 0.58, 5.75, 0.20
+
+The budget for release 1.3 is 10% less cell power at each grade, at most
+68.70 mW at 1.485 GHz and 76.64 mW at 1.6335 GHz, with every limit and
+figure of release 1.2 held. Its levers, in the order of their expected
+savings, each with its cost (design review O16 to O19):
+
+.. list-table::
+   :header-rows: 1
+
+   * - lever
+     - expected saving
+     - where it comes from
+     - cost
+   * - gated branches' roots sized to their load (O16)
+     - 3 to 4 mW, 5 mW at the faster grade
+     - internal power of 575 and 838 BUFx24 that drive 20 to 32 registers
+     - none on timing by construction: each root keeps its registers'
+       clock within -3 and +6 ps; about 600 um2 less area
+   * - gate copies for 64 registers instead of 32 (O17)
+     - 1 to 2 mW
+     - half the copies and their roots, and the nets between them
+     - a copy's registers spread wider, so its root drives more; enables
+       are timed as before
+   * - repairs that give spare slack back and price power on the
+       workload (O19)
+     - 1 to 3 mW
+     - the logic that repair grows after the tree, and SLVT cells
+     - thinner setup margins at the faster grade; the SLVT share moves
+   * - SRAMs clocked with the earliest registers (O18)
+     - under 0.2 mW
+     - hold buffers at SRAM inputs
+     - setup at SRAM inputs, in the registers' spread (skew)
+
+Left out: gating the SRAM clocks, whose saving rests on the macro model's
+fixed clock-pin energy and would be reported apart; finer gating of
+register groups that take most edges but change on few, such as the
+load unit's held rows (an RTL change whose enables no locked test can
+tell from always-on ones, so its mutants would survive); and a scan order
+by clock arrival, whose longer scan links would cost more in switching
+on the shared output nets than the hold buffers they save.
+
 Verification
 ------------
 

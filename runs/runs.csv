@@ -48,3 +48,4 @@ signoff-6 1485,whole sign-off,+7.9,0,+8.5,,0,119003,,make signoff SIGNOFF_FLAGS=
 signoff-6 1633,whole sign-off,+5.5,0,+11.8,,0,116941,,same make command and clone: SIGNOFF PASS cooktown_lfs_1633 with 28 checks passed; own checks pass; both grades in 4320 s
 ci-13,CI,,,,,,,,.ci/run in a clean clone of abc0376 with an empty HOME: exit 0 in 1454 s; two-lane runs and their self-test included
 ci-14,CI,,,,,,,,.ci/run in a clean clone of e2b3c6f with an empty HOME: exit 0 in 1616 s; two-lane runs and their self-test included
+power-1,measurement,,,,,,119003,,release 1.2 at both grades measured on run signoff-6 (make power-classes): cell power 76.33 mW at 1.485 GHz and 85.15 mW at 1.6335 GHz; clock tree 20.18 / 25.00 mW of which gated-branch roots (BUFx24) 9.06 / 14.35 mW; register clock pins 19.48 / 21.50 mW; 44.3% of register clock edges stopped by the gates; 13300 cells of logic grown by repair after the clock tree
