@@ -3,3 +3,13 @@
 # the default stops, which judges area dearer than the last picoseconds.
 set_effort high
 set_opt_config -area_per_period 20
+
+# POWER
+# Slack beyond the target goes back to area and power, and the clock tree
+# and the repairs price power on the workload: laypnr replays the dump of
+# the workload run's ports (POWER_VCD, tools/power.mk) on the netlist, and
+# 1% of power is worth 2% of area. The price of period stays ten times
+# that of power, so that power costs no period.
+set_opt_config -spend_slack 1
+set_power_test -input_vcd $::env(POWER_VCD) -scope cooktown_lfs_tb/dut
+set_opt_config -area_per_power 2
