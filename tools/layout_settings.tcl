@@ -4,6 +4,11 @@
 set_effort high
 set_opt_config -area_per_period 20
 
+# Every port keeps the buffer that placement gave it, as sign-off asks:
+# repairs that give spare slack back took the input buffer of
+# s_smp_tvalid out at 1.485 GHz (run release-1.3).
+set_opt_config -keep_port_buffers 1
+
 # POWER
 # Slack beyond the target goes back to area and power, and the clock tree
 # and the repairs price power on the workload: laypnr replays the dump of
