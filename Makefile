@@ -9,9 +9,11 @@ GRADES := 1485 1633
 GRADE ?= 1485
 ifeq ($(GRADE),1485)
 CLK_PERIOD_PS := 673.4
+GRADE_PERIOD_NS := 0.6734
 CONFIG := $(DESIGN)
 else ifeq ($(GRADE),1633)
 CLK_PERIOD_PS := 612.18
+GRADE_PERIOD_NS := 0.61218
 CONFIG := $(DESIGN)_1633
 else
 $(error GRADE is 1485 or 1633, not $(GRADE))
@@ -72,13 +74,14 @@ picture_inputs := $(BUILD)/place.def scripts/picture.py scripts/layout.py
 layout_common := flow/corners.tcl flow/design.tcl $(LAYOUT_SETTINGS)
 layout_settings = $(LAYOUT_VERSION) LAYOUT_THREADS=$(LAYOUT_THREADS) CLK_PERIOD_PS=$(CLK_PERIOD_PS)
 
-clock_inputs := $(BUILD)/place.odb constraints/func.sdc $(layout_common) flow/clock.tcl
+# From the clock tree on, repairs price power on the workload's port dump.
+clock_inputs := $(BUILD)/place.odb constraints/func.sdc $(layout_common) $(POWER_VCD) flow/clock.tcl
 clock_settings = $(layout_settings)
 
-route_inputs := $(BUILD)/clock.odb constraints/func.sdc $(layout_common) flow/route.tcl
+route_inputs := $(BUILD)/clock.odb constraints/func.sdc $(layout_common) $(POWER_VCD) flow/route.tcl
 route_settings = $(layout_settings)
 
-eco_inputs := $(BUILD)/route.odb constraints/func.sdc $(layout_common) flow/eco.tcl
+eco_inputs := $(BUILD)/route.odb constraints/func.sdc $(layout_common) $(POWER_VCD) flow/eco.tcl
 eco_settings = $(layout_settings)
 
 final_inputs := $(BUILD)/eco.odb constraints/func.sdc $(layout_common) flow/final.tcl
@@ -94,9 +97,9 @@ views_settings = $(layout_settings)
 $(BUILD)/floorplan.inputs: $(BUILD)/synth.v
 $(BUILD)/place.inputs: $(BUILD)/floorplan.odb
 $(BUILD)/picture.inputs: $(BUILD)/place.odb
-$(BUILD)/clock.inputs: $(BUILD)/place.odb
-$(BUILD)/route.inputs: $(BUILD)/clock.odb
-$(BUILD)/eco.inputs: $(BUILD)/route.odb
+$(BUILD)/clock.inputs: $(BUILD)/place.odb $(POWER_VCD)
+$(BUILD)/route.inputs: $(BUILD)/clock.odb $(POWER_VCD)
+$(BUILD)/eco.inputs: $(BUILD)/route.odb $(POWER_VCD)
 $(BUILD)/final.inputs: $(BUILD)/eco.odb
 $(BUILD)/final_picture.inputs: $(BUILD)/final.odb
 $(BUILD)/gds.inputs: $(BUILD)/final.odb

@@ -15,9 +15,12 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # CLOCK GATES
 # A gate with hundreds of registers sits high in its tree, up to 190 ps
 # ahead of them, and its enable loses that time. Each gate is split into
-# copies for groups of at most 32 registers by place, and every copy
-# stands in the middle of its group, so that it sits near the leaves.
-set group_size 32
+# copies for groups of at most 64 registers by place, and every copy
+# stands in the middle of its group, so that it sits near the leaves. A
+# copy is one root buffer ahead of its registers whatever the group's
+# size; groups of 32 gave twice the copies and roots, each toggling with
+# the clock at its input (design review O17).
+set group_size 64
 
 proc split_group {pins} {
     global group_size
@@ -132,6 +135,63 @@ clock_tree_synthesis \
     -max_skew 30 \
     -max_slew 50
 
+# GATED BRANCHES
+# The tree builder puts a root buffer of the root's own size (BUFx24)
+# behind every gate copy, though a copy feeds at most 64 registers; in
+# release 1.2 these buffers drew a ninth of the cell power (run power-1,
+# design review O16). Each
+# takes the smallest size that keeps the slew at its registers within
+# 45 ps at the slow corner, nine tenths of the tree's aim, and brings them
+# their clock no more than 3 ps earlier or 6 ps later than before, so that
+# the balance that the tree builder struck holds: a smaller buffer loads
+# its gate less, and a BUFx6f led its registers 4 ps ahead of the BUFx24.
+set gated_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+    BUFx16f_ASAP7_75t_L}
+proc sink_timing {sinks} {
+    set slew 0.0
+    set arrival 0.0
+    foreach sink $sinks {
+        set slew [expr {max($slew, [get_property $sink slew_max])}]
+        set arrival [expr {max($arrival, [get_property $sink arrival_max_rise])}]
+    }
+    list $slew $arrival
+}
+estimate_parasitics -placement
+set resized 0
+set gated_roots 0
+set shift_total 0.0
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set loads [lsearch -all -inline -not -exact [lmap pin [[[$gate findITerm GCLK] getNet] getITerms] {
+        expr {[$pin isInputSignal] ? $pin : ""}
+    }] {}]
+    if {[llength $loads] != 1} continue
+    set buffer [[lindex $loads 0] getInst]
+    set original [$buffer getMaster]
+    if {![string match BUF* [$original getName]]} continue
+    incr gated_roots
+    set sinks [get_pins -of_objects [get_nets [[[$buffer findITerm Y] getNet] getName]] -filter "direction == input"]
+    lassign [sink_timing $sinks] slew_before arrival_before
+    set chosen $original
+    foreach size $gated_sizes {
+        set master [[ord::get_db] findMaster $size]
+        if {[$master getWidth] >= [$original getWidth]} break
+        $buffer swapMaster $master
+        lassign [sink_timing $sinks] slew arrival
+        if {$slew <= 45.0 && $arrival >= $arrival_before - 3.0 && $arrival <= $arrival_before + 6.0} {
+            set chosen $master
+            break
+        }
+    }
+    $buffer swapMaster $chosen
+    if {$chosen ne $original} {
+        incr resized
+        set shift_total [expr {$shift_total + [lindex [sink_timing $sinks] 1] - $arrival_before}]
+    }
+}
+puts [format "Gated branches: %d of %d root buffers resized, mean shift at their registers %+.1f ps" \
+    $resized $gated_roots [expr {$resized > 0 ? $shift_total / $resized : 0.0}]]
+
 # The parent must reach the clock port through buffers alone, never
 # through a clock gate.
 proc ungated {net root} {
@@ -219,46 +279,80 @@ while {$count < 20 && [mean_latency axil_clk] < $core_latency - 10.0} {
 puts [format "Mean latency: clk %.1f ps, axil_clk %.1f ps after %d root buffers" \
     $core_latency [mean_latency axil_clk] $count]
 
-# An SRAM whose buffer is fed too late, far from its leaf, is fed one level
-# higher up the tree.
-set memory_delays 0
+# SRAM ARRIVALS
+# An SRAM takes its inputs from registers and needs 50 ps of hold there,
+# so each SRAM is clocked with the earliest registers: the hold buffers at
+# its inputs shrink, and its read paths, which start with 218 ps of access
+# time, gain as much. An SRAM may be fed from its parent or from up to
+# three levels above it, by a buffer of one of four sizes, and takes the
+# choice whose arrival on placement wires lies nearest to 4 ps after the
+# earliest register, with an arrival ahead of that priced three times,
+# since it widens the skew (design review O18). The own skew check judges
+# the routed result, SRAMs included.
+set core_earliest 1e9
+foreach pin [all_registers -clock clk -clock_pins] {
+    if {[string match fakeram* [get_property [$pin instance] ref_name]]} continue
+    set core_earliest [expr {min($core_earliest, [get_property $pin arrival_max_rise])}]
+}
+set memory_target [expr {$core_earliest + 4.0}]
+puts [format "Register clock arrivals from %.1f ps, mean %.1f ps; SRAM target %.1f ps" \
+    $core_earliest $core_latency $memory_target]
+set memory_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+proc net_driver {net} {
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+            return [$pin getInst]
+        }
+    }
+    return ""
+}
+
 foreach entry $memory_pins {
     lassign $entry pin root
     set memory [[$pin getInst] getName]
-    foreach other [[$pin getNet] getITerms] {
-        if {[$other isOutputSignal]} {
-            set buffer [$other getInst]
-        }
-    }
-    while {[get_property [get_pins $memory/clk] arrival_max_rise] > $core_latency + 15.0} {
-        set input [$buffer findITerm A]
-        set driver ""
-        foreach other [[$input getNet] getITerms] {
-            if {[$other isOutputSignal]} {
-                set driver [$other getInst]
-            }
-        }
+    set clock_pin [get_pins $memory/clk]
+    set buffer [net_driver [$pin getNet]]
+    set input [$buffer findITerm A]
+
+    set levels [list [$input getNet]]
+    set net [$input getNet]
+    for {set level 0} {$level < 3} {incr level} {
+        set driver [net_driver $net]
         if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
         set higher [[$driver findITerm A] getNet]
-        if {![ungated $higher $root] || $higher eq $root} break
-        $input disconnect
-        $input connect $higher
-        estimate_parasitics -placement
+        if {$higher eq $root || ![ungated $higher $root]} break
+        lappend levels $higher
+        set net $higher
     }
 
-    # An SRAM clocked well ahead of the registers widens the skew, so it
-    # gets up to two more buffers in front of its own.
-    set added 0
-    while {$added < 2 && [get_property [get_pins $memory/clk] arrival_max_rise] < $core_latency - 5.0} {
-        lassign [$buffer getLocation] buffer_x buffer_y
-        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [$buffer getName]/A] \
-            -location [list [ord::dbu_to_microns $buffer_x] [ord::dbu_to_microns $buffer_y]] \
-            -buffer_name clkmem_delay_${memory_delays} -net_name clkmem_delay_net_${memory_delays}
+    set best {}
+    set best_cost 1e9
+    foreach net $levels {
+        $input disconnect
+        $input connect $net
         estimate_parasitics -placement
-        incr added
-        incr memory_delays
+        foreach size $memory_sizes {
+            $buffer swapMaster [[ord::get_db] findMaster $size]
+            if {[get_property $clock_pin slew_max] > 45.0} continue
+            set arrival [get_property $clock_pin arrival_max_rise]
+            set cost [expr {$arrival >= $memory_target ? $arrival - $memory_target : 3.0 * ($memory_target - $arrival)}]
+            if {$cost < $best_cost} {
+                set best_cost $cost
+                set best [list $net $size $arrival]
+            }
+        }
     }
-    puts [format "SRAM %s clock arrives at %.1f ps" $memory [get_property [get_pins $memory/clk] arrival_max_rise]]
+    if {$best eq ""} {
+        error "SRAM $memory: no feed keeps its clock slew within 45 ps"
+    }
+    lassign $best net size arrival
+    $input disconnect
+    $input connect $net
+    $buffer swapMaster [[ord::get_db] findMaster $size]
+    estimate_parasitics -placement
+    puts [format "SRAM %s: fed from %s (level %d of %d) by %s, clock at %.1f ps" $memory [$net getName] \
+        [lsearch -exact $levels $net] [llength $levels] $size [get_property $clock_pin arrival_max_rise]]
 }
 
 # SCAN ORDER BY CLOCK LEAF

@@ -19,6 +19,12 @@ write_spef $::env(RESULTS_DIR)/eco_start.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/eco_start.spef
 }
+# Port budgets count from the registers' mean clock arrival, which the
+# constraints take when they are read. Read before the routed parasitics,
+# they took the estimate's arrivals, about 9 ps earlier at 1.6335 GHz, and
+# timed the input ports that much better than sign-off does (run
+# release-1.3), so they are read again on the wires that time the repair.
+read_sdc constraints/func.sdc
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
@@ -94,7 +100,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 with_scan_enable_free { repair_design }
-repair_timing -setup
+repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10
 detailed_placement
 
@@ -202,6 +208,7 @@ write_spef $::env(RESULTS_DIR)/eco.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/eco.spef
 }
+read_sdc constraints/func.sdc
 report_design_area
 report_worst_slack -max -digits 1
 report_tns -max -digits 1

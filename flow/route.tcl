@@ -21,13 +21,21 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # GLOBAL ROUTE
 global_route -congestion_report_file $reports/route_congestion.rpt
 estimate_parasitics -global_routing
+# Port budgets count from the registers' mean clock arrival, which the
+# constraints take when they are read, so they are read again on the
+# global routes' estimate that times the repair (see the ECO stage).
+read_sdc constraints/func.sdc
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
 with_scan_enable_free { repair_design }
-repair_timing -setup
+# Setup repair aims 5 ps past the target: with the spare slack given back
+# to power (the layout tool's settings), paths would otherwise end on the
+# target itself, with nothing left for the difference between our
+# extraction and sign-off's.
+repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental
@@ -64,6 +72,7 @@ write_spef $::env(RESULTS_DIR)/route.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/route.spef
 }
+read_sdc constraints/func.sdc
 report_design_area
 report_clock_skew -digits 1 > $reports/route_skew.txt
 report_worst_slack -max -digits 1
