@@ -99,6 +99,33 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+
+# PORT BUFFERS
+# Sign-off asks for a buffer between every input port and its logic.
+# Setup repair at placement takes out a port buffer that costs time
+# (s_smp_tvalid at 1.485 GHz; release 1.2 had one there only because hold
+# repair put it there), so each input that still reaches a cell other than
+# a buffer gets one beside its pin, and the repair below times it.
+set port_buffers 0
+foreach port [$block getBTerms] {
+    if {[$port getIoType] ne "INPUT" || [$port getSigType] ne "SIGNAL"} continue
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set direct 0
+    foreach pin [$net getITerms] {
+        if {![string match BUF* [[[$pin getInst] getMaster] getName]]} {
+            set direct 1
+        }
+    }
+    if {!$direct} continue
+    lassign [$port getFirstPinLocation] found x y
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets -of_objects [get_ports [$port getName]]] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name port_input_$port_buffers -net_name port_input_net_$port_buffers
+    puts "Port buffer: [$port getName]"
+    incr port_buffers
+}
+puts "Port buffers added: $port_buffers"
 with_scan_enable_free { repair_design }
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10

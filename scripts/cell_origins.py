@@ -24,7 +24,7 @@ ORIGINS = [
     ("hold buffer", re.compile(r"^hold\d")),
     ("clock tree buffer", re.compile(r"^(clkbuf|clkmem|clkaxil|clkload)")),
     ("clock gate copy", re.compile(r"_icg_copy_\d+$|\.u_icg_copy_\d+$")),
-    ("port buffer", re.compile(r"^(input|output)\d")),
+    ("port buffer", re.compile(r"^(input|output)\d|^port_input_")),
     ("scan enable tree", re.compile(r"^scan_enable_")),
     ("repair buffer", re.compile(r"^(rebuffer|split|load_slew|max_cap|wire)\d")),
     ("resized or remapped logic", re.compile(r"^remap\d")),

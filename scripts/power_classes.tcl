@@ -156,7 +156,7 @@ proc class_of {inst} {
             return clock_buffer
         }
     }
-    if {[regexp {^(input|output)\d} $name]} { return port_buffer }
+    if {[regexp {^(input|output)\d|^port_input_} $name]} { return port_buffer }
     if {[regexp {^(rebuffer|split|load_slew|max_cap|wire|scan_enable)} $name]} { return repair_buffer }
     return logic
 }
