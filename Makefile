@@ -187,7 +187,7 @@ POWER_BUILD ?= $(BUILD)/power
 power-classes:
 	@mkdir -p $(POWER_BUILD)
 	@test -f $(POWER_RUN)/activity/activity.tcl || { echo "no sign-off run in $(POWER_RUN): make signoff first"; exit 1; }
-	POWER_ACTIVITY=$(POWER_RUN)/activity/activity.tcl POWER_SPEF=$(POWER_RUN)/parasitics/TT.spef \
+	POWER_VCD= POWER_ACTIVITY=$(POWER_RUN)/activity/activity.tcl POWER_SPEF=$(POWER_RUN)/parasitics/TT.spef \
 	  POWER_DEF=$(BUILD)/final.def POWER_OUT=$(POWER_BUILD)/final.tsv PLATFORM_DIR=$(PLATFORM_DIR) \
 	  CLK_PERIOD_PS=$(CLK_PERIOD_PS) openroad -no_splash -threads $(THREADS) -exit scripts/power_classes.tcl \
 	  > $(POWER_BUILD)/final.log 2>&1 || { tail -5 $(POWER_BUILD)/final.log; exit 1; }
