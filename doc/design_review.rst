@@ -13,7 +13,8 @@ budget, O7 and O8 from the first lane bench and workload runs, and O9 and
 O10 from the first layout. O11 to O15 come from the faster speed grade
 (release 1.2), and O16 to O19 from the power review of release 1.3, which
 worked the measured cell power (run power-1) through the clock structure
-before it was changed. Tests are named by their testbench run, and
+before it was changed; O20 and O21 came up in its attempts (run
+power-2). Tests are named by their testbench run, and
 layout and synthesis results by their record in ``runs/``.
 
 .. list-table::
@@ -422,7 +423,7 @@ layout and synthesis results by their record in ``runs/``.
        copies were made for the enables' timing, which depends on how far
        ahead of its registers a copy is clocked, not on the group's size.
      - moderate
-     - Copies serve groups of up to 64 registers (470 gates). Each copy
+     - Copies serve groups of up to 64 registers (474 gates). Each copy
        still stands in the middle of its group, and its root buffer,
        sized as in O16, keeps the copy one buffer ahead of its registers,
        as before. Enable paths are timed at both corners as before, and
@@ -452,10 +453,35 @@ layout and synthesis results by their record in ``runs/``.
      - From the clock tree on, repair gives slack beyond its target back
        to area and power, and the tree builder and the repairs price power
        on the workload: the layout tool replays the workload run's port
-       dump on the netlist, with 1% of power worth 5% of area, while the
-       price of period stays four times higher. The SRAMs' read data
+       dump on the netlist, with 1% of power worth 2% of area, while the
+       price of period stays ten times higher (5% closed 1.485 GHz but
+       missed 1.6335 GHz by 19 ps in our extraction). Setup repair aims
+       5 ps past its target, so that the slack it gives back leaves a
+       margin. The SRAMs' read data
        cannot be simulated there and move at random, so the repairs see
        data and logic power high; sign-off judges the result on the real
        workload.
      - sign-off power and slack at both grades, SLVT check, run
        release-1.3
+   * - O20
+     - The route and ECO stages read the constraints before the global
+       routes or the routed extraction, and the port budgets count from
+       the registers' mean clock arrival when they are read, so they took
+       the estimate's arrivals, about 9 ps early at 1.6335 GHz. Input ports
+       that the router read at -0.4 ps failed sign-off at -8.8 ps (run
+       power-2).
+     - serious
+     - Both stages read the constraints again once the wires that time
+       their repair are in place, as the clock stage already did after the
+       tree. The same layout then reads -9.6 ps in our timer.
+     - sign-off slack at both grades, run release-1.3
+   * - O21
+     - Setup repair at placement takes out the port buffer of
+       ``s_smp_tvalid`` at 1.485 GHz; release 1.2 passed sign-off's port
+       buffer check only because hold repair later put a buffer there, and
+       a layout without that hold buffer failed it (run power-2).
+     - moderate
+     - The repairs from the clock tree on keep port buffers, and the ECO
+       stage puts a buffer beside the pin of any input that still reaches
+       a cell other than a buffer, before its repair, which then times it.
+     - sign-off electrical check at both grades, run release-1.3

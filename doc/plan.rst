@@ -993,7 +993,9 @@ data-path cells of every path with less than 5 ps of routed setup slack
 their SLVT twins, up to 27.5%, and then gives the SLVT cells with the
 most slack back to LVT, in steps of 250, until the share is 26% or the
 worst setup slack would fall under 10 ps. The clock tree keeps its
-cells. Release 1.2 ends at 20.0% at 1.485 GHz and 19.0% at 1.6335 GHz.
+cells. Release 1.2 ended at 20.0% at 1.485 GHz and 19.0% at 1.6335 GHz,
+and release 1.3, whose repairs give spare slack back for area and power,
+at 25.9% and 23.2% (run signoff-7).
 
 Cell power
 ~~~~~~~~~~
@@ -1069,6 +1071,37 @@ load unit's held rows (an RTL change whose enables no locked test can
 tell from always-on ones, so its mutants would survive); and a scan order
 by clock arrival, whose longer scan links would cost more in switching
 on the shared output nets than the hold buffers they save.
+
+Release 1.3 took all four levers, and two faults that its attempts
+showed (design review O20 and O21). Sign-off measured (runs power-2,
+signoff-7 and release-1.3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - 1.485 GHz, budget / result (mW)
+     - 1.6335 GHz, budget / result (mW)
+   * - clock tree buffers and clock gates (release 1.2: 22.56 and 27.56)
+     - 16.6 to 18.6 / 14.59
+     - 20.6 to 21.6 / 15.80
+   * - register clock pins and data (30.75 and 33.74)
+     - unchanged / 30.63
+     - unchanged / 33.77
+   * - logic, hold, repair and port buffers (23.01 and 23.85)
+     - 19.8 to 21.8 / 22.70
+     - 20.7 to 22.7 / 24.14
+   * - cell power
+     - at most 68.70 / 67.92 (-11.0%)
+     - at most 76.64 / 73.71 (-13.4%)
+
+The clock side gave more than planned, the gates most of all: half the
+copies, and their roots sized to the load. The logic side gave less:
+repairs that price power on the workload shrank the logic at
+1.485 GHz, but buffered more, and at 1.6335 GHz, where slack is short,
+the logic grew by 0.6 mW. The SRAM feeds took 1,060 hold buffers off the
+SRAM inputs at 1.485 GHz, while those between registers rose with the
+new tree, so the hold buffers stay above release 1.1's count.
 
 Verification
 ------------

@@ -49,3 +49,11 @@ signoff-6 1633,whole sign-off,+5.5,0,+11.8,,0,116941,,same make command and clon
 ci-13,CI,,,,,,,,.ci/run in a clean clone of abc0376 with an empty HOME: exit 0 in 1454 s; two-lane runs and their self-test included
 ci-14,CI,,,,,,,,.ci/run in a clean clone of e2b3c6f with an empty HOME: exit 0 in 1616 s; two-lane runs and their self-test included
 power-1,measurement,,,,,,119003,,release 1.2 at both grades measured on run signoff-6 (make power-classes): cell power 76.33 mW at 1.485 GHz and 85.15 mW at 1.6335 GHz; clock tree 20.18 / 25.00 mW of which gated-branch roots (BUFx24) 9.06 / 14.35 mW; register clock pins 19.48 / 21.50 mW; 44.3% of register clock edges stopped by the gates; 13300 cells of logic grown by repair after the clock tree
+power-2a,sign-off power on the routed layout,,,,,,,,gated-branch roots at the smallest size within 45 ps of slew; SRAMs clocked between the earliest register and the mean; repair gives spare slack back: cell power 72.04 mW at 1.485 GHz (-5.6%) and 79.07 mW at 1.6335 GHz (-7.1%); router slack +1.0 and +8.5 ps; 268 output-port hold buffers at 1.485 GHz
+power-2b,sign-off power on the routed layout,,,,,,,,plus power priced on the workload's port dump at 1% of area; roots may lead their registers by 3 ps at most: 69.83 mW (-8.5%) and 78.54 mW (-7.8%); router +13.0 and +1.1 ps
+power-2c,sign-off power and slack at 1.485 GHz,+9.8,,+12.0,,,,,plus gate copies for 64 registers; SRAM feed among four levels and four sizes; power at 5% of area: 65.72 mW (-13.9%); at 1.6335 GHz the router read -18.9 ps and it was not signed off
+power-2d,sign-off power and slack at 1.6335 GHz,-8.8,,,,,,,power at 2% of area: 74.45 mW (-12.6%); input ports failed sign-off by 8.8 ps where the router read -0.4 ps because the route and ECO stages read the constraints before the routed parasitics (design review O20)
+power-2e,sign-off power slack electrical,+9.4,,+12.1,,,,,constraints read again on routed wires; setup repair aims 5 ps past its target: 66.95 mW (-12.3%) and 74.45 mW (-12.6%); 1.6335 GHz setup +2.3 ps hold +9.7 ps; electrical failed at 1.485 GHz on the port buffer of s_smp_tvalid (design review O21)
+signoff-7 1485,whole sign-off,+10.2,0,+12.4,,0,113794,,make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=8 from a clean clone of a4afe6e: SIGNOFF PASS cooktown_lfs with 28 checks passed; own checks pass; power 160.77 mW (cell power 67.92 mW; -11.0%); IR 1.85 / 1.93%; SLVT 25.9%; hold buffers 7019
+signoff-7 1633,whole sign-off,+3.4,0,+9.3,,0,116067,,same command and clone: SIGNOFF PASS cooktown_lfs_1633 with 28 checks passed; own checks pass but make check-handoff (s_axil_wready slow model 10.7 ps more pessimistic than the netlist; tolerance 5 ps); power 172.21 mW (cell power 73.71 mW; -13.4%); IR 2.01 / 2.22%; SLVT 23.2%; hold buffers 7308
+ci-15,CI,,,,,,,,.ci/run in a clean clone of a4afe6e with an empty HOME: exit 0 in 1436 s
