@@ -57,3 +57,5 @@ power-2e,sign-off power slack electrical,+9.4,,+12.1,,,,,constraints read again 
 signoff-7 1485,whole sign-off,+10.2,0,+12.4,,0,113794,,make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=8 from a clean clone of a4afe6e: SIGNOFF PASS cooktown_lfs with 28 checks passed; own checks pass; power 160.77 mW (cell power 67.92 mW; -11.0%); IR 1.85 / 1.93%; SLVT 25.9%; hold buffers 7019
 signoff-7 1633,whole sign-off,+3.4,0,+9.3,,0,116067,,same command and clone: SIGNOFF PASS cooktown_lfs_1633 with 28 checks passed; own checks pass but make check-handoff (s_axil_wready slow model 10.7 ps more pessimistic than the netlist; tolerance 5 ps); power 172.21 mW (cell power 73.71 mW; -13.4%); IR 2.01 / 2.22%; SLVT 23.2%; hold buffers 7308
 ci-15,CI,,,,,,,,.ci/run in a clean clone of a4afe6e with an empty HOME: exit 0 in 1436 s
+release-4 1485,release sign-off,+10.2,0,+12.4,,0,113794,,signoff run signoff/cooktown_lfs.toml --release -j 8 in the clone of signoff-7 after the record commit 4d721a5 (same build): SIGNOFF PASS with 29 checks passed; record 18 of 18
+release-4 1633,release sign-off,+3.4,0,+9.3,,0,116067,,signoff run signoff/cooktown_lfs_1633.toml --release -j 8 in the same clone: SIGNOFF PASS with 29 checks passed; record included
