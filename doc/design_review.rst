@@ -14,7 +14,7 @@ O10 from the first layout. O11 to O15 come from the faster speed grade
 (release 1.2), and O16 to O19 from the power review of release 1.3, which
 worked the measured cell power (run power-1) through the clock structure
 before it was changed; O20 and O21 came up in its attempts (run
-power-2). Tests are named by their testbench run, and
+power-2), and O22 in its hand-off check (run handoff-1). Tests are named by their testbench run, and
 layout and synthesis results by their record in ``runs/``.
 
 .. list-table::
@@ -485,3 +485,19 @@ layout and synthesis results by their record in ``runs/``.
        stage puts a buffer beside the pin of any input that still reaches
        a cell other than a buffer, before its repair, which then times it.
      - sign-off electrical check at both grades, run release-1.3
+   * - O22
+     - At 1.6335 GHz the hand-off timing model read ``s_axil_wready`` 10.7
+       ps more pessimistic than the netlist, against the hand-off check's
+       5 ps (run signoff-7). Placement repair had rebuilt the port's AND3
+       into an AND3x1 that feeds an AND2x2 whose other input is also an
+       input of the AND3. In one timing session the model writer put that
+       arc 9.9 ps above the netlist's own arrival at every output load and
+       clock slew; with the AND2's second arc disabled the excess fell to
+       4.5 ps, and resizing the path's cells moved it by less than 3 ps
+       (run handoff-1).
+     - moderate
+     - The gate that drives each AXI4-Lite output keeps its synthesized
+       form from placement on, and is freed only while the ports get their
+       buffers. These outputs leave on the half-rate clock with more than
+       200 ps to spare, so they need no repair.
+     - ``make check-handoff`` at both grades, run signoff-8

@@ -12,6 +12,34 @@ set reports $::env(REPORTS_DIR)
 # congestion by these layers.
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# AXI4-LITE OUTPUT GATES
+# The gate that drives each AXI4-Lite output keeps its synthesized form.
+# Rebuilt by the repairs into an AND2 whose other input is also an input
+# of the AND3 that feeds it, the path to s_axil_wready was written into
+# the hand-off timing model 9.9 ps later than the netlist times it, at
+# every load and clock slew, and the hand-off check failed at 1.6335 GHz
+# (run handoff-1). These outputs leave the block on the half-rate clock
+# with more than 200 ps to spare, so their gates need no repair.
+proc axil_output_gates {} {
+    set block [ord::get_db_block]
+    set gates {}
+    foreach port [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp*
+                             s_axil_arready s_axil_rvalid s_axil_rdata* s_axil_rresp*}] {
+        set net [[$block findBTerm [get_full_name $port]] getNet]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isSequential]} {
+                lappend gates [$iterm getInst]
+            }
+        }
+    }
+    return $gates
+}
+set axil_gates [axil_output_gates]
+foreach inst $axil_gates {
+    $inst setDoNotTouch 1
+}
+puts "AXI4-Lite output gates kept: [llength $axil_gates]"
+
 # GLOBAL PLACEMENT
 # scan_en is held out of the placer's repairs, so that its buffer tree is
 # built once, from the scan flops' places, after the chains.
@@ -22,7 +50,15 @@ unset_dont_touch [get_nets scan_en]
 source flow/scan_stitch.tcl
 
 # REPAIR
+# The kept gates are freed while the ports get their buffers, which a
+# gate that may not be touched would not get.
+foreach inst $axil_gates {
+    $inst setDoNotTouch 0
+}
 buffer_ports
+foreach inst $axil_gates {
+    $inst setDoNotTouch 1
+}
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
