@@ -177,6 +177,22 @@ signoff-grade: all
 	signoff run signoff/$(CONFIG).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/so/full_$(GRADE)
 	$(MAKE) --no-print-directory checks
 
+# HAND-OFF MODEL PROBE
+# How far the hand-off model's arc to one output port lies from the
+# netlist's own arrival, in one session at one corner, with an optional
+# edit first (scripts/model_probe.tcl). For example:
+#   make model-probe GRADE=1633 PROBE_PORT=s_axil_wready
+PROBE_PORT ?= s_axil_wready
+PROBE_CORNER ?= slow
+PROBE_EDIT ?=
+.PHONY: model-probe
+model-probe:
+	@mkdir -p $(BUILD)/probe
+	@PROBE_DB=$(BUILD)/final.odb PROBE_VIEWS=$(BUILD)/views PROBE_CORNER=$(PROBE_CORNER) PROBE_PORT=$(PROBE_PORT) \
+	  PROBE_OUT=$(BUILD)/probe/model.lib PROBE_EDIT='$(PROBE_EDIT)' PLATFORM_DIR=$(PLATFORM_DIR) THREADS=4 \
+	  $(LAYOUT) scripts/model_probe.tcl > $(BUILD)/probe/probe.log 2>&1 || { grep PROBE $(BUILD)/probe/probe.log; tail -3 $(BUILD)/probe/probe.log; exit 1; }
+	@grep '^PROBE\|^edit' $(BUILD)/probe/probe.log
+
 # POWER BY CLASS
 # Cell power of the final layout by class and by unit, and the cells that
 # each stage added, on the activity and extraction of the grade's sign-off

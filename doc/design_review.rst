@@ -491,10 +491,10 @@ layout and synthesis results by their record in ``runs/``.
        5 ps (run signoff-7). Placement repair had rebuilt the port's AND3
        into an AND3x1 that feeds an AND2x2 whose other input is also an
        input of the AND3. In one timing session the model writer put that
-       arc 9.9 ps above the netlist's own arrival at every output load and
-       clock slew; with the AND2's second arc disabled the excess fell to
-       4.5 ps, and resizing the path's cells moved it by less than 3 ps
-       (run handoff-1).
+       arc 9.7 to 9.9 ps above the netlist's own arrival at every output
+       load; resizing cells on the path left the excess between 9.8 and
+       10.6 ps, and with the AND2's arc from that shared input disabled it
+       fell to 4.5 ps (run handoff-1).
      - moderate
      - The gate that drives each AXI4-Lite output keeps its synthesized
        form from placement on, and is freed only while the ports get their
