@@ -91,7 +91,7 @@ final_picture_inputs := $(BUILD)/final.def scripts/picture.py scripts/layout.py
 gds_inputs := $(BUILD)/final.def flow/gds.py
 gds_settings = $(STREAM_VERSION)
 
-views_inputs := $(BUILD)/final.odb constraints/func.sdc constraints/shift.sdc $(layout_common) flow/views.tcl
+views_inputs := $(BUILD)/final.odb constraints/func.sdc constraints/shift.sdc $(layout_common) flow/views.tcl flow/views_sdc.tcl
 views_settings = $(layout_settings)
 
 $(BUILD)/floorplan.inputs: $(BUILD)/synth.v
@@ -153,10 +153,15 @@ $(BUILD)/final.gds: $(BUILD)/gds.inputs
 	$(call run_stage,gds,$(STREAM) flow/gds.py)
 
 # Each corner's views come from a session of their own, so that no corner's
-# delays leak into another's model.
+# delays leak into another's model, and each mode's constraints at each
+# corner from one more, on the written netlist and extraction.
 $(BUILD)/views/$(DESIGN).lef: $(BUILD)/views.inputs
 	$(call run_stage,views_slow,CORNER=slow THREADS=$(LAYOUT_THREADS) $(LAYOUT) flow/views.tcl)
 	$(call run_stage,views_fast,CORNER=fast THREADS=$(LAYOUT_THREADS) $(LAYOUT) flow/views.tcl)
+	$(call run_stage,views_sdc_func_slow,CORNER=slow MODE=func $(LAYOUT) flow/views_sdc.tcl)
+	$(call run_stage,views_sdc_func_fast,CORNER=fast MODE=func $(LAYOUT) flow/views_sdc.tcl)
+	$(call run_stage,views_sdc_shift_slow,CORNER=slow MODE=shift $(LAYOUT) flow/views_sdc.tcl)
+	$(call run_stage,views_sdc_shift_fast,CORNER=fast MODE=shift $(LAYOUT) flow/views_sdc.tcl)
 
 # SIGN-OFF
 # Each grade from an empty build to the hand-off views, then its whole

@@ -14,7 +14,9 @@ O10 from the first layout. O11 to O15 come from the faster speed grade
 (release 1.2), and O16 to O19 from the power review of release 1.3, which
 worked the measured cell power (run power-1) through the clock structure
 before it was changed; O20 and O21 came up in its attempts (run
-power-2), and O22 in its hand-off check (run handoff-1). Tests are named by their testbench run, and
+power-2), O22 in its hand-off check (run handoff-1), and O23 and O24
+in the first sign-off of the layouts that O22 changed (runs signoff-8
+and handoff-1). Tests are named by their testbench run, and
 layout and synthesis results by their record in ``runs/``.
 
 .. list-table::
@@ -500,4 +502,32 @@ layout and synthesis results by their record in ``runs/``.
        form from placement on, and is freed only while the ports get their
        buffers. These outputs leave on the half-rate clock with more than
        200 ps to spare, so they need no repair.
-     - ``make check-handoff`` at both grades, run signoff-8
+     - ``make check-handoff`` at both grades, run signoff-9
+   * - O23
+     - With O22 the placement moved, and the register leaves lay 107 to
+       240 um from the band-store banks. The SRAM feed, sought along the
+       nearest leaf's parent and three levels above it, then clocked the
+       banks at 288 to 333 ps against a target of 281 ps on placement
+       wires, six of them from one net, and the routed layout read 72.1 ps
+       of skew at FF in the own check, against 60 ps; SRAM-input hold
+       buffers rose from 2,224 to 5,423 (run signoff-8, stopped there).
+     - serious
+     - The feed may also come from the output of any of the twelve clock
+       buffers nearest the SRAM's clock pin that reach the clock port
+       through buffers alone, and a net other than the SRAM's own parent
+       takes two SRAM feeds at most.
+     - own skew check at both grades, run signoff-9
+   * - O24
+     - The handed-off constraints fold the clock arrival of the register
+       nearest the domain's mean into each port delay, and the layout
+       database's session chose it. At 1.6335 GHz two registers lay
+       0.0009 ps from the mean; the database's session and a session on
+       the handed-off netlist and extraction chose different ones, and the
+       fast budgets differed by 0.27 ps from those that our constraints
+       give on the netlist, which the hand-off check fails (a trial layout
+       with O23, run handoff-1).
+     - minor
+     - Each mode's constraints at each corner are written in a session of
+       their own on the handed-off netlist and extraction, loaded as a top
+       level loads them.
+     - ``make check-handoff`` at both grades, run signoff-9

@@ -283,12 +283,18 @@ puts [format "Mean latency: clk %.1f ps, axil_clk %.1f ps after %d root buffers"
 # An SRAM takes its inputs from registers and needs 50 ps of hold there,
 # so each SRAM is clocked with the earliest registers: the hold buffers at
 # its inputs shrink, and its read paths, which start with 218 ps of access
-# time, gain as much. An SRAM may be fed from its parent or from up to
-# three levels above it, by a buffer of one of four sizes, and takes the
-# choice whose arrival on placement wires lies nearest to 4 ps after the
-# earliest register, with an arrival ahead of that priced three times,
-# since it widens the skew (design review O18). The own skew check judges
-# the routed result, SRAMs included.
+# time, gain as much. An SRAM may be fed from its parent, from up to
+# three levels above it, or from the output of any of the twelve clock
+# buffers nearest its pin that reach the clock port through buffers alone,
+# by a buffer of one of four sizes, and takes the choice whose arrival on
+# placement wires lies nearest to 4 ps after the earliest register, with
+# an arrival ahead of that priced three times, since it widens the skew
+# (design review O18). A net other than the SRAM's own parent takes at
+# most two SRAM feeds. With the parent's line alone, a placement whose
+# register leaves lay far from the band-store banks fed them at 288 to
+# 333 ps against a target of 281 ps, six of them from one net, and the
+# routed skew read 72.1 ps at FF (run signoff-8, design review O23). The
+# own skew check judges the routed result, SRAMs included.
 set core_earliest 1e9
 foreach pin [all_registers -clock clk -clock_pins] {
     if {[string match fakeram* [get_property [$pin instance] ref_name]]} continue
@@ -306,6 +312,26 @@ proc net_driver {net} {
         }
     }
     return ""
+}
+
+set clock_buffers {}
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]] || [string match clkmem_* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        lappend clock_buffers $inst
+    }
+}
+
+proc memory_feeds {net buffer} {
+    set count 0
+    foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if {$inst ne $buffer && [string match clkmem_* [$inst getName]]} {
+            incr count
+        }
+    }
+    return $count
 }
 
 foreach entry $memory_pins {
@@ -326,9 +352,25 @@ foreach entry $memory_pins {
         set net $higher
     }
 
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set near {}
+    foreach candidate $clock_buffers {
+        lassign [$candidate getLocation] x y
+        lappend near [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $candidate]
+    }
+    set added 0
+    foreach item [lsort -integer -index 0 $near] {
+        if {$added >= 12} break
+        set net [[[lindex $item 1] findITerm Y] getNet]
+        if {$net in $levels || ![ungated $net $root]} continue
+        lappend levels $net
+        incr added
+    }
+
     set best {}
     set best_cost 1e9
     foreach net $levels {
+        if {$net ne [lindex $levels 0] && [memory_feeds $net $buffer] >= 2} continue
         $input disconnect
         $input connect $net
         estimate_parasitics -placement
@@ -351,7 +393,7 @@ foreach entry $memory_pins {
     $input connect $net
     $buffer swapMaster [[ord::get_db] findMaster $size]
     estimate_parasitics -placement
-    puts [format "SRAM %s: fed from %s (level %d of %d) by %s, clock at %.1f ps" $memory [$net getName] \
+    puts [format "SRAM %s: fed from %s (candidate %d of %d) by %s, clock at %.1f ps" $memory [$net getName] \
         [lsearch -exact $levels $net] [llength $levels] $size [get_property $clock_pin arrival_max_rise]]
 }
 

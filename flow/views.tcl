@@ -34,43 +34,8 @@ write_timing_model -library_name cooktown_lfs_$corner $views/cooktown_lfs_$corne
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# CONSTRAINTS OF EACH MODE
-# Our port delays count from the clock at one register inside the block
-# (-reference_pin), which a top level that holds the block as one instance
-# cannot find. The written constraints fold that pin's clock arrival into
-# each delay instead, so they stand alone but hold for this corner only.
-# An input launches on the late arrival for -max and the early one for
-# -min, and an output is captured on the early arrival for -max and the
-# late one for -min, as the timer takes them.
-foreach mode {func shift} {
-    read_sdc constraints/$mode.sdc
-    set pinned $::env(RESULTS_DIR)/${mode}_${corner}_pinned.sdc
-    write_sdc -no_timestamp $pinned
-    set source [open $pinned]
-    set target [open $views/cooktown_lfs_${mode}_$corner.sdc w]
-    foreach line [split [read $source] "\n"] {
-        set pattern {^(set_(?:input|output)_delay) (\S+) (.*) -reference_pin \[get_pins \{([^\}]+)\}\] (\[get_ports .*)$}
-        if {![regexp $pattern $line -> command delay options pin ports]} {
-            puts $target $line
-            continue
-        }
-        set sides [regexp -all -inline {\-m(?:ax|in)\M} $options]
-        regsub -all { -m(?:ax|in)\M} $options "" options
-        if {$sides eq ""} {
-            set sides {-max -min}
-        }
-        foreach side $sides {
-            if {$command eq "set_input_delay"} {
-                set arrival [get_property [get_pins $pin] arrival[string map {- _} $side]_rise]
-            } else {
-                set arrival [expr {-[get_property [get_pins $pin] arrival_[dict get {-max min -min max} $side]_rise]}]
-            }
-            puts $target [format "%s %.4f %s %s %s" $command [expr {$delay + $arrival}] $options $side $ports]
-        }
-    }
-    close $source
-    close $target
-}
+# The constraints of each mode are written by flow/views_sdc.tcl, from the
+# netlist and extraction written here.
 
 # The abstract and the netlist are the same at both corners and come from
 # the slow session.
