@@ -128,5 +128,57 @@ the band-store banks were fed later (288 to 333 ps against a target of
 feed buffer sit midway to, or beside, the driver of its feed net, as
 well as at the SRAM's pin, chose the pin for all 14 SRAMs and changed
 nothing; it was dropped. Sign-off's power at 1.485 GHz did not rise with
-the hold buffers (160.42 against 160.77 mW). Run signoff-8 gives the
-release's figures.
+the hold buffers (160.42 against 160.77 mW).
+
+Run signoff-8 (``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=8`` in
+a clean clone of bee3502) gave SIGNOFF PASS at 1.485 GHz with 28 checks
+(setup +11.6 ps, hold +9.4 ps, power_mw 160.42), but the own skew check
+read 72.1 ps at FF against 60 ps: the latest clock pin was band-store
+bank 1's, at 223.9 ps against the earliest register's 151.7 ps. The run
+was stopped before the 1.6335 GHz grade.
+
+SRAM feeds and handed-off constraints
+-------------------------------------
+
+The SRAM feed search looked only along the nearest register leaf's
+parent and three levels above it. In trial 2's placement those lines
+reached the banks late, and the search hung six SRAMs on one net.
+Limiting a net to two SRAM feeds alone (trial 3) fed banks 2 to 5 at 326
+to 340 ps instead, and the skew read 74.9 ps at SS. Trial 4 adds the
+outputs of the twelve clock buffers nearest each SRAM's pin that reach
+the clock port through buffers alone, with the limit of two (design
+review O23). Every SRAM then lay within 9 ps of its target (279.9 to
+289.7 ps against 281.2 ps at 1.485 GHz, on placement wires):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.485 GHz
+     - 1.6335 GHz
+   * - own skew check, SS / FF
+     - 47.8 / 29.7 ps
+     - 42.1 / 34.1 ps
+   * - setup, hold after the ECO (layout tool)
+     - +14.5 ps, +11.0 ps
+     - +7.4 ps, +10.0 ps
+   * - hold buffers
+     - 6,515 (SRAM inputs 1,985)
+     - not counted in the trial
+   * - hand-off model, setup / hold difference
+     - 2.62 / 3.78 ps
+     - 2.32 / 4.59 ps
+
+At 1.6335 GHz the hand-off check then failed on the port budgets of the
+fast corner: 0.2745 ps against its 0.001 ps (``scan_out[9]``, 161.0715
+against 160.7970). The handed-off constraints fold the clock arrival of
+the register nearest the domain's mean into each port delay, and two
+registers lay 0.0009 ps from the mean there: the layout database's
+session chose ``u_cdef.u_dir.cost[2][24]``, and the check's session on
+the handed-off netlist and extraction chose ``u_chroma.g_row[2].held[139]``,
+whose early arrival differs by 0.27 ps. The constraints of each mode at
+each corner are now written in a session of their own on the handed-off
+netlist and extraction, loaded as a top level loads them (design review
+O24); on trial 4's 1.6335 GHz layout the check then passed with every
+budget difference at 0.0000 ps. Run signoff-9 gives the release's
+figures.
