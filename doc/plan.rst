@@ -995,7 +995,7 @@ most slack back to LVT, in steps of 250, until the share is 26% or the
 worst setup slack would fall under 10 ps. The clock tree keeps its
 cells. Release 1.2 ended at 20.0% at 1.485 GHz and 19.0% at 1.6335 GHz,
 and release 1.3, whose repairs give spare slack back for area and power,
-at 25.9% and 23.2% (run signoff-7).
+at 21.8% and 26.0% (run signoff-9).
 
 Cell power
 ~~~~~~~~~~
@@ -1074,7 +1074,7 @@ on the shared output nets than the hold buffers they save.
 
 Release 1.3 took all four levers, and two faults that its attempts
 showed (design review O20 and O21). Sign-off measured (runs power-2,
-signoff-7 and release-1.3):
+signoff-9 and release-1.3):
 
 .. list-table::
    :header-rows: 1
@@ -1083,25 +1083,27 @@ signoff-7 and release-1.3):
      - 1.485 GHz, budget / result (mW)
      - 1.6335 GHz, budget / result (mW)
    * - clock tree buffers and clock gates (release 1.2: 22.56 and 27.56)
-     - 16.6 to 18.6 / 14.59
-     - 20.6 to 21.6 / 15.80
+     - 16.6 to 18.6 / 14.69
+     - 20.6 to 21.6 / 16.53
    * - register clock pins and data (30.75 and 33.74)
-     - unchanged / 30.63
-     - unchanged / 33.77
+     - unchanged / 30.60
+     - unchanged / 33.89
    * - logic, hold, repair and port buffers (23.01 and 23.85)
-     - 19.8 to 21.8 / 22.70
-     - 20.7 to 22.7 / 24.14
+     - 19.8 to 21.8 / 21.84
+     - 20.7 to 22.7 / 25.50
    * - cell power
-     - at most 68.70 / 67.92 (-11.0%)
-     - at most 76.64 / 73.71 (-13.4%)
+     - at most 68.70 / 67.14 (-12.0%)
+     - at most 76.64 / 75.92 (-10.8%)
 
 The clock side gave more than planned, the gates most of all: half the
 copies, and their roots sized to the load. The logic side gave less:
 repairs that price power on the workload shrank the logic at
-1.485 GHz, but buffered more, and at 1.6335 GHz, where slack is short,
-the logic grew by 0.6 mW. The SRAM feeds took 1,060 hold buffers off the
-SRAM inputs at 1.485 GHz, while those between registers rose with the
-new tree, so the hold buffers stay above release 1.1's count.
+1.485 GHz, but at 1.6335 GHz, where slack is short, the repairs rebuilt
+more of it and the logic grew by 3.1 mW. SRAM feeds near the earliest
+registers, taken from the nearest clock buffers (design review O23),
+took SRAM-input hold buffers from 3,284 to 1,985 at 1.485 GHz, while
+those between registers rose with the new tree, so the hold buffers stay
+above release 1.1's count.
 
 Verification
 ------------

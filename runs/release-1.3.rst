@@ -1,22 +1,26 @@
 Release 1.3: cell power recovered at both grades (release-1.3)
 ==============================================================
 
-Release 1.3 keeps release 1.2's RTL, testbench, outline, placement and
-limits, and changes the clock structure and the repairs after placement
-(design review O16 to O21). The measurement that it started from is run
-power-1, the budget is in the specification (section Cell power), and
-the attempts are run power-2. This record covers the released flow: its
-sign-off (run signoff-7, ``make signoff SIGNOFF_FLAGS=--record
-SIGNOFF_CORES=8`` in a clean clone of a4afe6e), the release runs (runs
-release-4) and the own checks. The layouts are byte for byte those that
-the same commit builds in the working tree.
+Release 1.3 keeps release 1.2's RTL, testbench, outline and limits, and
+changes the clock structure, the repairs after placement, the gates of
+the AXI4-Lite outputs, the SRAM clock feeds and the writing of the
+handed-off constraints (design review O16 to O24). The measurement that
+it started from is run power-1, the budget is in the specification
+(section Cell power), the power attempts are run power-2, and the
+hand-off fixes are run handoff-1. This record covers the released flow:
+its sign-off (run signoff-9, ``make signoff SIGNOFF_FLAGS=--record
+SIGNOFF_CORES=8`` in a clean clone of 3ac301a), the release runs (runs
+release-5) and the own checks. Layout runs at eight threads repeat
+exactly: trial 4 of run handoff-1 gave the same skew and model-difference
+figures as signoff-9.
 
 Cell power by class
 -------------------
 
 From sign-off's own per-instance figures, split by ``make power-classes``
-on each grade's sign-off run (the cells summed to 67.74 and 73.51 mW in
-our analysis against sign-off's 67.92 and 73.71 mW):
+on each grade's sign-off run (the cells summed to 66.96 and 75.72 mW in
+our analysis against sign-off's 67.14 and 75.92 mW). Cell counts are in
+brackets.
 
 .. list-table::
    :header-rows: 1
@@ -28,9 +32,9 @@ our analysis against sign-off's 67.92 and 73.71 mW):
      - 1.6335 GHz, 1.3 (mW)
    * - clock tree buffers
      - 20.18 (1,941)
-     - 13.51 (1,493)
+     - 13.61 (1,435)
      - 25.00 (2,028)
-     - 14.61 (1,329)
+     - 15.34 (1,467)
    * - clock gates
      - 2.38 (931)
      - 1.08 (474)
@@ -40,53 +44,59 @@ our analysis against sign-off's 67.92 and 73.71 mW):
      - 19.48
      - 19.42
      - 21.50
-     - 21.45
+     - 21.44
    * - register data
      - 11.27
-     - 11.21
+     - 11.18
      - 12.24
-     - 12.32
+     - 12.45
    * - logic
      - 17.97 (77,577)
-     - 16.85 (72,279)
+     - 16.69 (73,525)
      - 17.32 (74,233)
-     - 17.96 (74,044)
+     - 20.44 (80,762)
    * - hold buffers
      - 0.76 (7,763)
-     - 0.62 (7,019)
+     - 0.56 (6,515)
      - 0.58 (6,068)
-     - 0.72 (7,308)
+     - 0.54 (5,534)
    * - other repair buffers
      - 4.12 (6,548)
-     - 5.06 (8,285)
+     - 4.41 (7,986)
      - 5.75 (9,438)
-     - 5.26 (8,669)
+     - 4.31 (7,069)
    * - port buffers
      - 0.16
-     - 0.17
+     - 0.18
      - 0.20
-     - 0.20
+     - 0.21
    * - cell power
      - 76.33
-     - 67.92 (-11.0%)
+     - 67.14 (-12.0%)
      - 85.15
-     - 73.71 (-13.4%)
+     - 75.92 (-10.8%)
    * - ``power_mw`` (SRAMs included)
      - 169.18
-     - 160.77
+     - 159.98
      - 183.65
-     - 172.21
+     - 174.42
 
 The clock gates still stop 44.3% of the register clock edges; the gating
-in the RTL did not change.
+in the RTL did not change. At 1.6335 GHz the repairs after the clock
+tree rebuilt 40,579 cells of logic (21,920 in the first build, below),
+and logic power rose by 3.1 mW over release 1.2's; the aim of 10% holds
+there with 0.7 mW to spare.
 
-Sign-off and own checks (run signoff-7)
+Sign-off and own checks (run signoff-9)
 ---------------------------------------
 
 .. code-block:: text
 
    SIGNOFF PASS cooktown_lfs: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS cooktown_lfs_1633: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``make signoff`` ended with exit code 0: every own check passed at both
+grades.
 
 .. list-table::
    :header-rows: 1
@@ -95,49 +105,37 @@ Sign-off and own checks (run signoff-7)
      - 1.485 GHz
      - 1.6335 GHz
    * - setup, hold (sign-off)
-     - +10.2 ps, +12.4 ps
-     - +3.4 ps, +9.3 ps
+     - +17.6 ps, +9.8 ps
+     - +4.8 ps, +9.3 ps
    * - skew, sign-off / own check SS, FF
-     - 49.4 / 52.2, 42.4 ps
-     - 35.6 / 38.1, 31.8 ps
+     - 42.2 / 47.8, 29.7 ps
+     - 39.6 / 42.1, 34.1 ps
    * - IR drop VDD / VSS
-     - 1.85% / 1.93%
+     - 1.85% / 1.96%
      - 2.01% / 2.22%
    * - SLVT
-     - 25.9%
-     - 23.2%
+     - 21.8%
+     - 26.0%
    * - standard-cell area (sign-off)
-     - 18,123 um2 (18,883)
-     - 18,122 um2 (18,512)
+     - 18,026 um2 (18,883)
+     - 18,571 um2 (18,512)
    * - start in the frozen outline
      - 69.4%
      - 69.7%
    * - stall / broadcast setup SS, hold FF
-     - +67.8 / +158.1, +27.1 / +22.6 ps
-     - +37.8 / +118.4, +25.6 / +21.6 ps
+     - +60.1 / +160.1, +32.0 / +20.7 ps
+     - +48.9 / +121.6, +25.7 / +21.6 ps
+   * - hand-off model against netlist, setup / hold (func; shift)
+     - 2.62 / 2.26 ps; 2.62 / 3.78 ps
+     - 2.32 / 4.59 ps; 2.32 / 4.59 ps
+   * - placed cells after the ECO
+     - 114,178
+     - 119,549
 
-Every own check passed at 1.485 GHz. At 1.6335 GHz every own check passed
-but the hand-off check's comparison of the slow model with the flat
-netlist:
-
-.. code-block:: text
-
-   CHECK model_setup_difference_func_slow_ps 10.70 5.0 FAIL
-     s_axil_wready    worst  -10.70 ps at s_axil_wready (model 215.10, flat 225.80)
-     m_out_tuser      worst   -2.37 ps at m_out_tuser[17] (model 58.80, flat 61.17)
-   CHECK model_hold_difference_func_fast_ps 4.38 5.0 PASS
-
-The model is pessimistic on that port, which is safe for the top, but it
-breaks the check's tolerance, and ``make signoff`` ends in an error at
-that grade after its SIGNOFF PASS. Release 1.2's models were within 5 ps
-at both grades. The port's output buffer is a BUFx2 where release 1.2 had
-a BUFx3 (the repairs now give spare slack back), and the model's delay
-table for the port rises from 445.5 to 511.8 ps between its load points
-of 2.88 and 23.04 fF, across the 5 fF load of the constraints, where the
-model interpolates. Reading the model's constraints again on the
-extracted wires before the model is written changed nothing (10.70 ps
-again). Keeping the port buffers' sizes through the repairs is the next
-step; it was not tried in this release.
+Release 1.2's area is in brackets. The area aim (no higher than release
+1.2) is met at 1.485 GHz (-4.5%) and missed at 1.6335 GHz by 59 um2
+(+0.3%): the rebuilt logic above. No attempt was made on it in this
+release.
 
 Hold buffers by cause
 ---------------------
@@ -153,61 +151,80 @@ Hold buffers by cause
      - 1.6335 GHz, 1.2 / 1.3
    * - SRAM inputs (direct and through logic)
      - 1,583
-     - 3,284 / 2,224
-     - 2,341 / 2,501
+     - 3,284 / 1,985
+     - 2,341 / 1,456
    * - register data (direct and through logic)
      - 2,480
-     - 3,124 / 3,415
-     - 2,446 / 3,429
+     - 3,124 / 3,221
+     - 2,446 / 2,941
    * - scan links
      - 1,075
-     - 1,251 / 1,339
-     - 1,216 / 1,297
+     - 1,251 / 1,266
+     - 1,216 / 1,106
    * - output ports
      - 9
-     - 34 / 4
+     - 34 / 0
      - 15 / 0
    * - several kinds at once
      - 28
-     - 70 / 37
-     - 50 / 81
+     - 70 / 43
+     - 50 / 31
    * - total
      - 5,175
-     - 7,763 / 7,019
-     - 6,068 / 7,308
+     - 7,763 / 6,515
+     - 6,068 / 5,534
 
-The aim of at most 5,175 is missed at both grades after three changes of
-different kinds, each at its cause: SRAMs clocked between the earliest
-register and the mean (power-2a; SRAM inputs 3,284 to 2,467), SRAM feeds
-chosen among levels and sizes for the earliest registers (power-2c and
-the release; 2,224), and gated-branch roots held to the tree's balance,
-which ended the output-port hold buffers that a first, smaller sizing
-caused (268 in power-2a, 4 now). What limits it: each SRAM input needs
-50 ps of hold, and an SRAM clocked further ahead than the earliest
-register widens the skew that the own check holds to 60 ps, SRAMs
-included; and the power-priced tree, with fewer and larger leaf
-clusters, left more skew between neighbouring registers, so hold buffers
-between registers rose, most at 1.6335 GHz.
+The aim of at most 5,175 is missed at both grades after changes of four
+kinds, each at its cause: SRAMs clocked between the earliest register
+and the mean (power-2a), SRAM feeds chosen among levels and sizes for the
+earliest registers (power-2c), gated-branch roots held to the tree's
+balance, which ended the output-port hold buffers, and SRAM feeds taken
+from the nearest clock buffers as well (handoff-1, design review O23),
+which brought SRAM-input hold buffers to 1,985 and 1,456. The best
+figure is 5,534 at 1.6335 GHz, 359 above the aim. What limits it: each
+SRAM input needs 50 ps of hold, and an SRAM clocked further ahead than
+the earliest register widens the skew that the own check holds to 60
+ps, SRAMs included; and the power-priced tree, with fewer and larger
+leaf clusters, leaves more skew between neighbouring registers, so the
+hold buffers between registers stay above release 1.1's.
 
 Cells added after synthesis
 ---------------------------
 
+From ``scripts/cell_origins.py`` (``make power-classes``):
+
 .. code-block:: text
 
    1.485 GHz          synthesis 88,157
-   place    96,965    as in release 1.2
-   clock   109,901    hold +3,417, clock tree +1,493, gate copies +383, scan enable +56,
-                      repair buffers +1,973 -2,106, logic rebuilt +22,430 -679 for 14,031
-   route   112,770    hold +2,579, repair buffers +15, logic +820 -386 for 159
-   eco     113,794    hold +1,023, port buffer +1 (s_smp_tvalid)
+   place    97,389    port buffers +723, scan enable +240, repair buffers +8,172,
+                      logic rebuilt +1,610 for 1,660, tie cells +147
+   clock   110,340    hold +2,792, clock tree +1,435, gate copies +383, scan enable +73 -11,
+                      repair buffers +2,720 -3,374, logic rebuilt +28,818 -1,131 for 18,754
+   route   113,073    hold +2,618, repair buffers +291 -125, logic -46, synthesis -5
+   final   114,178    hold +1,105
 
    1.6335 GHz         synthesis 90,364
-   place    99,828    as in release 1.2
-   clock   112,110    hold +3,388, clock tree +1,329, gate copies +383, scan enable +40,
-                      repair buffers +2,385 -2,541, logic rebuilt +21,920 -955 for 13,667
-   route   114,963    hold +2,816, repair buffers +37
-   eco     116,067    hold +1,104
+   place   100,960    port buffers +722, scan enable +239, repair buffers +8,743,
+                      logic rebuilt +3,630 for 2,885, tie cells +147
+   clock   116,490    hold +2,511, clock tree +1,467, gate copies +383, scan enable +73 -31,
+                      repair buffers +2,190 -4,180, logic rebuilt +40,579 -2,919 for 24,543
+   route   118,682    hold +2,157, repair buffers +35
+   final   119,549    hold +866, port buffer +1
 
-The logic that repair rebuilds after the tree fell from 36,241 cells to
-22,430 at 1.485 GHz, and the clock stage ends 5,520 cells below release
-1.2's.
+First build (run signoff-7)
+---------------------------
+
+The flow of commit a4afe6e, without O22 to O24, passed sign-off on both
+grades (run signoff-7) and the release bars (runs release-4), with cell
+power 67.92 and 73.71 mW (-11.0% and -13.4%), setup +10.2 and +3.4 ps,
+7,019 and 7,308 hold buffers and 18,123 and 18,122 um2 of cells. Its
+hand-off check failed at 1.6335 GHz: the slow model read
+``s_axil_wready`` 10.7 ps more pessimistic than the netlist, against
+5 ps. Run handoff-1 traced it to the layout tool's model writer on a
+gate that placement repair had rebuilt, and O22 keeps those gates. The
+placement that O22 changed left the band-store banks far from the
+register leaves, and the first sign-off of it (run signoff-8, 1.485 GHz
+only) read 72.1 ps of skew at FF in the own check, which O23 answers;
+O24 came up in the trial that followed. The release goes out from the
+layouts of signoff-9, which keep every held figure; their cell power is
+lower at 1.485 GHz and higher at 1.6335 GHz than the first build's.
