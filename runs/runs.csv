@@ -63,3 +63,5 @@ handoff-1,hand-off model probe and trials,,,,,,,,make model-probe on signoff-7's
 signoff-8 1485,whole sign-off,+11.6,0,+9.4,,0,,18177,make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=8 from a clean clone of bee3502: SIGNOFF PASS cooktown_lfs with 28 checks passed; power 160.42 mW; own skew check 72.1 ps at FF against 60 (band-store bank 1 clocked late); stopped before the 1.6335 GHz grade
 signoff-9 1485,whole sign-off,+17.6,0,+9.8,,0,114178,18026,make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=8 from a clean clone of 3ac301a: SIGNOFF PASS cooktown_lfs with 28 checks passed; every own check passes; power 159.98 mW (cell power 67.14 mW; -12.0%); IR 1.85 / 1.96%; SLVT 21.8%; skew own check 47.8 / 29.7 ps; hold buffers 6515
 signoff-9 1633,whole sign-off,+4.8,0,+9.3,,0,119549,18571,same command and clone: SIGNOFF PASS cooktown_lfs_1633 with 28 checks passed; every own check passes (make exit 0); power 174.42 mW (cell power 75.92 mW; -10.8%); IR 2.01 / 2.22%; SLVT 26.0%; skew own check 42.1 / 34.1 ps; hold buffers 5534; cell area above release 1.2's 18512 um2
+release-5 1485,release sign-off,+17.6,0,+9.8,,0,114178,18026,signoff run signoff/cooktown_lfs.toml --release -j 8 in the clone of signoff-9 after the record commit 0bb7e01 (same build): SIGNOFF PASS with 29 checks passed; record 18 of 18
+release-5 1633,release sign-off,+4.8,0,+9.3,,0,119549,18571,signoff run signoff/cooktown_lfs_1633.toml --release -j 8 in the same clone: SIGNOFF PASS with 29 checks passed; record included
