@@ -65,3 +65,4 @@ signoff-9 1485,whole sign-off,+17.6,0,+9.8,,0,114178,18026,make signoff SIGNOFF_
 signoff-9 1633,whole sign-off,+4.8,0,+9.3,,0,119549,18571,same command and clone: SIGNOFF PASS cooktown_lfs_1633 with 28 checks passed; every own check passes (make exit 0); power 174.42 mW (cell power 75.92 mW; -10.8%); IR 2.01 / 2.22%; SLVT 26.0%; skew own check 42.1 / 34.1 ps; hold buffers 5534; cell area above release 1.2's 18512 um2
 release-5 1485,release sign-off,+17.6,0,+9.8,,0,114178,18026,signoff run signoff/cooktown_lfs.toml --release -j 8 in the clone of signoff-9 after the record commit 0bb7e01 (same build): SIGNOFF PASS with 29 checks passed; record 18 of 18
 release-5 1633,release sign-off,+4.8,0,+9.3,,0,119549,18571,signoff run signoff/cooktown_lfs_1633.toml --release -j 8 in the same clone: SIGNOFF PASS with 29 checks passed; record included
+ci-16,CI,,,,,,,,.ci/run in a clean clone of b91fb09 with an empty HOME: exit 0 in 1317 s
