@@ -4,6 +4,9 @@ source flow/design.tcl
 read_sdc constraints/func.sdc
 
 # Settings of the layout tool's own, kept apart with the tool.
+# The settings may differ by stage: ::layout_stage names the one that
+# sources them.
+set ::layout_stage clock
 if {[info exists ::env(LAYOUT_SETTINGS)]} {
     source $::env(LAYOUT_SETTINGS)
 }
@@ -536,7 +539,13 @@ estimate_parasitics -placement
 report_clock_skew -digits 1
 with_scan_enable_free { repair_design }
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+# HOLD MARGIN
+# Every stage repairs hold to 6 ps past the check. Sign-off's hold check
+# already counts 8 ps of uncertainty and 5% OCV, and 6 ps covers the 4 to
+# 6 ps that a top level's flat timing may lose inside the block. The
+# 10 ps of earlier releases was paid again on each stage's new parasitics
+# and took about 600 more hold buffers at 1.6335 GHz (run area-1).
+repair_timing -hold -hold_margin 6
 
 # DETAILED PLACEMENT
 detailed_placement

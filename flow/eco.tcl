@@ -4,6 +4,9 @@ source flow/design.tcl
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 
+# The settings may differ by stage: ::layout_stage names the one that
+# sources them.
+set ::layout_stage eco
 if {[info exists ::env(LAYOUT_SETTINGS)]} {
     source $::env(LAYOUT_SETTINGS)
 }
@@ -33,12 +36,13 @@ report_tns -min -digits 1
 # THRESHOLD UPGRADE
 # Sizing after routing stops at the worst endpoint, and at a faster grade
 # many paths are still a few picoseconds short. Every RVT and LVT cell on a
-# path with less than 5 ps of setup slack takes its SLVT twin of the same
+# path with less than 8 ps of setup slack takes its SLVT twin of the same
 # size, round after round, while the SLVT share stays under 27.5% of the
 # core cells. The twins have the same footprint and pins, so the routes
-# stay, and the hold repair below sees the faster cells. The 5 ps cover
+# stay, and the hold repair below sees the faster cells. The 8 ps cover
 # input ports whose hold buffers read up to 4 ps slower in sign-off's
-# extraction than in ours.
+# extraction than in ours, and the 2 to 3 ps that the incremental routing
+# below costs the worst paths at 1.6335 GHz (run area-1).
 proc core_counts {} {
     set cells 0
     set slvt 0
@@ -67,7 +71,7 @@ set slvt_ceiling [expr {int(0.275 * $core_cells)}]
 set upgraded 0
 for {set round 1} {$round <= 8 && $slvt_count < $slvt_ceiling} {incr round} {
     set swapped 0
-    foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 5.0] {
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 8.0] {
         foreach pin [[$path_end path] pins] {
             set inst [$pin instance]
             if {$inst eq "NULL" || $slvt_count >= $slvt_ceiling} continue
@@ -128,7 +132,7 @@ foreach port [$block getBTerms] {
 puts "Port buffers added: $port_buffers"
 with_scan_enable_free { repair_design }
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 6
 detailed_placement
 
 set touched 0

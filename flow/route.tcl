@@ -4,6 +4,9 @@ source flow/design.tcl
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 
+# The settings may differ by stage: ::layout_stage names the one that
+# sources them.
+set ::layout_stage route
 if {[info exists ::env(LAYOUT_SETTINGS)]} {
     source $::env(LAYOUT_SETTINGS)
 }
@@ -36,7 +39,7 @@ with_scan_enable_free { repair_design }
 # target itself, with nothing left for the difference between our
 # extraction and sign-off's.
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 6
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
