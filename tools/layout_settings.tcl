@@ -4,6 +4,15 @@
 set_effort high
 set_opt_config -area_per_period 20
 
+# At high effort, setup repair also writes logic anew from nearby nets
+# (keep_cones 0). After the clock tree that rebuilt 40,579 cells at
+# 1.6335 GHz and took the cell area 0.3% over release 1.2's. The clock
+# stage rebuilds each cone from its own leaves alone, which cut the area
+# by 5% at that grade (run area-1); the route and ECO stages, which take
+# on the few paths that are left, keep the full rebuild. ::layout_stage is
+# set by the stage that sources this file.
+set_opt_config -keep_cones [expr {$::layout_stage eq "clock"}]
+
 # Every port keeps the buffer that placement gave it, as sign-off asks:
 # repairs that give spare slack back took the input buffer of
 # s_smp_tvalid out at 1.485 GHz (run release-1.3).
