@@ -66,3 +66,13 @@ signoff-9 1633,whole sign-off,+4.8,0,+9.3,,0,119549,18571,same command and clone
 release-5 1485,release sign-off,+17.6,0,+9.8,,0,114178,18026,signoff run signoff/cooktown_lfs.toml --release -j 8 in the clone of signoff-9 after the record commit 0bb7e01 (same build): SIGNOFF PASS with 29 checks passed; record 18 of 18
 release-5 1633,release sign-off,+4.8,0,+9.3,,0,119549,18571,signoff run signoff/cooktown_lfs_1633.toml --release -j 8 in the same clone: SIGNOFF PASS with 29 checks passed; record included
 ci-16,CI,,,,,,,,.ci/run in a clean clone of b91fb09 with an empty HOME: exit 0 in 1317 s
+area-1 base 1633,ECO,+7.4,0,+10.0,,,119549,18571,layouts of 3ac301a built again at eight threads: equal to signoff-9 cell for cell at both grades (1.485 GHz 114178 cells and 18026 um2)
+area-1 A 1633,ECO,+8.1,0,+10.3,,,119609,18577,power and area recovery (repair_timing -recover_power 100) on global routes after the repairs: every move taken back; dropped
+area-1 B 1633,ECO,+7.3,0,+6.4,,,118971,18449,hold margin 5 ps at every stage in place of 10; hold buffers 4914
+area-1 B 1485,ECO,+9.5,0,+8.9,,,113318,18072,same at 1.485 GHz; hold buffers 5603
+area-1 C 1633,ECO,+3.4,0,+10.4,,,111902,17628,setup repair rebuilds each cone from its own leaves at every stage; clock stage 112 s against 211; hold buffers 5615; setup too thin
+area-1 D 1633,ECO,+4.6,0,+8.6,,,111211,17601,C at the clock stage only and hold margin 6 ps at every stage; hold buffers 5013
+area-1 F 1633,ECO,+4.6,0,+10.3,,,112145,17663,C at the clock stage only and no hold repair at the clock stage (10 ps later); hold buffers 5390
+area-1 G 1633,ECO,+7.2,0,+6.0,,,111222,17602,D with the ECO's threshold upgrade on paths under 8 ps; hold buffers 5024; signoff run --only slack,electrical: PASS with setup +9.2 ps and hold +6.2 ps
+area-1 G 1485,ECO,+8.8,0,+9.5,,,107857,17385,same flow at 1.485 GHz; hold buffers 6000
+area-1 H 1485,ECO,+8.0,0,+9.3,,,107262,17347,G without hold repair at the clock stage; hold buffers 6011; dropped
