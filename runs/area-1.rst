@@ -103,6 +103,13 @@ counts of the final DEF.
      - 17,347.4
      - 6,011
      - +8.0 / +9.3
+   * - I (cell choice)
+     - G, with the kit's hold cells ``HB1xp67`` to ``HB4xp67`` free for
+       hold repair alone
+     - 1.485 GHz
+     - 17,244.1
+     - 5,320
+     - -1.3 / +8.6
 
 A changed nothing: every move of the recovery was taken back, since the
 repairs already give spare slack to area and power, and the hold repair
@@ -116,6 +123,14 @@ parasitics. F shows that hold repair at the clock stage is not their
 cause (5,390 buffers without it at 10 ps, against 5,615 in C). G gave
 back the setup that D lost: after the threshold upgrade the worst path
 read +8.1 ps, and +7.2 ps once the ECO's repairs were routed.
+
+I tried the hold cells after G was chosen. Hold repair then took
+4,097 ``HB1xp67``, 839 larger hold cells and 384 buffers, 5,320 in all,
+still above the aim, and the layout missed setup by 1.3 ps after the
+ECO: the route stage's repair had taken the SLVT share to the ECO's
+ceiling of 27.5%, so the threshold upgrade had nothing left to give, and
+the hold cells, about three times as slow at SS as at FF, sit on paths
+that also end late. It was dropped.
 
 Sign-off's slack and electrical checks on G's layout at 1.6335 GHz
 (``signoff run signoff/cooktown_lfs_1633.toml --only slack,electrical
@@ -135,9 +150,9 @@ layouts of the committed flow equal G's cell for cell.
 At 1.6335 GHz both aims are met by our figures: 17,601.5 um2 against
 18,512 (-4.9%) and 5,024 hold buffers against 5,175. At 1.485 GHz the
 area is 17,385.1 um2 (release 1.2: 18,883) and the hold buffers are
-6,000, so the hold-buffer aim stays missed there after changes of six
-kinds (four in release 1.3's first build, the margin, and the clock
-stage's hold repair left out in H). A margin of 5 ps gave 5,603 at
+6,000, so the hold-buffer aim stays missed there after changes of seven
+kinds (four in release 1.3's first build, the margin, the clock stage's
+hold repair left out in H, and the hold cells in I). A margin of 5 ps gave 5,603 at
 1.485 GHz without the clock stage's change, still above the aim, and a
 lower margin would leave less than the 4 to 6 ps that flat timing at the
 top may need. Sign-off's figures for the released flow are in the

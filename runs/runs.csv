@@ -76,3 +76,4 @@ area-1 F 1633,ECO,+4.6,0,+10.3,,,112145,17663,C at the clock stage only and no h
 area-1 G 1633,ECO,+7.2,0,+6.0,,,111222,17602,D with the ECO's threshold upgrade on paths under 8 ps; hold buffers 5024; signoff run --only slack,electrical: PASS with setup +9.2 ps and hold +6.2 ps
 area-1 G 1485,ECO,+8.8,0,+9.5,,,107857,17385,same flow at 1.485 GHz; hold buffers 6000
 area-1 H 1485,ECO,+8.0,0,+9.3,,,107262,17347,G without hold repair at the clock stage; hold buffers 6011; dropped
+area-1 I 1485,ECO,-1.3,-2.2,+8.6,,,107500,17244,G with the hold cells HB1xp67 to HB4xp67 free for hold repair alone: hold buffers 5320 (4097 HB1xp67); SLVT at the ECO ceiling before the upgrade; setup missed; dropped
