@@ -14,9 +14,10 @@ O10 from the first layout. O11 to O15 come from the faster speed grade
 (release 1.2), and O16 to O19 from the power review of release 1.3, which
 worked the measured cell power (run power-1) through the clock structure
 before it was changed; O20 and O21 came up in its attempts (run
-power-2), O22 in its hand-off check (run handoff-1), and O23 and O24
+power-2), O22 in its hand-off check (run handoff-1), O23 and O24
 in the first sign-off of the layouts that O22 changed (runs signoff-8
-and handoff-1). Tests are named by their testbench run, and
+and handoff-1), and O25 and O26 from the aims that release 1.3's first
+sign-off left missed (run area-1). Tests are named by their testbench run, and
 layout and synthesis results by their record in ``runs/``.
 
 .. list-table::
@@ -531,3 +532,33 @@ layout and synthesis results by their record in ``runs/``.
        their own on the handed-off netlist and extraction, loaded as a top
        level loads them.
      - ``make check-handoff`` at both grades, run signoff-9
+   * - O25
+     - At 1.6335 GHz, setup repair after the clock tree started 175 ps
+       short and, at the layout tool's high effort, wrote logic anew from
+       nearby nets as well as from each cone's own leaves: 41,290 cells of
+       the clock stage's netlist came from the rebuild, the logic grew by
+       1,332 um2 in that stage, and the cell area ended 0.3% over release
+       1.2's (run signoff-9).
+     - minor
+     - The clock stage's setup repair rebuilds each cone from its own
+       leaves alone; the route and ECO stages keep the full rebuild for the
+       few paths left, and the ECO upgrades thresholds on paths under 8 ps
+       instead of 5, which gives back the setup that the clock stage no
+       longer wins. Cell area fell by 5.2% at 1.6335 GHz and 3.6% at
+       1.485 GHz.
+     - sign-off area, slack and SLVT checks at both grades, run signoff-10
+   * - O26
+     - Each of the three repair stages padded hold to 10 ps past the check
+       on its own parasitics, so buffers placed for one stage's estimate
+       were kept when the next stage's wires moved the clock arrivals, and
+       the next stage padded again: 2,792, 2,618 and 1,105 hold buffers at
+       1.485 GHz (run signoff-9).
+     - minor
+     - Every stage repairs hold to 6 ps past the check. Sign-off's hold
+       check already counts 8 ps of uncertainty and 5% OCV, and 6 ps still
+       covers the 4 to 6 ps that a top level's flat timing may lose inside
+       the block. Leaving hold repair out of the clock stage (trial H) and
+       lending hold repair the kit's hold cells (trial I) were tried and
+       dropped.
+     - sign-off hold at both grades, ``scripts/hold_causes.tcl``, run
+       signoff-10
