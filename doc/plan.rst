@@ -989,13 +989,13 @@ Threshold voltages
 SLVT cells must be at most 28% of the cells, for the decoder's leakage
 budget. RVT and LVT are unrestricted. Synthesis maps to RVT and LVT, and
 SLVT comes in only through timing repair. The ECO stage first gives the
-data-path cells of every path with less than 5 ps of routed setup slack
+data-path cells of every path with less than 8 ps of routed setup slack
 their SLVT twins, up to 27.5%, and then gives the SLVT cells with the
 most slack back to LVT, in steps of 250, until the share is 26% or the
 worst setup slack would fall under 10 ps. The clock tree keeps its
 cells. Release 1.2 ended at 20.0% at 1.485 GHz and 19.0% at 1.6335 GHz,
 and release 1.3, whose repairs give spare slack back for area and power,
-at 21.8% and 26.0% (run signoff-9).
+at 24.6% and 24.9% (run signoff-10).
 
 Cell power
 ~~~~~~~~~~
@@ -1072,9 +1072,10 @@ tell from always-on ones, so its mutants would survive); and a scan order
 by clock arrival, whose longer scan links would cost more in switching
 on the shared output nets than the hold buffers they save.
 
-Release 1.3 took all four levers, and two faults that its attempts
-showed (design review O20 and O21). Sign-off measured (runs power-2,
-signoff-9 and release-1.3):
+Release 1.3 took all four levers, two faults that its attempts showed
+(design review O20 and O21), and two changes for the area and hold-buffer
+aims (O25 and O26, run area-1). Sign-off measured (runs power-2,
+signoff-10 and release-1.3):
 
 .. list-table::
    :header-rows: 1
@@ -1083,27 +1084,30 @@ signoff-9 and release-1.3):
      - 1.485 GHz, budget / result (mW)
      - 1.6335 GHz, budget / result (mW)
    * - clock tree buffers and clock gates (release 1.2: 22.56 and 27.56)
-     - 16.6 to 18.6 / 14.69
-     - 20.6 to 21.6 / 16.53
+     - 16.6 to 18.6 / 14.79
+     - 20.6 to 21.6 / 16.67
    * - register clock pins and data (30.75 and 33.74)
-     - unchanged / 30.60
-     - unchanged / 33.89
+     - unchanged / 30.53
+     - unchanged / 33.70
    * - logic, hold, repair and port buffers (23.01 and 23.85)
-     - 19.8 to 21.8 / 21.84
-     - 20.7 to 22.7 / 25.50
+     - 19.8 to 21.8 / 21.12
+     - 20.7 to 22.7 / 23.36
    * - cell power
-     - at most 68.70 / 67.14 (-12.0%)
-     - at most 76.64 / 75.92 (-10.8%)
+     - at most 68.70 / 66.44 (-13.0%)
+     - at most 76.64 / 73.72 (-13.4%)
 
 The clock side gave more than planned, the gates most of all: half the
-copies, and their roots sized to the load. The logic side gave less:
-repairs that price power on the workload shrank the logic at
-1.485 GHz, but at 1.6335 GHz, where slack is short, the repairs rebuilt
-more of it and the logic grew by 3.1 mW. SRAM feeds near the earliest
-registers, taken from the nearest clock buffers (design review O23),
-took SRAM-input hold buffers from 3,284 to 1,985 at 1.485 GHz, while
-those between registers rose with the new tree, so the hold buffers stay
-above release 1.1's count.
+copies, and their roots sized to the load. The logic side gave less
+than planned at 1.6335 GHz: before O25, the repair after the tree
+rewrote logic from nearby nets where slack was short, and the logic
+grew by 3.1 mW over release 1.2's there (run signoff-9). Rebuilt from
+each cone's own leaves at the clock stage, the logic draws 14.80 and
+16.32 mW, while the repair buffers that finish the paths later grow.
+SRAM feeds near the earliest registers, taken from the nearest clock
+buffers (design review O23), took SRAM-input hold buffers from 3,284 to
+1,987 at 1.485 GHz, and a hold margin of 6 ps (O26) took the hold
+buffers to 6,000 and 5,024, under release 1.1's count at 1.6335 GHz
+only.
 
 Verification
 ------------
