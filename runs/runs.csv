@@ -79,3 +79,5 @@ area-1 H 1485,ECO,+8.0,0,+9.3,,,107262,17347,G without hold repair at the clock 
 area-1 I 1485,ECO,-1.3,-2.2,+8.6,,,107500,17244,G with the hold cells HB1xp67 to HB4xp67 free for hold repair alone: hold buffers 5320 (4097 HB1xp67); SLVT at the ECO ceiling before the upgrade; setup missed; dropped
 signoff-10 1485,whole sign-off,+12.1,0,+9.3,,0,107857,17385,make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=8 from a clean clone of 2c5eb9e (exit 0 in 4076 s): SIGNOFF PASS cooktown_lfs with 28 checks passed; every own check passes; power 159.29 mW (cell power 66.44 mW; -13.0%); IR 1.85 / 1.81%; SLVT 24.6%; skew 40.0 ps sign-off and 47.4 / 34.2 ps own check; hold buffers 6000
 signoff-10 1633,whole sign-off,+9.2,0,+6.2,,0,111222,17602,same command and clone: SIGNOFF PASS cooktown_lfs_1633 with 28 checks passed; every own check passes; power 172.21 mW (cell power 73.72 mW; -13.4%); IR 2.00 / 2.07%; SLVT 24.9%; skew 36.4 ps sign-off and 39.1 / 33.9 ps own check; hold buffers 5024; cell area under release 1.2's 18512 um2
+release-6 1485,release sign-off,+12.1,0,+9.3,,0,107857,17385,signoff run signoff/cooktown_lfs.toml --release -j 8 in the clone of signoff-10 after the record commit 64d967e (same build): SIGNOFF PASS with 29 checks passed; record 18 of 18; 1479 s
+release-6 1633,release sign-off,+9.2,0,+6.2,,0,111222,17602,signoff run signoff/cooktown_lfs_1633.toml --release -j 8 in the same clone: SIGNOFF PASS with 29 checks passed; record 18 of 18; 1464 s
