@@ -81,3 +81,4 @@ signoff-10 1485,whole sign-off,+12.1,0,+9.3,,0,107857,17385,make signoff SIGNOFF
 signoff-10 1633,whole sign-off,+9.2,0,+6.2,,0,111222,17602,same command and clone: SIGNOFF PASS cooktown_lfs_1633 with 28 checks passed; every own check passes; power 172.21 mW (cell power 73.72 mW; -13.4%); IR 2.00 / 2.07%; SLVT 24.9%; skew 36.4 ps sign-off and 39.1 / 33.9 ps own check; hold buffers 5024; cell area under release 1.2's 18512 um2
 release-6 1485,release sign-off,+12.1,0,+9.3,,0,107857,17385,signoff run signoff/cooktown_lfs.toml --release -j 8 in the clone of signoff-10 after the record commit 64d967e (same build): SIGNOFF PASS with 29 checks passed; record 18 of 18; 1479 s
 release-6 1633,release sign-off,+9.2,0,+6.2,,0,111222,17602,signoff run signoff/cooktown_lfs_1633.toml --release -j 8 in the same clone: SIGNOFF PASS with 29 checks passed; record 18 of 18; 1464 s
+ci-17,CI,,,,,,,,.ci/run in a clean clone of 332ea1f with an empty HOME: exit 0 in 1435 s
