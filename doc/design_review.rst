@@ -17,7 +17,10 @@ before it was changed; O20 and O21 came up in its attempts (run
 power-2), O22 in its hand-off check (run handoff-1), O23 and O24
 in the first sign-off of the layouts that O22 changed (runs signoff-8
 and handoff-1), and O25 and O26 from the aims that release 1.3's first
-sign-off left missed (run area-1). Tests are named by their testbench run, and
+sign-off left missed (run area-1). D1 to D4 come from the review of the
+two-lane derivative's plan (specification section Two-lane derivative)
+against the requirements, the released specification, the two-lane
+bench run and the lane RTL, before the RTL changed. Tests are named by their testbench run, and
 layout and synthesis results by their record in ``runs/``.
 
 .. list-table::
@@ -562,3 +565,62 @@ layout and synthesis results by their record in ``runs/``.
        dropped.
      - sign-off hold at both grades, ``scripts/hold_causes.tcl``, run
        signoff-10
+   * - D1
+     - In the lane the result valid and the band-store read request are
+       ANDed with the lane's own stall copy. At two lanes a write from
+       lane 0 raises the packer's stall request, which lane 1's copy must
+       capture in the same 673.4 ps cycle, and lane 1's read request
+       reaches lane 0's grant, its slot clock gate and all eight banks
+       through the arbiter in that cycle. Each path crosses two lane edges
+       with their port buffers, where the one-lane stall loop had +55.7 ps
+       at SS.
+     - serious
+     - The lane exports the valid and the request before its stall term
+       (``SPLIT_STALL`` in the two-lane package), and the packer and the
+       read arbiter AND them with stall copies of their own placed beside
+       them. The one-lane package keeps the lane's own term, so the
+       released netlists are unchanged.
+     - stall runs at two lanes (``make two-lanes``), packer and band-store
+       unit benches at ``SPLIT_STALL`` = 1, the stall loop timed across
+       the lane edge with the six stall copies counted (run
+       derivative-1)
+   * - D2
+     - 165,000 cells and 14,767 um2 of SRAM give a 63% core of about
+       311 x 207 um. The two lanes with their four stores hold about
+       24,500 um2, so in the east half each lane would start at 76% or
+       more, above the block's 70% ceiling, and at 63% the lanes would
+       leave about 11 um of width for the scheduler, the parameter store
+       and the broadcast. The floorplan tool counts each lane at its full
+       outline.
+     - serious
+     - The outline stays 3:2 at 63% counted flat (318.33 x 212.22 um from
+       the trial netlists). The lane outline (216.0 x 92.88 um) starts at
+       66.4% and the top at 61.1% over its core less the lanes. The band
+       store splits into a south and a north row, and the parameter
+       store, the scheduler, the broadcast and the arbiter stand between
+       them, beside the channel between the lanes.
+     - floorplan check of both levels and the flat start (run
+       partition-1)
+   * - D3
+     - ``lfs_lane`` defaults to ``PIXEL_UNITS`` = 2, ``SHARED_LAND`` = 0
+       and ``LANE_BITS`` = 3. With its overrides removed and only the
+       index, lane count and store pairs moved, the lane at two lanes
+       would drive two pixel units into a packer built for four, use the
+       two-part skid that the two-lane run shows failing at output beat
+       8, and run 14.75 cycles per job against the 12.89 needed.
+     - serious
+     - One package per configuration supplies every size, the top has no
+       parameters and refuses sizes that do not fit each other, and the
+       lane's parameters take the package's values with no override
+       from the top. The lane index is a port.
+     - the locked bench at two lanes reads ``NUM_LANES`` 2 back and
+       passes (``make two-lanes``, run two-lanes-2); one-lane netlists
+       byte-identical to release 1.3's at both grades (run partition-1)
+   * - D4
+     - The plan fixed the outline before the first routed layout, but the
+       requirements fix it at RTL freeze and forbid later growth.
+     - minor
+     - Both outlines are fixed at the derivative's RTL freeze from the
+       trial netlists (``flow/derivative.tcl``).
+     - floorplan check of both levels (``make check-floorplan`` at each
+       level)

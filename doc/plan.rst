@@ -1109,6 +1109,279 @@ buffers (design review O23), took SRAM-input hold buffers from 3,284 to
 buffers to 6,000 and 5,024, under release 1.1's count at 1.6335 GHz
 only.
 
+Two-lane derivative
+-------------------
+
+At 1.485 GHz the block gives 14.00 cycles per job, and the worst tiling
+of level 6.2 at 8K120 needs 12.89 (Throughput and capacity), so the
+block covers 59 of 64 tile columns. The derivative ``cooktown_lfs_2l``
+covers all 64 at 1.485 GHz with two lanes. It is a second hard macro,
+and the one-lane block and its faster grade stay as released. Function,
+ports, stream formats, registers, memories, clocks, modes, I/O budgets,
+pin sides, routing layers, the M7 share, Vt, IR and skew limits are the
+block's. The ``CONFIG`` register reads 2 lanes.
+
+Levels
+~~~~~~
+
+Two lanes give more cells than one sign-off level holds, so the
+derivative has two levels. The lane is hardened once and placed twice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - contents
+     - cells, trial synthesis
+     - flops
+   * - ``cooktown_lfs_lane``
+     - ``lfs_lane``
+     - one lane with its deblock store pair (two ``fakeram_256x64``)
+     - 75,152
+     - 19,185
+   * - ``cooktown_lfs_2l``
+     - ``cooktown_lfs``
+     - ingest, band store, scheduler, parameter store and broadcast,
+       packer, registers, resets; the lanes ``g_lane[0].u_lane`` and
+       ``g_lane[1].u_lane``
+     - 21,817
+     - 6,238
+   * - flat
+     - 
+     - both levels, the lane counted twice
+     - 172,121
+     - 44,608
+
+Each configuration's file list names one sizing package
+(``rtl/cfg``), which sets ``NUM_LANES``, ``LANE_BITS``, ``STORE_PAIRS``,
+``PIXEL_UNITS``, ``SHARED_LAND`` and ``SPLIT_STALL``. The top has no
+parameters and checks that the sizes fit each other. The lane takes
+no parameter from the top, so the hardened lane is exactly the lane that
+the top places. Its index is an input port, tied at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - package value
+     - one lane
+     - two lanes
+   * - ``NUM_LANES``, ``LANE_BITS``
+     - 1, 1
+     - 2, 1
+   * - ``STORE_PAIRS``, ``PIXEL_UNITS``
+     - 2, 4
+     - 1, 4
+   * - ``SHARED_LAND``
+     - 0
+     - 1
+   * - ``SPLIT_STALL``
+     - 0
+     - 1
+
+With ``SPLIT_STALL`` the lane exports its result valid and its band-store
+read request before its own stall term, and the packer and the band
+store's read arbiter each AND them with a stall copy of their own,
+loaded from the stall request like every other copy. No stall copy then
+drives a lane output, and the stall loop runs from the packer's copy
+through the skid count to the stall request and into each lane's copy,
+across one lane edge. Every copy holds the same value in every cycle, so
+behaviour is unchanged. The two-lane design has six stall copies: one in
+each lane, the scheduler's, the broadcast's, the packer's and the
+arbiter's. The one-lane package keeps the lane's own term, so the
+released block's netlists stay those of release 1.3 byte for byte.
+
+Partition plan
+~~~~~~~~~~~~~~
+
+Every signal between the top and a lane starts and ends at a register,
+with the combinational logic listed below in between. The top's part of
+a crossing counts from the mean register clock to the lane pin, the
+lane's part from the pin to the capturing register, both with the
+uncertainty and OCV of the constraints. A lane's budgets
+(``constraints/lane_budget.tcl`` and the lane's limits) give the top's
+part of the 673.4 ps period as the input or output delay, and the lane
+keeps the rest. The trial split is the worst path of each group in the
+trial netlists of both levels, linked in one session, with ideal clocks
+and no wires (run partition-1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - launched by
+     - captured by
+     - top's share
+     - trial split, top / lane
+   * - ``rst``
+     - top reset synchroniser
+     - every lane register with a reset
+     - 0.35
+     - 0.25 / 0.64
+   * - ``stall_req``
+     - packer's stall copy, skid counts
+     - lane stall copy
+     - 0.78
+     - 0.45 / 0.09
+   * - ``sharpness``, ``damping_minus_3``
+     - scheduler's frame copies
+     - lane frame copies
+     - 0.50
+     - 0.14 / 0.07
+   * - ``issue_valid``, ``issue_slot``, ``issue_present``
+     - scheduler issue registers, lane ``ready``
+     - lane load unit
+     - 0.56
+     - 0.54 / 0.25
+   * - ``bcast_*``
+     - broadcast register
+     - lane record capture
+     - 0.45
+     - 0.13 / 0.39
+   * - ``rd_gnt``
+     - lane requests and ingest write, through the arbiter
+     - lane load unit, slot clock gate
+     - 0.63
+     - 0.78 / 0.23
+   * - ``rd_valid``, ``rd_data``
+     - band store's landing register
+     - lane skid and row buffer
+     - 0.49
+     - 0.14 / 0.24
+   * - ``ready``
+     - lane load unit
+     - scheduler, and the lane's ``issue_valid`` again
+     - 0.79
+     - 0.52 / 0.18
+   * - ``empty``
+     - lane busy flags
+     - scheduler frame logic
+     - 0.55
+     - 0.30 / 0.23
+   * - ``rd_req``, ``rd_slot``
+     - lane load unit
+     - bank address and enable, the other lane's grant
+     - 0.67
+     - 0.71 / 0.22
+   * - ``out_valid``
+     - lane CDEF output stage
+     - packer skid and buffers, stall request
+     - 0.77
+     - 0.37 / 0.13
+   * - ``out_index``, ``out_data``, ``out_last``
+     - lane CDEF output stage
+     - packer buffers
+     - 0.70
+     - 0.49 / 0.22
+   * - ``scan_in``, ``scan_out``, ``scan_en``
+     - top flop or port
+     - lane chain ends
+     - 0.50
+     - 
+   * - ``lane_index``
+     - tie
+     - lane record capture
+     - 0
+     - 
+
+The trial's worst case is the read request: a lane's request reaches the
+arbiter, the eight banks' address and enable and the other lane's grant
+in the same cycle. The arbiter, the scheduler, the broadcast and the
+stall copies of the packer and the arbiter therefore stand at the west
+end of the channel between the lanes, which is where the lanes put
+their control pins.
+
+Clock plan
+~~~~~~~~~~
+
+Each lane builds its own tree. Its views record its mean insertion from
+the clock pin to its registers and SRAMs at each corner. The top feeds
+the lanes' clock pins from its clock port through a buffer at the port
+and one at each pin, ahead of its own tree, and delays its own tree at
+the root until its registers' mean arrival equals a lane pin's arrival
+plus the lane's insertion. Registers and SRAMs of both levels are thus
+clocked together, and the project's skew check holds every core-domain
+register and SRAM pin of both levels within 60 ps at SS and FF. Before
+the top's tree exists, its placement sets the lane clock pins' ideal
+latency to minus the lane's insertion, so that the lane model's arcs
+line up with the top's ideal registers.
+
+Scan plan
+~~~~~~~~~
+
+There are 16 chains through both levels. Each lane carries seven chains
+of 2,740 or 2,741 flops between scan ports of its own, stitched by place
+in the lane. At the top, chains 0 to 13 each run from their port through
+one top flop into one lane chain (0 to 6 into ``g_lane[0]``, 7 to 13
+into ``g_lane[1]``), then through 226 more top flops to their port, so
+that a top flop launches into and captures from every lane chain end.
+Chain 14 holds the other 2,951 top flops on ``clk`` and chain 15 the 105
+``axil_clk`` flops, so no chain crosses clocks. The ``clk`` chains are
+2,951 to 2,968 flops long, within 1%.
+
+Supply and IR drop
+~~~~~~~~~~~~~~~~~~
+
+The lane has rails on M1 and M2, a mesh on M5 and M6, M7 straps in the
+gaps between the chip's M7 bands, and M8 straps that are its supply
+pins. The top's M9 straps cross the lanes and drop onto those pins. Of
+the 2.5% static drop per rail, the lane takes 0.5% from its pins to its
+cells and the top 2.0% from the bumps to the lane pins and its own
+cells.
+
+Outlines and arrangement
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trial netlists hold 41,135 um2 counted flat: 3,409 um2 of the top's
+cells and 11,958 um2 of its SRAMs, and twice 11,480 um2 of lane cells
+and 1,404 um2 of deblock stores. At 63% and 3:2 this gives a core of
+314.01 x 207.90 um inside 2.16 um margins, a die of 318.33 x 212.22 um.
+The lanes stand one above the other against the east side of the core,
+the upper one mirrored about x, with a channel of 21.6 um between them
+for the packer, so a lane is 92.88 um high (a whole number of 2.16 um
+steps) and 216.0 um wide (a whole number of 1.728 um steps, on the site,
+M5 and M7 grids). The band store's two rows of four banks fill the west
+part against the south and north edges, each row two facing pairs around
+a 10 um pin channel, beside a 6 um strip for the ingest and the input
+pins. The parameter store, the scheduler, the broadcast, the arbiter and
+the landing register stand in the gap between the rows, level with the
+channel. The north row is mirrored about x, so that every bank's
+address, enable and clock pins face that gap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - outline
+     - core
+     - start
+   * - derivative, counted flat
+     - 318.33 x 212.22 um
+     - 314.01 x 207.90 um
+     - 63.0%
+   * - lane (its cells and stores)
+     - 216.0 x 92.88 um
+     - 213.84 x 90.72 um
+     - 66.4%
+   * - top (its cells and SRAMs, core less the lane outlines)
+     - 
+     - 25,159 um2
+     - 61.1%
+
+Both outlines are fixed at the derivative's RTL freeze
+(``flow/derivative.tcl``) and held by the floorplan check of each level.
+
+The M7 bands of the chip cross the derivative's whole width: seven
+bands of 14.976 um, 33.3% of the core width. Five of them cross the
+lanes at the same offsets, and the lane's abstract shows them free.
+
+Pins of the lane: the read data and its valid on the west edge (M6 alone,
+since mirrored about x the M4 and M6 tracks cannot both land on the
+top's), the other crossings and the clock on the west half of the north
+edge, which faces the channel, and the results on its east half. The
+top keeps the block's pin sides: input streams west, output stream east
+(within the channel's span), registers, clocks, resets and scan south.
+
 Verification
 ------------
 
