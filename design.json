@@ -2,6 +2,7 @@
   "top": "cooktown_lfs",
   "files": [
     "rtl/lfs_pkg.sv",
+    "rtl/cfg/lfs_cfg_one_lane.sv",
     "rtl/cooktown_lfs.sv",
     "rtl/lfs_band_store.sv",
     "rtl/lfs_cdef_dir.sv",

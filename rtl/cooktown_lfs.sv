@@ -1,8 +1,7 @@
 // Cooktown-LFS loop filter stitcher.
-module cooktown_lfs #(
-  parameter int NUM_LANES   = 1,   // 1 or 2
-  parameter int PIXEL_UNITS = 4    // CDEF pixel units a lane, 2 or 4
-) (
+module cooktown_lfs
+  import lfs_cfg_pkg::*;
+(
   input  logic         clk,
   input  logic         axil_clk,
   input  logic         rst_n,
@@ -49,10 +48,24 @@ module cooktown_lfs #(
   output logic [15:0]  scan_out
 );
 
-  // A lane number is at least one bit wide, also with one lane.
-  localparam int LANE_BITS = NUM_LANES > 1 ? $clog2(NUM_LANES) : 1;
+  // SIZES
+  // Every size comes from the configuration's package (lfs_cfg_pkg), which
+  // the configuration's file list names. The lanes take no parameter from
+  // here, so a lane hardened on its own is the lane placed here.
 
   // LEGAL SIZES
+  if (LANE_BITS != (NUM_LANES > 1 ? $clog2(NUM_LANES) : 1)) begin : g_bad_lane_bits
+    $error("LANE_BITS does not fit NUM_LANES");
+  end
+
+  if (STORE_PAIRS * NUM_LANES != 2) begin : g_bad_store_pairs
+    $error("the design keeps four deblock stores: STORE_PAIRS must be 2 / NUM_LANES");
+  end
+
+  if (SHARED_LAND != (NUM_LANES > 1)) begin : g_bad_shared_land
+    $error("SHARED_LAND must be set exactly when several lanes read the landing register");
+  end
+
   if (NUM_LANES < 1 || NUM_LANES > 2) begin : g_bad_lanes
     $error("NUM_LANES must be 1 or 2");
   end
@@ -193,11 +206,13 @@ module cooktown_lfs #(
 
   // BAND STORE
   lfs_band_store #(
-    .NUM_LANES (NUM_LANES)
+    .NUM_LANES   (NUM_LANES),
+    .SPLIT_STALL (SPLIT_STALL)
   ) u_band (
-    .clk      (clk),
-    .rst      (rst),
-    .scan_en  (scan_en),
+    .clk       (clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .stall_req (stall_req),
     .wr_req   (wr_req),
     .wr_slot  (wr_slot),
     .wr_data  (wr_data),
@@ -310,18 +325,17 @@ module cooktown_lfs #(
   );
 
   // LANES
-  // The design keeps four deblock stores whatever the number of lanes.
+  // The design keeps four deblock stores whatever the number of lanes. A
+  // lane's index is a port, tied here, and its scan chains are stitched in
+  // the layout.
   for (genvar k = 0; k < NUM_LANES; k++) begin : g_lane
-    lfs_lane #(
-      .LANE        (k),
-      .LANE_BITS   (LANE_BITS),
-      .STORE_PAIRS (2 / NUM_LANES),
-      .PIXEL_UNITS (PIXEL_UNITS),
-      .SHARED_LAND (NUM_LANES > 1)
-    ) u_lane (
+    lfs_lane u_lane (
       .clk             (clk),
       .rst             (rst),
       .scan_en         (scan_en),
+      .scan_in         ('0),
+      .scan_out        (),
+      .lane_index      (LANE_BITS'(k)),
       .stall_req       (stall_req),
       .sharpness       (sharpness),
       .damping_minus_3 (damping_minus_3),
@@ -350,7 +364,8 @@ module cooktown_lfs #(
   lfs_packer #(
     .NUM_LANES   (NUM_LANES),
     .LANE_BITS   (LANE_BITS),
-    .PIXEL_UNITS (PIXEL_UNITS)
+    .PIXEL_UNITS (PIXEL_UNITS),
+    .SPLIT_STALL (SPLIT_STALL)
   ) u_packer (
     .clk            (clk),
     .rst            (rst),

@@ -1,10 +1,12 @@
 // Band store: eight banks read and written as one, with a shared landing register.
 module lfs_band_store #(
-  parameter int NUM_LANES = 1
+  parameter int NUM_LANES   = 1,
+  parameter bit SPLIT_STALL = 1'b0   // the lanes' requests come before the stall term
 ) (
   input  logic                              clk,
   input  logic                              rst,
   input  logic                              scan_en,
+  input  logic                              stall_req,
 
   // ingest write port, never held
   input  logic                              wr_req,
@@ -19,6 +21,26 @@ module lfs_band_store #(
   output logic [959:0]                      rd_data
 );
 
+  // STALL
+  // Under SPLIT_STALL the lanes send their requests without their stall
+  // term, and the arbiter applies its own copy of the stall, loaded like
+  // every other copy and so equal to the lanes' own in every cycle. It
+  // stands beside the arbiter, so no path runs from one lane's stall copy
+  // through the arbiter into the other lane.
+  logic [NUM_LANES-1:0] request;
+
+  if (SPLIT_STALL) begin : g_read_stall
+    logic stall_q;
+
+    always_ff @(posedge clk) begin
+      stall_q <= rst ? 1'b0 : stall_req;
+    end
+
+    assign request = stall_q ? '0 : rd_req;
+  end else begin : g_lane_stall
+    assign request = rd_req;
+  end
+
   // ARBITER
   // The ingest write always goes first. It comes at most once in four
   // cycles, so a read waits for it one cycle at most, and the lanes share
@@ -26,14 +48,14 @@ module lfs_band_store #(
   logic [NUM_LANES-1:0] read_grant;
 
   if (NUM_LANES == 1) begin : g_single
-    assign read_grant = rd_req;
+    assign read_grant = request;
   end else begin : g_turns
     logic [NUM_LANES-1:0] above_last;
     logic [NUM_LANES-1:0] masked;
     logic [NUM_LANES-1:0] pick_from;
 
-    assign masked     = rd_req & above_last;
-    assign pick_from  = masked != '0 ? masked : rd_req;
+    assign masked     = request & above_last;
+    assign pick_from  = masked != '0 ? masked : request;
     assign read_grant = pick_from & (~pick_from + 1'b1);
 
     always_ff @(posedge clk) begin
@@ -52,7 +74,7 @@ module lfs_band_store #(
   logic [7:0]         address;
   logic [7:0][127:0]  bank_read;
 
-  assign access = wr_req || rd_req != '0;
+  assign access = wr_req || request != '0;
 
   always_comb begin
     address = wr_req ? wr_slot : 8'd0;

@@ -2,15 +2,22 @@
 module lfs_lane
   import lfs_pkg::*;
 #(
-  parameter int LANE        = 0,
-  parameter int LANE_BITS   = 3,
-  parameter int STORE_PAIRS = 2,    // deblock store pairs, 1 or 2
-  parameter int PIXEL_UNITS = 2,    // CDEF pixel units, 2 or 4
-  parameter bit SHARED_LAND = 1'b0  // other lanes also read the band store
+  // Sizes come from the configuration's package. The top passes none, so
+  // a hardened lane is built exactly as the package says; only the lane's
+  // own unit bench sets them.
+  parameter int LANE_BITS   = lfs_cfg_pkg::LANE_BITS,
+  parameter int STORE_PAIRS = lfs_cfg_pkg::STORE_PAIRS,   // deblock store pairs, 1 or 2
+  parameter int PIXEL_UNITS = lfs_cfg_pkg::PIXEL_UNITS,   // CDEF pixel units, 2 or 4
+  parameter bit SHARED_LAND = lfs_cfg_pkg::SHARED_LAND,   // other lanes also read the band store
+  parameter bit SPLIT_STALL = lfs_cfg_pkg::SPLIT_STALL,   // out_valid and rd_req leave before the stall term
+  parameter int SCAN_CHAINS = lfs_cfg_pkg::LANE_SCAN_CHAINS
 ) (
   input  logic                 clk,
   input  logic                 rst,
   input  logic                 scan_en,
+  input  logic [SCAN_CHAINS-1:0] scan_in,
+  output logic [SCAN_CHAINS-1:0] scan_out,
+  input  logic [LANE_BITS-1:0] lane_index,   // tied by the top
   input  logic                 stall_req,
   input  logic [2:0]           sharpness,
   input  logic [1:0]           damping_minus_3,
@@ -34,8 +41,12 @@ module lfs_lane
   output logic                 out_last
 );
 
+  // Chains are stitched in the layout.
+  assign scan_out = '0;
+
   // STALL
   // The lane's own copy of the stall; every enable below is gated by it.
+  // Under SPLIT_STALL it drives no output of the lane.
   logic stall_q;
   logic go;
 
@@ -121,11 +132,12 @@ module lfs_lane
   logic [8:0]            block_present;
 
   lfs_lane_load #(
-    .LANE        (LANE),
     .LANE_BITS   (LANE_BITS),
-    .SHARED_LAND (SHARED_LAND)
+    .SHARED_LAND (SHARED_LAND),
+    .SPLIT_STALL (SPLIT_STALL)
   ) u_load (
     .clk            (clk),
+    .lane_index     (lane_index),
     .rst            (rst),
     .scan_en        (scan_en),
     .go             (go),
@@ -247,7 +259,8 @@ module lfs_lane
 
   lfs_lane_cdef #(
     .STORE_PAIRS (STORE_PAIRS),
-    .PIXEL_UNITS (PIXEL_UNITS)
+    .PIXEL_UNITS (PIXEL_UNITS),
+    .SPLIT_STALL (SPLIT_STALL)
   ) u_cdef (
     .clk              (clk),
     .rst              (rst),

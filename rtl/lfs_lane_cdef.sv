@@ -3,7 +3,8 @@ module lfs_lane_cdef
   import lfs_pkg::*;
 #(
   parameter int STORE_PAIRS = 2,
-  parameter int PIXEL_UNITS = 2     // CDEF pixel units, 2 or 4
+  parameter int PIXEL_UNITS = 2,    // CDEF pixel units, 2 or 4
+  parameter bit SPLIT_STALL = 1'b0  // out_valid leaves before the stall term
 ) (
   input  logic                      clk,
   input  logic                      rst,
@@ -592,7 +593,13 @@ module lfs_lane_cdef
   // OUTPUT
   // Pixel unit u works u rows below the first, so its sample number is the
   // first one ORed with u times the row stride.
-  assign out_valid = pipe_valid && go;
+  // Under SPLIT_STALL the packer applies a stall copy of its own, which
+  // holds the same value as go in every cycle.
+  if (SPLIT_STALL) begin : g_valid_unstalled
+    assign out_valid = pipe_valid;
+  end else begin : g_valid_stalled
+    assign out_valid = pipe_valid && go;
+  end
   assign out_last  = out_tag[0] && pipe_valid;
   assign out_data  = result;
 

@@ -2,11 +2,12 @@
 module lfs_lane_load
   import lfs_pkg::*;
 #(
-  parameter int LANE         = 0,
   parameter int LANE_BITS    = 3,
-  parameter bit SHARED_LAND  = 1'b0     // other lanes' reads also load the band store's landing register
+  parameter bit SHARED_LAND  = 1'b0,    // other lanes' reads also load the band store's landing register
+  parameter bit SPLIT_STALL  = 1'b0     // rd_req leaves before the stall term
 ) (
   input  logic                  clk,
+  input  logic [LANE_BITS-1:0]  lane_index,       // this lane's number, tied by the top
   input  logic                  rst,
   input  logic                  scan_en,
   input  logic                  go,               // lane not stalled
@@ -91,9 +92,23 @@ module lfs_lane_load
   end
 
   assign transfer = go && parts_ready && (loaded ? (step == 2'd3 && record_ready) : rows_free);
-  assign rd_req   = go && reading && (issued != 2'd3 || (transfer && read_row != 2'd2));
   assign rd_slot  = slots[7:0];
-  assign grant    = rd_req && rd_gnt;
+
+  // Under SPLIT_STALL the request leaves without the stall term, and the
+  // band store's arbiter applies a stall copy of its own, which holds the
+  // same value as go in every cycle. Inside the lane the grant still needs
+  // go.
+  if (SPLIT_STALL) begin : g_request_unstalled
+    logic request;
+
+    assign request = reading && (issued != 2'd3
+                     || (parts_ready && (loaded ? (step == 2'd3 && record_ready) : rows_free) && read_row != 2'd2));
+    assign rd_req  = request;
+    assign grant   = go && request && rd_gnt;
+  end else begin : g_request_stalled
+    assign rd_req = go && reading && (issued != 2'd3 || (transfer && read_row != 2'd2));
+    assign grant  = rd_req && rd_gnt;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -183,7 +198,7 @@ module lfs_lane_load
   logic             record_hit;
   logic [55:0][7:0] record;
 
-  assign record_hit = bcast_valid && (bcast_lane == LANE_BITS'(LANE));
+  assign record_hit = bcast_valid && (bcast_lane == lane_index);
 
   always_ff @(posedge clk) begin
     if (rst || issue_valid) begin

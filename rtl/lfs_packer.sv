@@ -2,7 +2,8 @@
 module lfs_packer #(
   parameter int NUM_LANES   = 1,   // 1 or 2
   parameter int LANE_BITS   = 1,
-  parameter int PIXEL_UNITS = 2    // samples a lane writes a cycle, 2 or 4
+  parameter int PIXEL_UNITS = 2,   // samples a lane writes a cycle, 2 or 4
+  parameter bit SPLIT_STALL = 1'b0 // the lanes' valids come before the stall term
 ) (
   input  logic                       clk,
   input  logic                       rst,
@@ -153,6 +154,24 @@ module lfs_packer #(
 
   logic [NUM_LANES-1:0][3:0][239:0] buffer;
   logic [NUM_LANES-1:0]             blocked;
+  logic [NUM_LANES-1:0]             lane_valid;
+
+  // Under SPLIT_STALL the lanes send their result valids without their
+  // stall term, and the packer applies its own copy of the stall, loaded
+  // like every other copy and so equal to the lanes' own in every cycle.
+  // The loop from the stall copy through the skid count to the stall
+  // request then stays beside the packer.
+  if (SPLIT_STALL) begin : g_valid_stall
+    logic stall_q;
+
+    always_ff @(posedge clk) begin
+      stall_q <= rst ? 1'b0 : stall_req;
+    end
+
+    assign lane_valid = stall_q ? '0 : out_valid;
+  end else begin : g_lane_stall
+    assign lane_valid = out_valid;
+  end
 
   for (genvar k = 0; k < NUM_LANES; k++) begin : g_lane
     logic [SKID_DEPTH-1:0][WRITE_BITS-1:0] skid_entry;
@@ -172,7 +191,7 @@ module lfs_packer #(
     logic [3:0]                  group_clk;
 
     assign lane_write = {out_last[k], out_data[k], out_index[k]};
-    assign to_skid    = out_valid[k] && (complete[k] || skid_count != 3'd0);
+    assign to_skid    = lane_valid[k] && (complete[k] || skid_count != 3'd0);
     assign flush      = skid_count != 3'd0 && !complete[k];
     assign skid_next  = skid_count + 3'(to_skid) - 3'(flush);
 
@@ -218,7 +237,7 @@ module lfs_packer #(
     end
 
     // BUFFER WRITE
-    assign write_valid           = flush || (out_valid[k] && !to_skid);
+    assign write_valid           = flush || (lane_valid[k] && !to_skid);
     assign write                 = flush ? skid_entry[skid_head] : lane_write;
     assign {last, value, index}  = write;
 

@@ -13,6 +13,7 @@ entries = []
 with open(source_list) as file:
     for line in file.read().splitlines():
         if line.startswith("rtl/"):
+            os.makedirs(os.path.dirname(f"{out}/{line}"), exist_ok=True)
             shutil.copyfile(line, f"{out}/{line}")
             line = f"{out}/{line}"
         entries.append(line)

@@ -1,15 +1,20 @@
-// Unit test of lfs_band_store: write priority, bounded read waits, landing timing and data.
+// Unit test of lfs_band_store: write priority, bounded read waits, landing timing and data, the stall.
 `timescale 1ns/1ps
 module tb_lfs_band_store #(
-  parameter int NUM_LANES = 1
+  parameter int NUM_LANES       = 1,
+  parameter bit SPLIT_STALL     = 1'b0,         // the lanes send their requests without the stall term
+  parameter bit DUT_SPLIT_STALL = SPLIT_STALL   // differs only in the self-test
 );
 
   logic                      clk = 1'b0;
   logic                      rst = 1'b1;
+  logic                      stall_req = 1'b0;
+  logic                      stall_q;
   logic                      wr_req = 1'b0;
   logic [7:0]                wr_slot = '0;
   logic [959:0]              wr_data = '0;
-  logic [NUM_LANES-1:0]      rd_req = '0;
+  logic [NUM_LANES-1:0]      request = '0;     // the lanes' own, held until granted
+  logic [NUM_LANES-1:0]      rd_req;
   logic [NUM_LANES-1:0][7:0] rd_slot = '0;
   logic [NUM_LANES-1:0]      rd_gnt;
   logic [NUM_LANES-1:0]      rd_valid;
@@ -17,12 +22,23 @@ module tb_lfs_band_store #(
 
   always #5 clk = !clk;
 
+  // LANE STALL
+  // The lanes' stall copy, loaded like every other copy. A lane stops its
+  // request with it, unless the store applies the stall itself.
+  always_ff @(posedge clk) begin
+    stall_q <= rst ? 1'b0 : stall_req;
+  end
+
+  assign rd_req = (SPLIT_STALL || !stall_q) ? request : '0;
+
   lfs_band_store #(
-    .NUM_LANES (NUM_LANES)
+    .NUM_LANES   (NUM_LANES),
+    .SPLIT_STALL (DUT_SPLIT_STALL)
   ) dut (
-    .clk      (clk),
-    .rst      (rst),
-    .scan_en  (1'b0),
+    .clk       (clk),
+    .rst       (rst),
+    .scan_en   (1'b0),
+    .stall_req (stall_req),
     .wr_req   (wr_req),
     .wr_slot  (wr_slot),
     .wr_data  (wr_data),
@@ -33,6 +49,13 @@ module tb_lfs_band_store #(
     .rd_data  (rd_data)
   );
 
+  // The SRAM enables, one a bank
+  logic [7:0] bank_enable;
+
+  for (genvar r = 0; r < 8; r++) begin : g_bank_enable
+    assign bank_enable[r] = dut.g_bank[r].u_ram.enable;
+  end
+
   // Every slot is written once before it is read, and later writes go
   // to slots that no read asks for, so each read has one known answer.
   logic [959:0] contents [256];
@@ -41,6 +64,8 @@ module tb_lfs_band_store #(
   int           break_check;
   int           reads_checked = 0;
   int           writes_seen = 0;
+  int           stalled_cycles = 0;
+  int           stalled_requests = 0;
   int           cycle = 0;
   int           wait_cycles [NUM_LANES];
   int           longest_wait [NUM_LANES];
@@ -59,9 +84,13 @@ module tb_lfs_band_store #(
   initial begin
     int landing_delay;
     int write_gap;
+    int stall_percent;
     logic [NUM_LANES-1:0] last_grant;
     if (!$value$plusargs("BREAK=%d", break_check)) begin
       break_check = 0;
+    end
+    if (!$value$plusargs("stall_percent=%d", stall_percent)) begin
+      stall_percent = 8;
     end
     landing_delay = break_check == 1 ? 3 : 2;
     last_grant = '0;
@@ -81,7 +110,7 @@ module tb_lfs_band_store #(
         contents[wr_slot] = wr_data;
         slots_written++;
       end
-      rd_req = rd_req & ~last_grant;
+      request = request & ~last_grant;
 
       // LANDING CHECK
       if (landing_lane.size() >= landing_delay) begin
@@ -113,11 +142,15 @@ module tb_lfs_band_store #(
         end
       end
       for (int k = 0; k < NUM_LANES; k++) begin
-        if (!rd_req[k] && slots_written > 0 && $urandom_range(99) < 70) begin
-          rd_req[k] = 1'b1;
+        if (!request[k] && slots_written > 0 && $urandom_range(99) < 70) begin
+          request[k] = 1'b1;
           rd_slot[k] = 8'($urandom_range(slots_written - 1));
         end
       end
+
+      // Stalls come in bursts. A stalled lane keeps its request, and the
+      // ingest write goes on.
+      stall_req = $urandom_range(99) < (stall_req ? 70 : stall_percent);
 
       #1;
       grant = rd_gnt;
@@ -130,14 +163,31 @@ module tb_lfs_band_store #(
       if (wr_req && grant != '0) begin
         fail("read granted beside a write");
       end
-      if (!wr_req && rd_req != '0 && grant == '0) begin
+      if (!wr_req && !stall_q && rd_req != '0 && grant == '0) begin
         fail("read requests but no grant in a cycle without a write");
       end
       if (wr_req) begin
         writes_seen++;
       end
+
+      // STALL CHECK
+      if (stall_q) begin
+        stalled_cycles++;
+        stalled_requests += request != '0;
+        if (grant != '0) begin
+          fail($sformatf("read granted while the stall copy is set, grant %b", grant));
+        end
+        for (int r = 0; r < 8; r++) begin
+          if (bank_enable[r] && !wr_req) begin
+            fail($sformatf("bank %0d access without a write while the stall copy is set", r));
+          end
+        end
+      end
+
+      // Writes keep their pace through a stall, so two of them can come
+      // back to back around it, and a wait counts again from the stall's end.
       for (int k = 0; k < NUM_LANES; k++) begin
-        if (rd_req[k] && !grant[k]) begin
+        if (request[k] && !grant[k] && !stall_q) begin
           wait_cycles[k]++;
           if (wait_cycles[k] > longest_wait[k]) begin
             longest_wait[k] = wait_cycles[k];
@@ -171,7 +221,12 @@ module tb_lfs_band_store #(
         fail($sformatf("lane %0d waited %0d cycles", k, longest_wait[k]));
       end
     end
-    $display("%0d lanes, %0d writes, %0d reads checked, longest waits %p", NUM_LANES, writes_seen, reads_checked, longest_wait);
+
+    if (stalled_requests == 0) begin
+      fail("no request was held through a stall");
+    end
+    $display("%0d lanes, split stall %0d, %0d writes, %0d reads checked, %0d stalled cycles, %0d of them with a request, longest waits %p",
+             NUM_LANES, SPLIT_STALL, writes_seen, reads_checked, stalled_cycles, stalled_requests, longest_wait);
     if (failures == 0) begin
       $display("tb_lfs_band_store: 1 passed, 0 failed");
     end else begin

@@ -1,8 +1,10 @@
 // Unit test of lfs_packer: issue-order output, beat layout, the stall and its counters.
 `timescale 1ns/1ps
 module tb_lfs_packer #(
-  parameter int NUM_LANES   = 1,
-  parameter int PIXEL_UNITS = 2
+  parameter int NUM_LANES       = 1,
+  parameter int PIXEL_UNITS     = 2,
+  parameter bit SPLIT_STALL     = 1'b0,         // the lanes send their valids without the stall term
+  parameter bit DUT_SPLIT_STALL = SPLIT_STALL   // differs only in the self-test
 );
 
   localparam int LANE_BITS = NUM_LANES > 1 ? $clog2(NUM_LANES) : 1;
@@ -37,7 +39,8 @@ module tb_lfs_packer #(
   lfs_packer #(
     .NUM_LANES   (NUM_LANES),
     .LANE_BITS   (LANE_BITS),
-    .PIXEL_UNITS (PIXEL_UNITS)
+    .PIXEL_UNITS (PIXEL_UNITS),
+    .SPLIT_STALL (DUT_SPLIT_STALL)
   ) dut (
     .clk            (clk),
     .rst            (rst),
@@ -131,20 +134,45 @@ module tb_lfs_packer #(
   // LANE MODELS
   // Each lane writes its block PIXEL_UNITS samples a cycle in a shuffled
   // order, LATENCY lane cycles after the issue, and stops with its own stall
-  // copy.
+  // copy. Under SPLIT_STALL its valid stays up through a stall, as that of
+  // a stalled lane pipeline does, and the packer must take each write once,
+  // in the lane's first cycle without the stall.
+  // Whenever a write is not due, the lane shows other samples and sample
+  // numbers and a random last flag. A write taken in a stalled cycle then
+  // spoils its block or ends it early, and a write left out keeps the
+  // previous block's sample, so the output check sees either.
+  int stalled_valids = 0;   // lane cycles with the valid up through a stall
+
   for (genvar k = 0; k < NUM_LANES; k++) begin : g_lane
     logic stall_q;
+    logic due;
     int   delay;
     int   pair;
     int   order [WRITES];
+    logic [PIXEL_UNITS-1:0][6:0] other_index;
+    logic [PIXEL_UNITS-1:0][9:0] other_data;
+    logic                        other_last;
+
+    assign due = lane_busy[k] && delay == 0 && !stall_q;
 
     for (genvar u = 0; u < PIXEL_UNITS; u++) begin : g_unit
-      assign out_index[k][u] = 7'(sample_of(order[pair], u));
-      assign out_data[k][u]  = sample[lane_block[k]][sample_of(order[pair], u)];
+      assign out_index[k][u] = due ? 7'(sample_of(order[pair], u)) : other_index[u];
+      assign out_data[k][u]  = due ? sample[lane_block[k]][sample_of(order[pair], u)] : other_data[u];
     end
 
-    assign out_valid[k]  = lane_busy[k] && delay == 0 && !stall_q;
-    assign out_last[k]   = pair == WRITES - 1;
+    assign out_valid[k]  = lane_busy[k] && delay == 0 && (SPLIT_STALL || !stall_q);
+    assign out_last[k]   = due ? pair == WRITES - 1 : other_last;
+
+    always @(negedge clk) begin
+      for (int u = 0; u < PIXEL_UNITS; u++) begin
+        other_index[u] = 7'($urandom_range(95));
+        other_data[u]  = 10'($urandom);
+      end
+      other_last = 1'($urandom);
+      if (!rst && out_valid[k] && stall_q) begin
+        stalled_valids++;
+      end
+    end
 
     always_ff @(posedge clk) begin
       stall_q <= rst ? 1'b0 : stall_req;
@@ -232,9 +260,11 @@ module tb_lfs_packer #(
 
     // backpressure in bursts
     stall_allowed = 1'b1;
-    ready_rate = 15;
-    wait (beats_seen >= 4 * 80);
-    ready_rate = 60;
+    if (!$test$plusargs("no_backpressure")) begin
+      ready_rate = 15;
+      wait (beats_seen >= 4 * 80);
+      ready_rate = 60;
+    end
 
     fork
       wait (beats_seen == 4 * BLOCKS);
@@ -254,16 +284,27 @@ module tb_lfs_packer #(
     if (skid_writes == 0) begin
       fail("no write ever reached the skid");
     end
+    if (SPLIT_STALL && stalled_valids == 0) begin
+      fail("no lane valid was held through a stall");
+    end
     if (busy) begin
       fail("busy at the end");
     end
-    $display("%0d lanes, %0d pixel units, %0d blocks, %0d stalled cycles, %0d skid writes",
-             NUM_LANES, PIXEL_UNITS, blocks, stalls, skid_writes);
+    $display("%0d lanes, %0d pixel units, split stall %0d, %0d blocks, %0d stalled cycles, %0d skid writes, %0d lane valids held through a stall",
+             NUM_LANES, PIXEL_UNITS, SPLIT_STALL, blocks, stalls, skid_writes, stalled_valids);
     if (failures == 0) begin
       $display("tb_lfs_packer: 1 passed, 0 failed");
     end else begin
       $display("tb_lfs_packer: 0 passed, 1 failed");
     end
+    $finish;
+  end
+
+  // A run that stops making beats fails with the closing line.
+  initial begin
+    repeat (100000) @(negedge clk);
+    fail($sformatf("time-out after %0d beats", beats_seen));
+    $display("tb_lfs_packer: 0 passed, 1 failed");
     $finish;
   end
 

@@ -102,7 +102,7 @@ module tb_lfs_segments #(
   );
 
   lfs_band_store #(.NUM_LANES (NUM_LANES)) u_band (
-    .clk (clk), .rst (rst), .scan_en (1'b0),
+    .clk (clk), .rst (rst), .scan_en (1'b0), .stall_req (stall_req),
     .wr_req (wr_req), .wr_slot (wr_slot), .wr_data (wr_data),
     .rd_req (rd_req), .rd_slot (rd_slot), .rd_gnt (rd_gnt), .rd_valid (rd_valid), .rd_data (rd_data)
   );

@@ -1,20 +1,26 @@
 # LANE TESTBENCH
 # One lfs_lane in Verilator against vectors of the stitcher model, from the
-# repository root. The lane is built once for each number of deblock store
-# pairs and of CDEF pixel units, and every run covers all of them.
+# repository root. The lane is built with the one-lane package once for
+# each number of deblock store pairs and of CDEF pixel units, and once more
+# as the two-lane derivative's lane, all sizes from its own package. Every
+# run covers all of them.
 LANE_BUILD  ?= build/lane
 LANE_SEED   ?= 1
 LANE_BLOCKS ?= 500
 LANE_PAIRS  ?= 1 2
 LANE_PIXELS ?= 2 4
 LANE_UNITS  ?= rtl/lfs_dbf_filter.sv rtl/lfs_cdef_dir.sv rtl/lfs_cdef_pixel.sv
-LANE_RTL    := rtl/lfs_pkg.sv rtl/lfs_clock_gate.sv rtl/lfs_sram_256x64.sv $(LANE_UNITS) \
+LANE_CFG    ?= rtl/cfg/lfs_cfg_one_lane.sv
+LANE_SPLIT_CFG ?= rtl/cfg/lfs_cfg_two_lanes.sv
+LANE_RTL    := rtl/lfs_pkg.sv $(LANE_CFG) rtl/lfs_clock_gate.sv rtl/lfs_sram_256x64.sv $(LANE_UNITS) \
                $(sort $(wildcard rtl/lfs_lane*.sv))
+LANE_SPLIT_RTL := $(patsubst $(LANE_CFG),$(LANE_SPLIT_CFG),$(LANE_RTL))
 LANE_TB     := tb/models/asap7_cells.sv tests/lane/fakeram_256x64_model.sv tests/lane/lane_tb.sv
 LANE_MODEL  := $(wildcard model/*.py) tests/lane/gen_lane_vectors.py
 LANE_FLAGS  := --binary --timing -j 4 --top-module lane_tb -Wno-fatal -Wno-lint -Wno-style \
                --assert --x-assign unique --x-initial unique
-LANE_BINS   := $(foreach pairs,$(LANE_PAIRS),$(foreach pixels,$(LANE_PIXELS),$(LANE_BUILD)/pairs$(pairs)_pixels$(pixels)/lane_tb))
+LANE_BINS   := $(foreach pairs,$(LANE_PAIRS),$(foreach pixels,$(LANE_PIXELS),$(LANE_BUILD)/pairs$(pairs)_pixels$(pixels)/lane_tb)) \
+               $(LANE_BUILD)/two_lanes/lane_tb
 LANE_RUN_FLAGS = +seed=$(LANE_SEED) +verilator+rand+reset+2
 
 .PHONY: lane lane-fail
@@ -40,6 +46,13 @@ $(LANE_BUILD)/pairs%/lane_tb: $(LANE_RTL) $(LANE_TB)
 	@mkdir -p $(@D)
 	verilator $(LANE_FLAGS) -GSTORE_PAIRS=$(word 1,$(subst _pixels, ,$*)) -GPIXEL_UNITS=$(word 2,$(subst _pixels, ,$*)) \
 	  --Mdir $(@D) -o lane_tb $(LANE_RTL) $(LANE_TB) > $(@D)/verilate.log 2>&1 || { tail -30 $(@D)/verilate.log; exit 1; }
+
+# The derivative's lane takes no size from the bench.
+$(LANE_BUILD)/two_lanes/lane_tb: $(LANE_SPLIT_RTL) $(LANE_TB)
+	@mkdir -p $(@D)
+	test "$(filter $(LANE_SPLIT_CFG),$(LANE_SPLIT_RTL))" = $(LANE_SPLIT_CFG)
+	verilator $(LANE_FLAGS) --Mdir $(@D) -o lane_tb $(LANE_SPLIT_RTL) $(LANE_TB) \
+	  > $(@D)/verilate.log 2>&1 || { tail -30 $(@D)/verilate.log; exit 1; }
 
 $(LANE_BUILD)/good/lane_count.hex: $(LANE_MODEL)
 	PYTHONDONTWRITEBYTECODE=1 python3 tests/lane/gen_lane_vectors.py --out $(@D) --seed $(LANE_SEED) --blocks $(LANE_BLOCKS)

@@ -1,8 +1,8 @@
 `timescale 1ns / 1ps
 
 module lane_tb #(
-  parameter int STORE_PAIRS = 2,
-  parameter int PIXEL_UNITS = 2
+  parameter int STORE_PAIRS = lfs_cfg_pkg::STORE_PAIRS,
+  parameter int PIXEL_UNITS = lfs_cfg_pkg::PIXEL_UNITS
 );
 
   localparam int MAX_BLOCKS     = 4096;
@@ -13,6 +13,13 @@ module lane_tb #(
   // Enabled cycles between the blocks' column 0 at the direction search. Its
   // own need is 7 + DIR_LAT, and the two-unit lane is held to its old margin.
   localparam int COLUMN0_GAP    = (PIXEL_UNITS == 4) ? 7 + lfs_pkg::DIR_LAT : 40;
+  // Under SPLIT_STALL the lane's result valid and read request leave before
+  // its stall term, and the bench applies the stall copy of the packer and
+  // the band store in their place.
+  localparam bit SPLIT_STALL    = lfs_cfg_pkg::SPLIT_STALL;
+  localparam int SCAN_CHAINS    = lfs_cfg_pkg::LANE_SCAN_CHAINS;
+  // Not 0, so that a lane that ignores its index takes other lanes' words.
+  localparam logic [2:0] LANE_INDEX = 3'd5;
 
   // VECTORS
   logic [31:0]  count_mem  [1];
@@ -47,6 +54,8 @@ module lane_tb #(
   // DUT
   logic         clk = 1'b0;
   logic         rst;
+  logic [SCAN_CHAINS-1:0] scan_in;
+  logic [SCAN_CHAINS-1:0] scan_out;
   logic         stall_req;
   logic [2:0]   sharpness;
   logic [1:0]   damping_minus_3;
@@ -72,7 +81,6 @@ module lane_tb #(
   always #1 clk = !clk;
 
   lfs_lane #(
-    .LANE        (0),
     .LANE_BITS   (3),
     .STORE_PAIRS (STORE_PAIRS),
     .PIXEL_UNITS (PIXEL_UNITS)
@@ -80,6 +88,9 @@ module lane_tb #(
     .clk             (clk),
     .rst             (rst),
     .scan_en         (1'b0),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out),
+    .lane_index      (LANE_INDEX),
     .stall_req       (stall_req),
     .sharpness       (sharpness),
     .damping_minus_3 (damping_minus_3),
@@ -227,6 +238,7 @@ module lane_tb #(
     end
 
     rst             = 1'b1;
+    scan_in         = '0;
     stall_req       = 1'b0;
     issue_valid     = 1'b0;
     issue_slot      = '0;
@@ -321,12 +333,15 @@ module lane_tb #(
         end
       end
 
+      // The scan inputs move at random, since the chains are off.
+      scan_in = filler[SCAN_CHAINS-1:0];
+
       // outputs of this cycle
-      if (out_valid) begin
-        if (stall_q) begin
-          $display("lane_tb: cycle %0d: output while stalled", cycle);
-          errors++;
-        end
+      if (out_valid && stall_q && !SPLIT_STALL) begin
+        $display("lane_tb: cycle %0d: output while stalled", cycle);
+        errors++;
+      end
+      if (out_valid && !(SPLIT_STALL && stall_q)) begin
         if (next_done >= next_issue) begin
           $display("lane_tb: cycle %0d: output with no block in the lane", cycle);
           errors++;
@@ -367,11 +382,11 @@ module lane_tb #(
       landing_valid[0] = 1'b0;
 
       rd_gnt = 1'b0;
-      if (rd_req) begin
-        if (stall_q) begin
-          $display("lane_tb: cycle %0d: read request while stalled", cycle);
-          errors++;
-        end
+      if (rd_req && stall_q && !SPLIT_STALL) begin
+        $display("lane_tb: cycle %0d: read request while stalled", cycle);
+        errors++;
+      end
+      if (rd_req && !(SPLIT_STALL && stall_q)) begin
         if (grant_wait > 0) begin
           grant_wait--;
         end else begin
@@ -395,7 +410,7 @@ module lane_tb #(
       if (word_due.size() > 0 && word_due[0] <= cycle
           && (stress_phase() ? !word_late && (!stall_q || word_stalled) : !stall_q)) begin
         bcast_valid = 1'b1;
-        bcast_lane  = 3'd0;
+        bcast_lane  = LANE_INDEX;
         bcast_index = 2'(word_index[0]);
         bcast_word  = {record_mem[word_block[0]][64*word_index[0] + 256 +: 64],
                        record_mem[word_block[0]][64*word_index[0] +: 64]};
@@ -404,7 +419,7 @@ module lane_tb #(
         void'(word_due.pop_front());
       end else if (other_word) begin
         bcast_valid = 1'b1;
-        bcast_lane  = 3'(1 + filler[961:960]);
+        bcast_lane  = LANE_INDEX + 3'(1 + filler[961:960]);
         bcast_index = filler[963:962];
         bcast_word  = filler[1087:960];
       end
@@ -450,8 +465,8 @@ module lane_tb #(
     real per_block;
     per_block = real'(done_cycle[STEADY_BLOCKS - 1] - done_cycle[WARM_BLOCKS - 1])
                 / real'(STEADY_BLOCKS - WARM_BLOCKS);
-    $display("lane_tb: %0d stitch blocks, %0d reads checked, %0d cycles, %0d deblock store pairs, %0d pixel units",
-             next_done, reads_checked, cycle, STORE_PAIRS, PIXEL_UNITS);
+    $display("lane_tb: %0d stitch blocks, %0d reads checked, %0d cycles, %0d deblock store pairs, %0d pixel units, split stall %0d",
+             next_done, reads_checked, cycle, STORE_PAIRS, PIXEL_UNITS, SPLIT_STALL);
     $display("lane_latency_cycles %0d..%0d (issue to last write, idle lane)", latency_min, latency_max);
     $display("lane_cycles_per_block %0.1f (back to back, prompt grants, no stall)", per_block);
     $display("lane_column0_gap_min %0d (enabled cycles between blocks at the direction search)", column0_gap_min);

@@ -10,6 +10,8 @@ module lfs_lane_probe (
   // PROBED NAMES
   // Every name below is resolved upward from the core, so a renamed or
   // removed signal stops the build.
+  // A lane built with the split stall sends its read request before its
+  // stall term, so a request counts only while the lane runs.
   logic       vertical_feed;
   logic       vertical_begin;
   logic       vertical_last;
@@ -44,7 +46,7 @@ module lfs_lane_probe (
   assign lane_ready        = g_lane[0].u_lane.ready;
   assign lane_dispatch     = g_lane[0].u_lane.issue_valid;
   assign lane_stall        = g_lane[0].u_lane.stall_q;
-  assign read_request      = g_lane[0].u_lane.rd_req;
+  assign read_request      = g_lane[0].u_lane.rd_req && !g_lane[0].u_lane.stall_q;
   assign read_grant        = g_lane[0].u_lane.rd_gnt;
   assign sched_load        = u_sched.load_issue;
   assign sched_held        = u_sched.issue_q_valid;

@@ -12,6 +12,8 @@ module lfs_lanes_probe #(
   // PROBED NAMES
   // Names are resolved upward from the core, so a renamed or removed signal
   // stops the build.
+  // A lane built with the split stall sends its read request before its
+  // stall term, so a request counts only while the lane runs.
   logic [NUM_LANES-1:0] vertical_feed;
   logic [NUM_LANES-1:0] vertical_begin;
   logic [NUM_LANES-1:0] vertical_last;
@@ -60,7 +62,7 @@ module lfs_lanes_probe #(
     assign lane_ready[k]         = g_lane[k].u_lane.ready;
     assign lane_dispatch[k]      = g_lane[k].u_lane.issue_valid;
     assign lane_stall[k]         = g_lane[k].u_lane.stall_q;
-    assign read_request[k]       = g_lane[k].u_lane.rd_req;
+    assign read_request[k]       = g_lane[k].u_lane.rd_req && !g_lane[k].u_lane.stall_q;
     assign read_grant[k]         = g_lane[k].u_lane.rd_gnt;
   end
 

@@ -1,4 +1,4 @@
-// Third top that gives both lanes the one-lane skid, which the two-lane runs must refuse.
+// Second top that gives both lanes the one-lane skid, which the two-lane runs must refuse.
 module lfs_two_part_skid;
   // The landing register is shared at two lanes, so block 2 of a row can be
   // overwritten by the other lane's read before the move.
