@@ -31,7 +31,7 @@ EQUIV_DROP_SCAN_OUT = perl -0pe '$$n += s/\bscan_out\s*,\s*|\s*,\s*scan_out(?=\s
 equiv-inputs:
 	@rm -rf $(EQUIV_INPUTS) $(EQUIV_BUILD)/synth
 	@mkdir -p $(EQUIV_INPUTS) $(EQUIV_BUILD)/synth
-	@$(SYNTHESIS) ref --top $(DESIGN) -G NUM_LANES=$(NUM_LANES) $(addprefix --lib ,$(EQUIV_LIBS)) \
+	@$(SYNTHESIS) ref --top $(DESIGN) $(addprefix --lib ,$(EQUIV_LIBS)) \
 	  --remove-port scan_out --findings $(EQUIV_INPUTS)/findings.txt -o $(EQUIV_INPUTS)/ref.v $(RTL_FILES) \
 	  > $(EQUIV_BUILD)/ref.log 2>&1 || { tail -20 $(EQUIV_BUILD)/ref.log; echo "EQUIV FAIL: no reference"; exit 1; }
 	@echo "reference findings: $$(grep -v '^\(wire\|memory\|module\|file\|box\) ' $(EQUIV_INPUTS)/findings.txt | paste -sd';')"

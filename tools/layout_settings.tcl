@@ -25,5 +25,5 @@ set_opt_config -keep_port_buffers 1
 # 1% of power is worth 2% of area. The price of period stays ten times
 # that of power, so that power costs no period.
 set_opt_config -spend_slack 1
-set_power_test -input_vcd $::env(POWER_VCD) -scope cooktown_lfs_tb/dut
+set_power_test -input_vcd $::env(POWER_VCD) -scope $::env(POWER_SCOPE)
 set_opt_config -area_per_power 2

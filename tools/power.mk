@@ -10,13 +10,25 @@ export POWER_VCD
 
 # sim.mk, which defines the bench's file list, is read after this file.
 .SECONDEXPANSION:
-$(POWER_VCD): $$(SIM_RTL_LIST) $(wildcard tb/*.sv tb/models/*.sv) tb/bench.f tests/power/lfs_port_dump.sv
+# The derivative's levels run the bench at two lanes: the file list takes
+# the two-lane package, and the lane's dump holds the first lane's ports.
+POWER_RTL_LIST = $(if $(filter block,$(LEVEL)),$(SIM_RTL_LIST),$(BUILD)/power_rtl.f)
+POWER_DUMP := $(if $(filter lane,$(LEVEL)),lfs_lane_port_dump,lfs_port_dump)
+POWER_DUMP_PORT := $(if $(filter lane,$(LEVEL)),out_data,m_out_tdata)
+
+$(BUILD)/power_rtl.f: $$(SIM_RTL_LIST)
 	@mkdir -p $(@D)
-	$(SIM_POPPY) tests/power/lfs_port_dump.sv --top lfs_port_dump --seed 1 +test=workload +seed=1 \
+	sed 's|^rtl/cfg/lfs_cfg_one_lane.sv$$|rtl/cfg/lfs_cfg_two_lanes.sv|' $(SIM_RTL_LIST) > $@
+	grep -qx 'rtl/cfg/lfs_cfg_two_lanes.sv' $@
+
+$(POWER_VCD): $$(POWER_RTL_LIST) $(wildcard tb/*.sv tb/models/*.sv) tb/bench.f tests/power/$(POWER_DUMP).sv
+	@mkdir -p $(@D)
+	poppy sim -f $(POWER_RTL_LIST) -f tb/bench.f --top $(SIM_TOP) --timescale 1ns/1ps --threads $(SIM_THREADS) \
+	  tests/power/$(POWER_DUMP).sv --top $(POWER_DUMP) --seed 1 +test=workload +seed=1 \
 	  +period_ns=$(GRADE_PERIOD_NS) +port_vcd=$@.new > $(@D)/ports.log 2>&1 \
 	  || { tail -20 $(@D)/ports.log; rm -f $@.new; exit 1; }
 	tail -1 $(@D)/ports.log | grep -qx 'BENCH PASS' || { tail -5 $(@D)/ports.log; rm -f $@.new; exit 1; }
-	grep -q 'cooktown_lfs_tb' $@.new && grep -q 'm_out_tdata' $@.new || { echo "no port dump in $@.new"; exit 1; }
+	grep -q 'cooktown_lfs_tb' $@.new && grep -q '$(POWER_DUMP_PORT)' $@.new || { echo "no port dump in $@.new"; exit 1; }
 	mv $@.new $@
 
 # POWER_STAGE=place, clock or final; the final stage is timed with the

@@ -15,10 +15,13 @@ SIM_POPPY := poppy sim -f $(SIM_RTL_LIST) -f tb/bench.f --top $(SIM_TOP) --times
 .PHONY: sim sim-x sim-random-start sim-scan sim-verilator sim-verilator-runs sim-runs $(addprefix sim-,$(SIM_TESTS))
 
 # Our own runs take the two kit SRAMs from tb/models, because the kit models OR each write into the old word.
-# tb/rtl.f must hold every RTL file, with the package first.
+# tb/rtl.f must hold every RTL file, with the package first and one sizing
+# package (rtl/cfg) right after it.
 $(SIM_RTL_LIST): tb/rtl.f $(SIM_RTL_FILES)
 	mkdir -p $(SIM_BUILD)
 	test "$$(grep -m1 '^rtl/' tb/rtl.f)" = rtl/lfs_pkg.sv || { echo "tb/rtl.f does not begin with rtl/lfs_pkg.sv"; false; }
+	test "$$(grep '^rtl/' tb/rtl.f | sed -n 2p)" = "$$(grep '^rtl/cfg/' tb/rtl.f)" \
+	  || { echo "tb/rtl.f does not name one sizing package right after rtl/lfs_pkg.sv"; false; }
 	missing=$$(printf '%s\n' $(SIM_RTL_FILES) | grep -vxF -f tb/rtl.f || true); \
 	  test -z "$$missing" || { echo "not in tb/rtl.f:" $$missing; false; }
 	for file in $$(grep '^rtl/' tb/rtl.f); do test -f $$file || { echo "tb/rtl.f names a missing $$file"; exit 1; }; done

@@ -22,6 +22,16 @@ foreach vt {R L SL} {
 foreach memory {fakeram_256x128 fakeram_256x64 fakeram7_128x64} {
     read_liberty $platform/lib/NLDM/$memory.lib
 }
+# A hardened level below this one: its slow model, and its RTL stays a
+# black box.
+set boxes {}
+if {[info exists ::env(SYNTH_BOX)] && $::env(SYNTH_BOX) ne ""} {
+    lassign $::env(SYNTH_BOX) box box_lib
+    if {$box_lib ne ""} {
+        read_liberty $box_lib
+    }
+    lappend boxes -blackbox $box
+}
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -47,13 +57,15 @@ set_keep_registers
 set_design_rules -same_polarity
 
 if {$units_run} {
-    set_keep_hierarchy {lfs_ingest lfs_band_store lfs_scheduler lfs_param_bcast lfs_lane lfs_packer lfs_regs lfs_reset_sync
-        lfs_lane_load lfs_lane_ctrl lfs_lane_luma lfs_lane_chroma lfs_lane_cdef lfs_cdef_dir lfs_cdef_pixel
-        lfs_dbf_filter lfs_lane_taps}
+    # Patterns, since a level holds only some of the units.
+    set_keep_hierarchy {lfs_ingest* lfs_band_store* lfs_scheduler* lfs_param_bcast* lfs_lane* lfs_packer* lfs_regs*
+        lfs_reset_sync* lfs_lane_load* lfs_lane_ctrl* lfs_lane_luma* lfs_lane_chroma* lfs_lane_cdef* lfs_cdef_dir*
+        lfs_cdef_pixel* lfs_dbf_filter* lfs_lane_taps*}
 }
 
 # DESIGN
-read_rtl -top cooktown_lfs -parameter NUM_LANES=$::env(NUM_LANES) -parameter PIXEL_UNITS=$::env(PIXEL_UNITS) {*}$::env(RTL_FILES)
+# Sizes come from the configuration's package among the files.
+read_rtl -top $::env(SYNTH_TOP) {*}$boxes {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
 # Instantiated clock gates and synchroniser flops stay as written, also
