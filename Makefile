@@ -1,6 +1,4 @@
 DESIGN := cooktown_lfs
-NUM_LANES ?= 1
-PIXEL_UNITS ?= 4
 
 # SPEED GRADES
 # One RTL, two clocks: 1.485 GHz is the block's grade, and 1.6335 GHz a
@@ -18,6 +16,49 @@ CONFIG := $(DESIGN)_1633
 else
 $(error GRADE is 1485 or 1633, not $(GRADE))
 endif
+
+# LEVELS
+# The one-lane block is one level (block). The two-lane derivative at
+# 1.485 GHz has two: the hardened lane (lane), built first, and the top that
+# places it twice (top2l).
+# Every level setting is assigned here, not taken from the environment,
+# since a make run exports them to the runs that it starts.
+LEVEL ?= block
+LANE_BUILD := build/$(DESIGN)_lane
+ifeq ($(LEVEL),block)
+CFG_PKG := rtl/cfg/lfs_cfg_one_lane.sv
+LEVEL_SDC := constraints/func.sdc constraints/shift.sdc
+FLOORPLAN_FILES := flow/floorplan.tcl flow/outline.tcl flow/macros.tcl flow/pins.tcl flow/power.tcl
+SYNTH_TOP := $(DESIGN)
+SYNTH_BOX :=
+LANE_VIEWS :=
+POWER_SCOPE := cooktown_lfs_tb/dut
+else ifeq ($(LEVEL),lane)
+SYNTH_BOX :=
+LANE_VIEWS :=
+CONFIG := $(DESIGN)_lane
+CFG_PKG := rtl/cfg/lfs_cfg_two_lanes.sv
+SYNTH_TOP := lfs_lane
+LEVEL_SDC := constraints/lane_func.sdc constraints/lane_shift.sdc constraints/lane_budget.tcl
+FLOORPLAN_FILES := flow/floorplan_lane.tcl flow/derivative.tcl flow/power_lane.tcl
+POWER_SCOPE := cooktown_lfs_tb/dut/g_lane[0]/u_lane
+else ifeq ($(LEVEL),top2l)
+CONFIG := $(DESIGN)_2l
+CFG_PKG := rtl/cfg/lfs_cfg_two_lanes.sv
+SYNTH_TOP := $(DESIGN)
+LANE_VIEWS := $(LANE_BUILD)/views
+SYNTH_BOX := lfs_lane $(LANE_VIEWS)/lfs_lane_slow.lib
+LEVEL_SDC := constraints/func.sdc constraints/shift.sdc
+FLOORPLAN_FILES := flow/floorplan_top.tcl flow/derivative.tcl flow/power_top.tcl
+POWER_SCOPE := cooktown_lfs_tb/dut
+else
+$(error LEVEL is block, lane or top2l, not $(LEVEL))
+endif
+ifneq ($(LEVEL),block)
+ifneq ($(GRADE),1485)
+$(error the two-lane derivative is built at 1.485 GHz only)
+endif
+endif
 BUILD ?= build/$(CONFIG)
 CHECK_BUILD ?= $(BUILD)/checks
 HANDOFF_BUILD ?= $(BUILD)/handoff
@@ -28,16 +69,18 @@ THREADS ?= 4
 # because the router and the repairs give the same result only at the same
 # count.
 LAYOUT_THREADS ?= 8
-RTL_FILES ?= rtl/lfs_pkg.sv $(filter-out rtl/lfs_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# Each configuration names its sizing package (rtl/cfg); the one-lane
+# block and its grade share one.
+RTL_FILES := rtl/lfs_pkg.sv $(CFG_PKG) $(filter-out rtl/lfs_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 # SLVT counts as this much larger in leakage during synthesis, which holds
 # its share of the cells under 28%.
 SLVT_PRICE ?= 0.04
 
-export PLATFORM_DIR THREADS NUM_LANES PIXEL_UNITS RTL_FILES SLVT_PRICE CLK_PERIOD_PS
+export PLATFORM_DIR THREADS SYNTH_TOP SYNTH_BOX RTL_FILES SLVT_PRICE CLK_PERIOD_PS LEVEL LANE_VIEWS POWER_SCOPE
 export RESULTS_DIR := $(BUILD)
 export REPORTS_DIR := $(BUILD)/reports
-export SDC_FILE := constraints/func.sdc
+export SDC_FILE := $(firstword $(LEVEL_SDC))
 
 include tools/*.mk
 
@@ -52,46 +95,48 @@ route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.odb $(BUILD)/images/final.png
 gds: $(BUILD)/final.gds
-views: $(BUILD)/views/$(DESIGN).lef
+VIEWS_TOP := $(if $(filter lane,$(LEVEL)),lfs_lane,$(DESIGN))
+views: $(BUILD)/views/$(VIEWS_TOP).lef
 
 # STAGE INPUTS
 # A stage runs again when the content of its inputs changes, not their dates.
 # Each stage has a stamp that holds the hashes of its inputs and settings,
 # and the stamp is rewritten only when they differ.
-synth_inputs := $(RTL_FILES) constraints/func.sdc tools/synth.tcl
-synth_settings = NUM_LANES=$(NUM_LANES) PIXEL_UNITS=$(PIXEL_UNITS) SLVT_PRICE=$(SLVT_PRICE) CLK_PERIOD_PS=$(CLK_PERIOD_PS) $(SYNTHESIS_VERSION)
+synth_inputs := $(RTL_FILES) $(LEVEL_SDC) tools/synth.tcl $(if $(LANE_VIEWS),$(LANE_VIEWS)/lfs_lane_slow.lib)
+synth_settings = SYNTH_TOP=$(SYNTH_TOP) SYNTH_BOX=$(SYNTH_BOX) SLVT_PRICE=$(SLVT_PRICE) CLK_PERIOD_PS=$(CLK_PERIOD_PS) $(SYNTHESIS_VERSION)
 
-floorplan_inputs := $(BUILD)/synth.v constraints/func.sdc flow/setup.tcl flow/design.tcl flow/outline.tcl \
-	flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/power.tcl flow/scan_swap.tcl
-floorplan_settings = $(LAYOUT_VERSION) CLK_PERIOD_PS=$(CLK_PERIOD_PS)
+lane_view_files := $(if $(LANE_VIEWS),$(addprefix $(LANE_VIEWS)/,lfs_lane.lef lfs_lane_slow.lib lfs_lane_fast.lib))
+floorplan_inputs := $(BUILD)/synth.v $(LEVEL_SDC) flow/setup.tcl flow/level.tcl flow/design.tcl \
+	$(FLOORPLAN_FILES) flow/scan_swap.tcl $(lane_view_files)
+floorplan_settings = $(LAYOUT_VERSION) CLK_PERIOD_PS=$(CLK_PERIOD_PS) LEVEL=$(LEVEL)
 
-place_inputs := $(BUILD)/floorplan.odb constraints/func.sdc flow/setup.tcl flow/design.tcl \
-	flow/place.tcl flow/scan_stitch.tcl
-place_settings = $(LAYOUT_VERSION) CLK_PERIOD_PS=$(CLK_PERIOD_PS)
+place_inputs := $(BUILD)/floorplan.odb $(LEVEL_SDC) flow/setup.tcl flow/level.tcl flow/design.tcl \
+	flow/place.tcl flow/scan_stitch.tcl $(if $(filter top2l,$(LEVEL)),flow/scan_stitch_top.tcl) $(lane_view_files)
+place_settings = $(LAYOUT_VERSION) CLK_PERIOD_PS=$(CLK_PERIOD_PS) LEVEL=$(LEVEL)
 
 picture_inputs := $(BUILD)/place.def scripts/picture.py scripts/layout.py
 
-layout_common := flow/corners.tcl flow/design.tcl $(LAYOUT_SETTINGS)
-layout_settings = $(LAYOUT_VERSION) LAYOUT_THREADS=$(LAYOUT_THREADS) CLK_PERIOD_PS=$(CLK_PERIOD_PS)
+layout_common := flow/corners.tcl flow/level.tcl flow/design.tcl $(LAYOUT_SETTINGS) $(lane_view_files)
+layout_settings = $(LAYOUT_VERSION) LAYOUT_THREADS=$(LAYOUT_THREADS) CLK_PERIOD_PS=$(CLK_PERIOD_PS) LEVEL=$(LEVEL) POWER_SCOPE=$(POWER_SCOPE)
 
 # From the clock tree on, repairs price power on the workload's port dump.
-clock_inputs := $(BUILD)/place.odb constraints/func.sdc $(layout_common) $(POWER_VCD) flow/clock.tcl
+clock_inputs := $(BUILD)/place.odb $(LEVEL_SDC) $(layout_common) $(POWER_VCD) flow/clock.tcl
 clock_settings = $(layout_settings)
 
-route_inputs := $(BUILD)/clock.odb constraints/func.sdc $(layout_common) $(POWER_VCD) flow/route.tcl
+route_inputs := $(BUILD)/clock.odb $(LEVEL_SDC) $(layout_common) $(POWER_VCD) flow/route.tcl
 route_settings = $(layout_settings)
 
-eco_inputs := $(BUILD)/route.odb constraints/func.sdc $(layout_common) $(POWER_VCD) flow/eco.tcl
+eco_inputs := $(BUILD)/route.odb $(LEVEL_SDC) $(layout_common) $(POWER_VCD) flow/eco.tcl
 eco_settings = $(layout_settings)
 
-final_inputs := $(BUILD)/eco.odb constraints/func.sdc $(layout_common) flow/final.tcl
+final_inputs := $(BUILD)/eco.odb $(LEVEL_SDC) $(layout_common) flow/final.tcl
 final_settings = $(layout_settings)
 
 final_picture_inputs := $(BUILD)/final.def scripts/picture.py scripts/layout.py
-gds_inputs := $(BUILD)/final.def flow/gds.py
-gds_settings = $(STREAM_VERSION)
+gds_inputs := $(BUILD)/final.def flow/gds.py $(if $(LANE_VIEWS),$(LANE_VIEWS)/lfs_lane.lef $(LANE_BUILD)/final.gds)
+gds_settings = $(STREAM_VERSION) LEVEL=$(LEVEL)
 
-views_inputs := $(BUILD)/final.odb constraints/func.sdc constraints/shift.sdc $(layout_common) flow/views.tcl flow/views_sdc.tcl
+views_inputs := $(BUILD)/final.odb $(LEVEL_SDC) $(layout_common) flow/views.tcl flow/views_sdc.tcl
 views_settings = $(layout_settings)
 
 $(BUILD)/floorplan.inputs: $(BUILD)/synth.v
@@ -126,7 +171,7 @@ $(BUILD)/synth_units.v: $(BUILD)/synth.inputs
 	$(call run_stage,synth_units,$(SYNTHESIS) tools/synth.tcl units)
 
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.inputs
-	$(call run_stage,floorplan,$(LAYOUT) flow/floorplan.tcl)
+	$(call run_stage,floorplan,$(LAYOUT) $(firstword $(FLOORPLAN_FILES)))
 
 $(BUILD)/place.odb: $(BUILD)/place.inputs
 	$(call run_stage,place,$(LAYOUT) flow/place.tcl)
@@ -150,18 +195,64 @@ $(BUILD)/images/final.png: $(BUILD)/final_picture.inputs
 	$(call run_stage,final_picture,$(PYTHON_EXE) scripts/picture.py --def $(BUILD)/final.def --out $@)
 
 $(BUILD)/final.gds: $(BUILD)/gds.inputs
-	$(call run_stage,gds,$(STREAM) flow/gds.py)
+	$(call run_stage,gds,DESIGN_TOP=$(VIEWS_TOP) LANE_VIEWS=$(LANE_VIEWS) LANE_GDS=$(if $(LANE_VIEWS),$(LANE_BUILD)/final.gds) $(STREAM) flow/gds.py)
 
 # Each corner's views come from a session of their own, so that no corner's
 # delays leak into another's model, and each mode's constraints at each
 # corner from one more, on the written netlist and extraction.
-$(BUILD)/views/$(DESIGN).lef: $(BUILD)/views.inputs
+$(BUILD)/views/$(VIEWS_TOP).lef: $(BUILD)/views.inputs
 	$(call run_stage,views_slow,CORNER=slow THREADS=$(LAYOUT_THREADS) $(LAYOUT) flow/views.tcl)
 	$(call run_stage,views_fast,CORNER=fast THREADS=$(LAYOUT_THREADS) $(LAYOUT) flow/views.tcl)
 	$(call run_stage,views_sdc_func_slow,CORNER=slow MODE=func $(LAYOUT) flow/views_sdc.tcl)
 	$(call run_stage,views_sdc_func_fast,CORNER=fast MODE=func $(LAYOUT) flow/views_sdc.tcl)
 	$(call run_stage,views_sdc_shift_slow,CORNER=slow MODE=shift $(LAYOUT) flow/views_sdc.tcl)
 	$(call run_stage,views_sdc_shift_fast,CORNER=fast MODE=shift $(LAYOUT) flow/views_sdc.tcl)
+
+# FLAT TIMING OF THE DERIVATIVE
+# Both levels' routed netlists linked, each lane with its own extraction,
+# one session a corner and mode: setup at SS and hold at FF inside the top,
+# inside a lane and across a lane edge, and the stall loop with its six
+# copies (run derivative-1).
+FLAT_BUILD ?= build/flat
+FLAT_TOP_VIEWS ?= build/$(DESIGN)_2l/views
+FLAT_LANE_VIEWS ?= $(LANE_BUILD)/views
+.PHONY: check-flat
+check-flat:
+	@mkdir -p $(FLAT_BUILD)
+	@status=0; \
+	for mode in func shift; do for corner in slow fast; do \
+	  FLAT_TOP_VIEWS=$(FLAT_TOP_VIEWS) FLAT_LANE_VIEWS=$(FLAT_LANE_VIEWS) CHECK_CORNER=$$corner CHECK_MODE=$$mode \
+	    CHECK_OUT=$(FLAT_BUILD)/flat.$$mode.$$corner.txt LEVEL=block PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+	    $(LAYOUT) scripts/flat_timing.tcl > $(FLAT_BUILD)/flat.$$mode.$$corner.log 2>&1 || status=1; \
+	  cat $(FLAT_BUILD)/flat.$$mode.$$corner.txt 2>/dev/null || { tail -3 $(FLAT_BUILD)/flat.$$mode.$$corner.log; status=1; }; \
+	done; done; \
+	exit $$status
+
+# PARTITION TRIAL
+# Both levels of the two-lane derivative synthesized apart, the top with
+# the lane as a black box without a timing model, then linked in one
+# session: the worst path of each group of lane pins, and where it
+# crosses the lane edge (run partition-1).
+PARTITION_BUILD ?= build/partition
+.PHONY: partition-trial
+partition-trial:
+	$(MAKE) --no-print-directory synth LEVEL=lane BUILD=$(PARTITION_BUILD)/lane
+	$(MAKE) --no-print-directory synth LEVEL=top2l SYNTH_BOX=lfs_lane LANE_VIEWS= BUILD=$(PARTITION_BUILD)/top
+	PART_TOP=$(PARTITION_BUILD)/top/synth.v PART_LANE=$(PARTITION_BUILD)/lane/synth.v PART_SDC=constraints/func.sdc \
+	  PART_OUT=$(PARTITION_BUILD)/partition.txt PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+	  $(LAYOUT) scripts/partition_paths.tcl > $(PARTITION_BUILD)/partition.log 2>&1 \
+	  || { tail -3 $(PARTITION_BUILD)/partition.log; exit 1; }
+	cat $(PARTITION_BUILD)/partition.txt
+
+# EARLY VIEWS
+# A placed level's abstract and timing models, on estimated wires and ideal
+# clocks, for placing and timing the level above before routing. Each
+# corner is written in a session of its own.
+.PHONY: early-views
+early-views: $(BUILD)/views_place/$(VIEWS_TOP).lef
+$(BUILD)/views_place/$(VIEWS_TOP).lef: $(BUILD)/place.odb flow/views.tcl $(LEVEL_SDC)
+	$(call run_stage,views_place_slow,VIEWS_STAGE=place CORNER=slow THREADS=$(LAYOUT_THREADS) $(LAYOUT) flow/views.tcl)
+	$(call run_stage,views_place_fast,VIEWS_STAGE=place CORNER=fast THREADS=$(LAYOUT_THREADS) $(LAYOUT) flow/views.tcl)
 
 # SIGN-OFF
 # Each grade from an empty build to the hand-off views, then its whole
@@ -234,6 +325,8 @@ power-selftest: power-classes
 doc-images: $(BUILD)/images/final.png
 	convert $< -resize 540x -colors 128 doc/images/layout.png
 
+comma := ,
+
 # CI
 # The steps run in order from an empty build, and the first failure stops
 # the run. Each step prints its label and its time.
@@ -248,13 +341,24 @@ endef
 
 .PHONY: ci
 ci:
-	$(call ci_step,1/7 function,signoff run signoff/$(DESIGN).toml --only $(CI_FUNCTION_CHECKS) --out build/so/ci-function)
-	$(call ci_step,2/7 layout,$(MAKE) --no-print-directory final gds views)
-	$(call ci_step,3/7 early sign-off,signoff run signoff/$(DESIGN).toml --early $(BUILD)/place.def --out build/so/ci-early)
-	$(call ci_step,4/7 own checks,$(MAKE) --no-print-directory check-floorplan check-route check-scan-shift check-handoff sim-x two-lanes)
-	$(call ci_step,5/7 equivalence and mutants,$(MAKE) --no-print-directory equiv && $(MAKE) --no-print-directory -f tests/lane/lane.mk lane-mutants)
-	$(call ci_step,6/7 self-tests,$(MAKE) --no-print-directory checks-selftest equiv-selftest two-lanes-selftest && $(MAKE) --no-print-directory -f tests/lane/lane.mk lane-mutants-control)
-	$(call ci_step,7/7 grade 1633 placement,$(MAKE) --no-print-directory ci-grade GRADE=1633)
+	$(call ci_step,1/9 function,signoff run signoff/$(DESIGN).toml --only $(CI_FUNCTION_CHECKS) --out build/so/ci-function)
+	$(call ci_step,2/9 layout,$(MAKE) --no-print-directory final gds views)
+	$(call ci_step,3/9 early sign-off,signoff run signoff/$(DESIGN).toml --early $(BUILD)/place.def --out build/so/ci-early)
+	$(call ci_step,4/9 own checks,$(MAKE) --no-print-directory check-floorplan check-route check-scan-shift check-handoff sim-x two-lanes)
+	$(call ci_step,5/9 equivalence and mutants,$(MAKE) --no-print-directory equiv && $(MAKE) --no-print-directory -f tests/lane/lane.mk lane-mutants && $(MAKE) --no-print-directory -f tests/common/common.mk test-common)
+	$(call ci_step,6/9 self-tests,$(MAKE) --no-print-directory checks-selftest equiv-selftest two-lanes-selftest && $(MAKE) --no-print-directory -f tests/lane/lane.mk lane-mutants-control && $(MAKE) --no-print-directory -f tests/common/common.mk common-split-stall-selftest)
+	$(call ci_step,7/9 grade 1633 placement,$(MAKE) --no-print-directory ci-grade GRADE=1633)
+	$(call ci_step,8/9 two-lane function and partition trial,signoff run signoff/$(DESIGN)_2l.toml --only lock$(comma)design$(comma)bench --out build/so/ci-function-2l && $(MAKE) --no-print-directory partition-trial)
+	$(call ci_step,9/9 two-lane layout,$(MAKE) --no-print-directory ci-derivative)
+
+# The derivative's lane goes to its views and the top through placement,
+# each with its early sign-off and floorplan check.
+.PHONY: ci-derivative
+ci-derivative:
+	$(MAKE) --no-print-directory final gds views LEVEL=lane
+	signoff run signoff/$(DESIGN)_lane.toml --early $(LANE_BUILD)/place.def --out build/so/ci-early-lane
+	$(MAKE) --no-print-directory place LEVEL=top2l
+	signoff run signoff/$(DESIGN)_2l.toml --early build/$(DESIGN)_2l/place.def --out build/so/ci-early-2l
 
 # The faster grade stops at placement in CI: its floorplan check and its
 # early sign-off. Its routed closure is judged by make signoff.

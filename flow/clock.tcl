@@ -1,7 +1,7 @@
 source flow/corners.tcl
 read_db $::env(RESULTS_DIR)/place.odb
 source flow/design.tcl
-read_sdc constraints/func.sdc
+read_sdc $::func_sdc
 
 # Settings of the layout tool's own, kept apart with the tool.
 # The settings may differ by stage: ::layout_stage names the one that
@@ -121,10 +121,15 @@ detailed_placement
 # ahead of the registers. Their clock pins leave the net for the build and
 # join the nearest leaf of the register tree afterwards.
 set memory_pins {}
+set lane_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set pin [$inst findITerm clk]
-    lappend memory_pins [list $pin [$pin getNet]]
+    if {[[$inst getMaster] getName] eq "lfs_lane"} {
+        lappend lane_pins [list $pin [$pin getNet]]
+    } else {
+        lappend memory_pins [list $pin [$pin getNet]]
+    }
     $pin disconnect
 }
 
@@ -254,6 +259,79 @@ foreach entry $memory_pins {
     incr count
 }
 
+# LANE CLOCKS
+# Each lane builds its own tree, whose mean insertion its views record.
+# The lanes' clock pins are fed from the clock port ahead of the top's
+# tree, which is first delayed at its root until its registers' mean
+# arrival reaches a lane pin's arrival plus that insertion, so that
+# registers and SRAMs of both levels are clocked together.
+if {[llength $lane_pins]} {
+    set record [open $::lane_views/lfs_lane_clock_slow.txt]
+    set lane_insertion [string trim [read $record]]
+    close $record
+    proc top_latency {} {
+        set total 0.0
+        set count 0
+        foreach pin [all_registers -clock clk -clock_pins] {
+            if {[get_property [$pin instance] ref_name] eq "lfs_lane"} continue
+            set total [expr {$total + [get_property $pin arrival_max_rise]}]
+            incr count
+        }
+        expr {$total / $count}
+    }
+    set port_net [[$block findBTerm clk] getNet]
+    lassign [[$block findBTerm clk] getFirstPinLocation] found port_x port_y
+    set feed_location [list [ord::dbu_to_microns $port_x] [expr {[ord::dbu_to_microns $port_y] + 3.0}]]
+
+    # Lane feeds: a buffer beside the port and one beside each pin.
+    set count 0
+    foreach entry $lane_pins {
+        lassign $entry pin root
+        $pin connect $port_net
+        lassign [$pin getAvgXY] found pin_x pin_y
+        set lane [[$pin getInst] getName]
+        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins $lane/clk] \
+            -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
+            -buffer_name clklane_pin_$count -net_name clklane_pin_net_$count
+        incr count
+    }
+    set feed_pins [get_pins -of_objects [get_cells clklane_pin_*] -filter "direction == input"]
+    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins $feed_pins -location $feed_location \
+        -buffer_name clklane_root -net_name clklane_root_net
+
+    # Top tree delay: root buffers between the port and the tree's own root.
+    estimate_parasitics -placement
+    proc lane_arrival {} {
+        set latest 0.0
+        foreach pin [get_pins -of_objects [get_cells -filter "ref_name == lfs_lane"] -filter "name == clk"] {
+            set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+        }
+        return $latest
+    }
+    set tree_loads [lsearch -all -inline -not -exact [lmap pin [$port_net getITerms] {
+        expr {[string match clklane_root* [[$pin getInst] getName]] ? "" : "[[$pin getInst] getName]/[[$pin getMTerm] getName]"}
+    }] {}]
+    set count 0
+    while {$count < 40 && [top_latency] < [lane_arrival] + $lane_insertion - 3.0} {
+        set tree_loads [lmap pin $tree_loads { get_pins $pin }]
+        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $tree_loads -location $feed_location \
+            -buffer_name clkdelay_$count -net_name clkdelay_net_$count
+        set tree_loads {}
+        foreach pin [$port_net getITerms] {
+            if {[string match clkdelay_${count}* [[$pin getInst] getName]]} {
+                lappend tree_loads "[[$pin getInst] getName]/A"
+            }
+        }
+        if {[llength $tree_loads] != 1} {
+            error "root delay buffer $count not found on the clock port's net"
+        }
+        estimate_parasitics -placement
+        incr count
+    }
+    puts [format "Lane clocks: insertion %.1f ps, pins at %.1f ps, top registers' mean %.1f ps after %d root delay buffers" \
+        $lane_insertion [lane_arrival] [top_latency] $count]
+}
+
 # BALANCE
 # The AXI4-Lite tree is far smaller than the core tree, and both clocks
 # arrive in phase at the pins, so buffers at its root bring it to the core
@@ -262,6 +340,7 @@ proc mean_latency {clock} {
     set total 0.0
     set count 0
     foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[get_property [$pin instance] ref_name] eq "lfs_lane"} continue
         set total [expr {$total + [get_property $pin arrival_max_rise]}]
         incr count
     }
@@ -270,17 +349,19 @@ proc mean_latency {clock} {
 
 estimate_parasitics -placement
 set core_latency [mean_latency clk]
-lassign [[[ord::get_db_block] findBTerm axil_clk] getFirstPinLocation] found port_x port_y
-set location [list [ord::dbu_to_microns $port_x] [expr {[ord::dbu_to_microns $port_y] + 3.0}]]
-set count 0
-while {$count < 20 && [mean_latency axil_clk] < $core_latency - 10.0} {
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects [get_ports axil_clk]] \
-        -location $location -buffer_name clkaxil_$count -net_name clkaxil_net_$count
-    estimate_parasitics -placement
-    incr count
+if {[llength [get_ports -quiet axil_clk]]} {
+    lassign [[[ord::get_db_block] findBTerm axil_clk] getFirstPinLocation] found port_x port_y
+    set location [list [ord::dbu_to_microns $port_x] [expr {[ord::dbu_to_microns $port_y] + 3.0}]]
+    set count 0
+    while {$count < 20 && [mean_latency axil_clk] < $core_latency - 10.0} {
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects [get_ports axil_clk]] \
+            -location $location -buffer_name clkaxil_$count -net_name clkaxil_net_$count
+        estimate_parasitics -placement
+        incr count
+    }
+    puts [format "Mean latency: clk %.1f ps, axil_clk %.1f ps after %d root buffers" \
+        $core_latency [mean_latency axil_clk] $count]
 }
-puts [format "Mean latency: clk %.1f ps, axil_clk %.1f ps after %d root buffers" \
-    $core_latency [mean_latency axil_clk] $count]
 
 # SRAM ARRIVALS
 # An SRAM takes its inputs from registers and needs 50 ps of hold there,
@@ -301,6 +382,7 @@ puts [format "Mean latency: clk %.1f ps, axil_clk %.1f ps after %d root buffers"
 set core_earliest 1e9
 foreach pin [all_registers -clock clk -clock_pins] {
     if {[string match fakeram* [get_property [$pin instance] ref_name]]} continue
+    if {[get_property [$pin instance] ref_name] eq "lfs_lane"} continue
     set core_earliest [expr {min($core_earliest, [get_property $pin arrival_max_rise])}]
 }
 set memory_target [expr {$core_earliest + 4.0}]
@@ -406,135 +488,140 @@ foreach entry $memory_pins {
 # chain keeps its flops, but takes them leaf by leaf now that the leaves
 # are known: the leaves in the order in which the placed chain first met
 # them, and the flops of a leaf in the placed order.
-proc scan_source {iterm} {
-    set net [$iterm getNet]
-    while {1} {
-        if {[llength [$net getBTerms]] > 0} {
-            return [lindex [$net getBTerms] 0]
+# The derivative's top leaves its chains as stitched, since each of them
+# runs through a lane.
+if {$::design_level ne "top2l"} {
+    proc scan_source {iterm} {
+        set net [$iterm getNet]
+        while {1} {
+            if {[llength [$net getBTerms]] > 0} {
+                return [lindex [$net getBTerms] 0]
+            }
+            set driver ""
+            foreach pin [$net getITerms] {
+                if {[$pin isOutputSignal]} {
+                    set driver $pin
+                }
+            }
+            if {$driver eq ""} {
+                error "Scan pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no driver"
+            }
+            set inst [$driver getInst]
+            if {[string match SDFH* [[$inst getMaster] getName]]} {
+                return $inst
+            }
+            set net [[$inst findITerm A] getNet]
         }
-        set driver ""
-        foreach pin [$net getITerms] {
-            if {[$pin isOutputSignal]} {
-                set driver $pin
+    }
+
+    set next_flop {}
+    set first_flop {}
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        set source [scan_source [$inst findITerm SI]]
+        if {[string match *dbBTerm* $source]} {
+            dict set first_flop [$source getName] $inst
+        } else {
+            dict set next_flop $source $inst
+        }
+    }
+
+    set synchroniser_prefixes {}
+    foreach inst [$block getInsts] {
+        if {[string match DFFASRHQN* [[$inst getMaster] getName]]} {
+            lappend synchroniser_prefixes [string range [$inst getName] 0 [string last . [$inst getName]]]
+        }
+    }
+    proc in_synchroniser {flop} {
+        global synchroniser_prefixes
+        foreach prefix $synchroniser_prefixes {
+            if {[string first $prefix [$flop getName]] == 0} {
+                return 1
             }
         }
-        if {$driver eq ""} {
-            error "Scan pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no driver"
+        return 0
+    }
+
+    set links_before 0
+    set links_after 0
+    set chain_count [llength [get_ports scan_out*]]
+    for {set number 0} {$number < $chain_count} {incr number} {
+        set flop [dict get $first_flop "scan_in\[$number\]"]
+        set chain {}
+        while {$flop ne ""} {
+            lappend chain $flop
+            set flop [expr {[dict exists $next_flop $flop] ? [dict get $next_flop $flop] : ""}]
         }
-        set inst [$driver getInst]
-        if {[string match SDFH* [[$inst getMaster] getName]]} {
-            return $inst
+
+        set leaves {}
+        set previous ""
+        foreach flop $chain {
+            set leaf [[[$flop findITerm CLK] getNet] getName]
+            dict lappend leaves $leaf $flop
+            incr links_before [expr {$previous ne "" && $leaf ne $previous}]
+            set previous $leaf
         }
-        set net [[$inst findITerm A] getNet]
-    }
-}
-
-set next_flop {}
-set first_flop {}
-foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    set source [scan_source [$inst findITerm SI]]
-    if {[string match *dbBTerm* $source]} {
-        dict set first_flop [$source getName] $inst
-    } else {
-        dict set next_flop $source $inst
-    }
-}
-
-set synchroniser_prefixes {}
-foreach inst [$block getInsts] {
-    if {[string match DFFASRHQN* [[$inst getMaster] getName]]} {
-        lappend synchroniser_prefixes [string range [$inst getName] 0 [string last . [$inst getName]]]
-    }
-}
-proc in_synchroniser {flop} {
-    global synchroniser_prefixes
-    foreach prefix $synchroniser_prefixes {
-        if {[string first $prefix [$flop getName]] == 0} {
-            return 1
+        set order [concat {*}[dict values $leaves]]
+        if {[in_synchroniser [lindex $order 0]]} {
+            set order [lreplace $order 0 1 [lindex $order 1] [lindex $order 0]]
         }
-    }
-    return 0
-}
+        if {[in_synchroniser [lindex $order end]]} {
+            set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
+        }
 
-set links_before 0
-set links_after 0
-for {set number 0} {$number < 16} {incr number} {
-    set flop [dict get $first_flop "scan_in\[$number\]"]
-    set chain {}
-    while {$flop ne ""} {
-        lappend chain $flop
-        set flop [expr {[dict exists $next_flop $flop] ? [dict get $next_flop $flop] : ""}]
-    }
-
-    set leaves {}
-    set previous ""
-    foreach flop $chain {
-        set leaf [[[$flop findITerm CLK] getNet] getName]
-        dict lappend leaves $leaf $flop
-        incr links_before [expr {$previous ne "" && $leaf ne $previous}]
-        set previous $leaf
-    }
-    set order [concat {*}[dict values $leaves]]
-    if {[in_synchroniser [lindex $order 0]]} {
-        set order [lreplace $order 0 1 [lindex $order 1] [lindex $order 0]]
-    }
-    if {[in_synchroniser [lindex $order end]]} {
-        set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
+        # The port buffers stay: the chain starts on the net that the first
+        # flop had, and ends on the input of the buffer before scan_out.
+        set from [[[lindex $chain 0] findITerm SI] getNet]
+        set end_pin [$block findBTerm "scan_out\[$number\]"]
+        foreach pin [[$end_pin getNet] getITerms] {
+            if {[$pin isOutputSignal]} {
+                set end_pin [[$pin getInst] findITerm A]
+            }
+        }
+        set previous ""
+        foreach flop $order {
+            set pin [$flop findITerm SI]
+            $pin disconnect
+            $pin connect $from
+            set from [[$flop findITerm QN] getNet]
+            set leaf [[[$flop findITerm CLK] getNet] getName]
+            incr links_after [expr {$previous ne "" && $leaf ne $previous}]
+            set previous $leaf
+        }
+        $end_pin disconnect
+        $end_pin connect $from
+        puts [format "Scan chain %2d: %5d flops on %d leaves" $number [llength $order] [dict size $leaves]]
     }
 
-    # The port buffers stay: the chain starts on the net that the first
-    # flop had, and ends on the input of the buffer before scan_out.
-    set from [[[lindex $chain 0] findITerm SI] getNet]
-    set end_pin [$block findBTerm "scan_out\[$number\]"]
-    foreach pin [[$end_pin getNet] getITerms] {
-        if {[$pin isOutputSignal]} {
-            set end_pin [[$pin getInst] findITerm A]
+    # Buffers that fed only the old links are left without loads.
+    set removed 1
+    set buffers_removed 0
+    while {$removed} {
+        set removed 0
+        foreach inst [$block getInsts] {
+            set master [[$inst getMaster] getName]
+            if {![string match BUF* $master] && ![string match INV* $master]} continue
+            set output [$inst findITerm Y]
+            set net [$output getNet]
+            if {$net ne "NULL" && ([llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1)} continue
+            if {[$net getSigType] eq "CLOCK"} continue
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} {
+                odb::dbNet_destroy $net
+            }
+            incr buffers_removed
+            set removed 1
         }
     }
-    set previous ""
-    foreach flop $order {
-        set pin [$flop findITerm SI]
-        $pin disconnect
-        $pin connect $from
-        set from [[$flop findITerm QN] getNet]
-        set leaf [[[$flop findITerm CLK] getNet] getName]
-        incr links_after [expr {$previous ne "" && $leaf ne $previous}]
-        set previous $leaf
-    }
-    $end_pin disconnect
-    $end_pin connect $from
-    puts [format "Scan chain %2d: %5d flops on %d leaves" $number [llength $order] [dict size $leaves]]
+    puts "Scan links between leaves: $links_before before, $links_after after; $buffers_removed unloaded buffers removed"
+    detailed_placement
 }
-
-# Buffers that fed only the old links are left without loads.
-set removed 1
-set buffers_removed 0
-while {$removed} {
-    set removed 0
-    foreach inst [$block getInsts] {
-        set master [[$inst getMaster] getName]
-        if {![string match BUF* $master] && ![string match INV* $master]} continue
-        set output [$inst findITerm Y]
-        set net [$output getNet]
-        if {$net ne "NULL" && ([llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1)} continue
-        if {[$net getSigType] eq "CLOCK"} continue
-        odb::dbInst_destroy $inst
-        if {$net ne "NULL"} {
-            odb::dbNet_destroy $net
-        }
-        incr buffers_removed
-        set removed 1
-    }
-}
-puts "Scan links between leaves: $links_before before, $links_after after; $buffers_removed unloaded buffers removed"
-detailed_placement
 
 # TIMING REPAIR
 # Port budgets count from the registers' mean clock arrival, which exists
 # only now, so the constraints are read again.
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $::func_sdc
 estimate_parasitics -placement
 report_clock_skew -digits 1
 with_scan_enable_free { repair_design }

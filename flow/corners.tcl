@@ -1,4 +1,5 @@
 set platform $::env(PLATFORM_DIR)
+source flow/level.tcl
 set_thread_count $::env(THREADS)
 
 # TECHNOLOGY AND CELLS
@@ -8,6 +9,9 @@ foreach vt {R L SL} {
 }
 foreach memory {fakeram_256x128 fakeram_256x64 fakeram7_128x64} {
     read_lef $platform/lef/$memory.lef
+}
+if {$::lane_views ne ""} {
+    read_lef $::lane_views/lfs_lane.lef
 }
 
 # TIMING LIBRARIES
@@ -27,6 +31,9 @@ foreach corner $corners {
     }
     foreach memory {fakeram_256x128 fakeram_256x64 fakeram7_128x64} {
         read_liberty -corner $corner $platform/lib/NLDM/$memory.lib
+    }
+    if {$::lane_views ne ""} {
+        read_liberty -corner $corner $::lane_views/lfs_lane_$corner.lib
     }
 }
 

@@ -2,7 +2,7 @@ source flow/corners.tcl
 read_db $::env(RESULTS_DIR)/route.odb
 source flow/design.tcl
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $::func_sdc
 
 # The settings may differ by stage: ::layout_stage names the one that
 # sources them.
@@ -27,7 +27,7 @@ foreach corner {slow fast} {
 # they took the estimate's arrivals, about 9 ps earlier at 1.6335 GHz, and
 # timed the input ports that much better than sign-off does (run
 # release-1.3), so they are read again on the wires that time the repair.
-read_sdc constraints/func.sdc
+read_sdc $::func_sdc
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
@@ -239,7 +239,7 @@ write_spef $::env(RESULTS_DIR)/eco.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/eco.spef
 }
-read_sdc constraints/func.sdc
+read_sdc $::func_sdc
 report_design_area
 report_worst_slack -max -digits 1
 report_tns -max -digits 1

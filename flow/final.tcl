@@ -2,7 +2,7 @@ source flow/corners.tcl
 read_db $::env(RESULTS_DIR)/eco.odb
 source flow/design.tcl
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $::func_sdc
 
 # CHECKS
 check_placement -verbose

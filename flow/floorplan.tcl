@@ -1,8 +1,8 @@
 source flow/setup.tcl
 read_verilog $::env(RESULTS_DIR)/synth.v
-link_design cooktown_lfs
+link_design $::design_top
 source flow/design.tcl
-read_sdc constraints/func.sdc
+read_sdc $::func_sdc
 
 # OUTLINE
 # The core holds every instance, macros included, at 63%, and the die is

@@ -4,7 +4,7 @@ import pya
 
 platform = os.environ["PLATFORM_DIR"]
 results = os.environ["RESULTS_DIR"]
-design = "cooktown_lfs"
+design = os.environ.get("DESIGN_TOP", "cooktown_lfs")
 memories = ["fakeram_256x128", "fakeram_256x64", "fakeram7_128x64"]
 
 # LAYOUT FROM THE DEF
@@ -16,6 +16,13 @@ options = technology.load_layout_options
 options.lefdef_config.lef_files = [f"{platform}/lef/asap7_tech_1x_201209.lef"] + [
     f"{platform}/lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")
 ] + [f"{platform}/lef/{memory}.lef" for memory in memories]
+
+# The top of the two-lane derivative holds the hardened lane, whose
+# abstract and layout come from its own build.
+lane_views = os.environ.get("LANE_VIEWS", "")
+lane_gds = os.environ.get("LANE_GDS", "")
+if lane_views:
+    options.lefdef_config.lef_files += [f"{lane_views}/lfs_lane.lef"]
 options.lefdef_config.read_lef_with_def = False
 
 layout = pya.Layout()
@@ -37,6 +44,12 @@ for cell in layout.each_cell():
         cell.clear()
 for path in cell_files:
     layout.read(path)
+if lane_gds:
+    lane = layout.cell("lfs_lane")
+    if lane is None:
+        raise SystemExit("the top holds no lfs_lane")
+    lane.clear()
+    layout.read(lane_gds)
 
 used = {layout.cell(index).name for index in top.each_child_cell()}
 missing = sorted(name for name in used if layout.cell(name).is_empty() and name not in memories)

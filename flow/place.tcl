@@ -1,10 +1,23 @@
 source flow/setup.tcl
 read_db $::env(RESULTS_DIR)/floorplan.odb
 source flow/design.tcl
-read_sdc constraints/func.sdc
+read_sdc $::func_sdc
 
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
+
+# LANE CLOCK PLAN
+# With ideal clocks the lanes' clock pins stand early by the lanes' own
+# insertion, as the clock tree will drive them, so that their models'
+# arcs line up with the top's registers.
+if {$::design_level eq "top2l" && [file exists $::lane_views/lfs_lane_clock_slow.txt]} {
+    set record [open $::lane_views/lfs_lane_clock_slow.txt]
+    set lane_insertion [string trim [read $record]]
+    close $record
+    set_clock_latency [expr {-$lane_insertion}] \
+        [get_pins -of_objects [get_cells -filter "ref_name == lfs_lane"] -filter "name == clk"]
+    puts "Lane clock pins at -$lane_insertion ps"
+}
 
 # ROUTING LAYERS
 # Signals stay at or below M7, and M8 and M9 carry only the supply. M1
@@ -23,8 +36,8 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 proc axil_output_gates {} {
     set block [ord::get_db_block]
     set gates {}
-    foreach port [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp*
-                             s_axil_arready s_axil_rvalid s_axil_rdata* s_axil_rresp*}] {
+    foreach port [get_ports -quiet {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp*
+                                    s_axil_arready s_axil_rvalid s_axil_rdata* s_axil_rresp*}] {
         set net [[$block findBTerm [get_full_name $port]] getNet]
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isSequential]} {
@@ -47,7 +60,7 @@ set_dont_touch [get_nets scan_en]
 global_placement -timing_driven -density 0.70
 unset_dont_touch [get_nets scan_en]
 
-source flow/scan_stitch.tcl
+source [expr {$::design_level eq "top2l" ? "flow/scan_stitch_top.tcl" : "flow/scan_stitch.tcl"}]
 
 # REPAIR
 # The kept gates are freed while the ports get their buffers, which a

@@ -2,7 +2,7 @@ source flow/corners.tcl
 read_db $::env(RESULTS_DIR)/clock.odb
 source flow/design.tcl
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $::func_sdc
 
 # The settings may differ by stage: ::layout_stage names the one that
 # sources them.
@@ -27,7 +27,7 @@ estimate_parasitics -global_routing
 # Port budgets count from the registers' mean clock arrival, which the
 # constraints take when they are read, so they are read again on the
 # global routes' estimate that times the repair (see the ECO stage).
-read_sdc constraints/func.sdc
+read_sdc $::func_sdc
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -75,7 +75,7 @@ write_spef $::env(RESULTS_DIR)/route.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/route.spef
 }
-read_sdc constraints/func.sdc
+read_sdc $::func_sdc
 report_design_area
 report_clock_skew -digits 1 > $reports/route_skew.txt
 report_worst_slack -max -digits 1

@@ -3,8 +3,9 @@
 # flops in equal shares, chain 15 the axil_clk flops, so no chain crosses
 # clocks. A chain starts and ends at the south edge, where its ports are:
 # it runs north through the west half of its slice and back south through
-# the east half, row by row.
-set core_chains 15
+# the east half, row by row. The hardened lane of the two-lane derivative
+# has seven chains, all on clk, whose ports are on its west edge.
+set core_chains [expr {$::design_level eq "lane" ? 7 : 15}]
 set scan_enable [$block findNet scan_en]
 set row_step [ord::microns_to_dbu 1.35]
 
@@ -93,7 +94,9 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
     set middle [expr {[llength $slice] / 2}]
     lappend chains [concat [serpentine [lrange $slice 0 $middle-1] 1] [serpentine [lrange $slice $middle end] 0]]
 }
-lappend chains [serpentine $axil_flops 1]
+if {[llength $axil_flops]} {
+    lappend chains [serpentine $axil_flops 1]
+}
 
 foreach chain $chains {
     if {[llength $chain] < 3} {

@@ -1,4 +1,5 @@
 set platform $::env(PLATFORM_DIR)
+source flow/level.tcl
 set_thread_count $::env(THREADS)
 
 # TECHNOLOGY AND CELLS
@@ -8,6 +9,9 @@ foreach vt {R L SL} {
 }
 foreach memory {fakeram_256x128 fakeram_256x64 fakeram7_128x64} {
     read_lef $platform/lef/$memory.lef
+}
+if {$::lane_views ne ""} {
+    read_lef $::lane_views/lfs_lane.lef
 }
 
 # TIMING LIBRARIES
@@ -21,4 +25,7 @@ foreach vt {R L SL} {
 }
 foreach memory {fakeram_256x128 fakeram_256x64 fakeram7_128x64} {
     read_liberty $platform/lib/NLDM/$memory.lib
+}
+if {$::lane_views ne ""} {
+    read_liberty $::lane_views/lfs_lane_slow.lib
 }

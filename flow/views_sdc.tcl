@@ -19,6 +19,7 @@
 set corner $::env(CORNER)
 set mode $::env(MODE)
 set platform $::env(PLATFORM_DIR)
+source flow/level.tcl
 set views $::env(RESULTS_DIR)/views
 set_thread_count 1
 
@@ -33,16 +34,19 @@ foreach vt {R L SL} {
 foreach memory {fakeram_256x128 fakeram_256x64 fakeram7_128x64} {
     read_liberty $platform/lib/NLDM/$memory.lib
 }
-read_verilog $views/cooktown_lfs.v
-link_design cooktown_lfs
-read_spef $views/cooktown_lfs_$corner.spef
+if {$::lane_views ne ""} {
+    read_liberty $::lane_views/lfs_lane_$corner.lib
+}
+read_verilog $views/${::design_top}.v
+link_design $::design_top
+read_spef $views/${::design_top}_$corner.spef
 
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc [dict get [list func $::func_sdc shift $::shift_sdc] $mode]
 set pinned $::env(RESULTS_DIR)/${mode}_${corner}_pinned.sdc
 write_sdc -no_timestamp $pinned
 set source [open $pinned]
-set target [open $views/cooktown_lfs_${mode}_$corner.sdc w]
+set target [open $views/${::design_top}_${mode}_$corner.sdc w]
 set folded 0
 foreach line [split [read $source] "\n"] {
     set pattern {^(set_(?:input|output)_delay) (\S+) (.*) -reference_pin \[get_pins \{([^\}]+)\}\] (\[get_ports .*)$}
@@ -71,4 +75,4 @@ if {$folded == 0} {
     puts "no port delay with a reference pin in $pinned"
     exit 1
 }
-puts "$mode at $corner: $folded port delays folded into $views/cooktown_lfs_${mode}_$corner.sdc"
+puts "$mode at $corner: $folded port delays folded into $views/${::design_top}_${mode}_$corner.sdc"

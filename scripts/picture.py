@@ -15,7 +15,8 @@ from layout import CheckError, kit_lef_paths, read_lef
 GROUPS = [
     ("band store", r"^u_band\.g_bank\[\d+\]\.", "#f0a04b"),
     ("parameter store", r"\.u_par_\d\.", "#a77bca"),
-    ("deblock store", r"\.u_dbs_\d\.", "#e0605a"),
+    ("deblock store", r"(^|\.)u_dbs_\d\.", "#e0605a"),
+    ("hardened lane", r"^g_lane\[\d+\]\.u_lane$", "#7fa6d9"),
 ]
 
 # Cell area per tile, by upper bound
