@@ -105,7 +105,7 @@ views: $(BUILD)/views/$(VIEWS_TOP).lef
 synth_inputs := $(RTL_FILES) $(LEVEL_SDC) tools/synth.tcl $(if $(LANE_VIEWS),$(LANE_VIEWS)/lfs_lane_slow.lib)
 synth_settings = SYNTH_TOP=$(SYNTH_TOP) SYNTH_BOX=$(SYNTH_BOX) SLVT_PRICE=$(SLVT_PRICE) CLK_PERIOD_PS=$(CLK_PERIOD_PS) $(SYNTHESIS_VERSION)
 
-lane_view_files := $(if $(LANE_VIEWS),$(addprefix $(LANE_VIEWS)/,lfs_lane.lef lfs_lane_slow.lib lfs_lane_fast.lib))
+lane_view_files := $(if $(LANE_VIEWS),$(addprefix $(LANE_VIEWS)/,lfs_lane.lef lfs_lane_slow.lib lfs_lane_fast.lib lfs_lane_typ.lib))
 floorplan_inputs := $(BUILD)/synth.v $(LEVEL_SDC) flow/setup.tcl flow/level.tcl flow/design.tcl \
 	$(FLOORPLAN_FILES) flow/scan_swap.tcl $(lane_view_files)
 floorplan_settings = $(LAYOUT_VERSION) CLK_PERIOD_PS=$(CLK_PERIOD_PS) LEVEL=$(LEVEL)
@@ -114,7 +114,7 @@ place_inputs := $(BUILD)/floorplan.odb $(LEVEL_SDC) flow/setup.tcl flow/level.tc
 	flow/place.tcl flow/scan_stitch.tcl $(if $(filter top2l,$(LEVEL)),flow/scan_stitch_top.tcl) $(lane_view_files)
 place_settings = $(LAYOUT_VERSION) CLK_PERIOD_PS=$(CLK_PERIOD_PS) LEVEL=$(LEVEL)
 
-picture_inputs := $(BUILD)/place.def scripts/picture.py scripts/layout.py
+picture_inputs := $(BUILD)/place.def scripts/picture.py scripts/layout.py $(if $(LANE_VIEWS),$(LANE_VIEWS)/lfs_lane.lef)
 
 layout_common := flow/corners.tcl flow/level.tcl flow/design.tcl $(LAYOUT_SETTINGS) $(lane_view_files)
 layout_settings = $(LAYOUT_VERSION) LAYOUT_THREADS=$(LAYOUT_THREADS) CLK_PERIOD_PS=$(CLK_PERIOD_PS) LEVEL=$(LEVEL) POWER_SCOPE=$(POWER_SCOPE)
@@ -129,10 +129,16 @@ route_settings = $(layout_settings)
 eco_inputs := $(BUILD)/route.odb $(LEVEL_SDC) $(layout_common) $(POWER_VCD) flow/eco.tcl
 eco_settings = $(layout_settings)
 
-final_inputs := $(BUILD)/eco.odb $(LEVEL_SDC) $(layout_common) flow/final.tcl
+# The lane takes a second ECO pass on the first one's database for its
+# last few paths (run derivative-1).
+FINAL_FROM := $(if $(filter lane,$(LEVEL)),eco2,eco)
+eco2_inputs := $(BUILD)/eco.odb $(LEVEL_SDC) $(layout_common) $(POWER_VCD) flow/eco.tcl
+eco2_settings = $(layout_settings)
+
+final_inputs := $(BUILD)/$(FINAL_FROM).odb $(LEVEL_SDC) $(layout_common) flow/final.tcl
 final_settings = $(layout_settings)
 
-final_picture_inputs := $(BUILD)/final.def scripts/picture.py scripts/layout.py
+final_picture_inputs := $(BUILD)/final.def scripts/picture.py scripts/layout.py $(if $(LANE_VIEWS),$(LANE_VIEWS)/lfs_lane.lef)
 gds_inputs := $(BUILD)/final.def flow/gds.py $(if $(LANE_VIEWS),$(LANE_VIEWS)/lfs_lane.lef $(LANE_BUILD)/final.gds)
 gds_settings = $(STREAM_VERSION) LEVEL=$(LEVEL)
 
@@ -145,7 +151,8 @@ $(BUILD)/picture.inputs: $(BUILD)/place.odb
 $(BUILD)/clock.inputs: $(BUILD)/place.odb $(POWER_VCD)
 $(BUILD)/route.inputs: $(BUILD)/clock.odb $(POWER_VCD)
 $(BUILD)/eco.inputs: $(BUILD)/route.odb $(POWER_VCD)
-$(BUILD)/final.inputs: $(BUILD)/eco.odb
+$(BUILD)/eco2.inputs: $(BUILD)/eco.odb $(POWER_VCD)
+$(BUILD)/final.inputs: $(BUILD)/$(FINAL_FROM).odb
 $(BUILD)/final_picture.inputs: $(BUILD)/final.odb
 $(BUILD)/gds.inputs: $(BUILD)/final.odb
 $(BUILD)/views.inputs: $(BUILD)/final.odb
@@ -177,7 +184,7 @@ $(BUILD)/place.odb: $(BUILD)/place.inputs
 	$(call run_stage,place,$(LAYOUT) flow/place.tcl)
 
 $(BUILD)/images/place.png: $(BUILD)/picture.inputs
-	$(call run_stage,place_picture,$(PYTHON_EXE) scripts/picture.py --def $(BUILD)/place.def --out $@)
+	$(call run_stage,place_picture,$(PYTHON_EXE) scripts/picture.py --def $(BUILD)/place.def $(if $(LANE_VIEWS),--lef $(LANE_VIEWS)/lfs_lane.lef) --out $@)
 
 $(BUILD)/clock.odb: $(BUILD)/clock.inputs
 	$(call run_stage,cts,THREADS=$(LAYOUT_THREADS) $(LAYOUT) flow/clock.tcl)
@@ -188,11 +195,14 @@ $(BUILD)/route.odb: $(BUILD)/route.inputs
 $(BUILD)/eco.odb: $(BUILD)/eco.inputs
 	$(call run_stage,eco,THREADS=$(LAYOUT_THREADS) $(LAYOUT) flow/eco.tcl)
 
+$(BUILD)/eco2.odb: $(BUILD)/eco2.inputs
+	$(call run_stage,eco2,ECO_FROM=eco ECO_TO=eco2 THREADS=$(LAYOUT_THREADS) $(LAYOUT) flow/eco.tcl)
+
 $(BUILD)/final.odb: $(BUILD)/final.inputs
-	$(call run_stage,final,THREADS=$(LAYOUT_THREADS) $(LAYOUT) flow/final.tcl)
+	$(call run_stage,final,FINAL_FROM=$(FINAL_FROM) THREADS=$(LAYOUT_THREADS) $(LAYOUT) flow/final.tcl)
 
 $(BUILD)/images/final.png: $(BUILD)/final_picture.inputs
-	$(call run_stage,final_picture,$(PYTHON_EXE) scripts/picture.py --def $(BUILD)/final.def --out $@)
+	$(call run_stage,final_picture,$(PYTHON_EXE) scripts/picture.py --def $(BUILD)/final.def $(if $(LANE_VIEWS),--lef $(LANE_VIEWS)/lfs_lane.lef) --out $@)
 
 $(BUILD)/final.gds: $(BUILD)/gds.inputs
 	$(call run_stage,gds,DESIGN_TOP=$(VIEWS_TOP) LANE_VIEWS=$(LANE_VIEWS) LANE_GDS=$(if $(LANE_VIEWS),$(LANE_BUILD)/final.gds) $(STREAM) flow/gds.py)
@@ -203,6 +213,7 @@ $(BUILD)/final.gds: $(BUILD)/gds.inputs
 $(BUILD)/views/$(VIEWS_TOP).lef: $(BUILD)/views.inputs
 	$(call run_stage,views_slow,CORNER=slow THREADS=$(LAYOUT_THREADS) $(LAYOUT) flow/views.tcl)
 	$(call run_stage,views_fast,CORNER=fast THREADS=$(LAYOUT_THREADS) $(LAYOUT) flow/views.tcl)
+	$(if $(filter lane,$(LEVEL)),$(call run_stage,views_typ,CORNER=typ THREADS=$(LAYOUT_THREADS) $(LAYOUT) flow/views.tcl))
 	$(call run_stage,views_sdc_func_slow,CORNER=slow MODE=func $(LAYOUT) flow/views_sdc.tcl)
 	$(call run_stage,views_sdc_func_fast,CORNER=fast MODE=func $(LAYOUT) flow/views_sdc.tcl)
 	$(call run_stage,views_sdc_shift_slow,CORNER=slow MODE=shift $(LAYOUT) flow/views_sdc.tcl)
@@ -273,6 +284,16 @@ signoff-grade: all
 	signoff run signoff/$(CONFIG).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/so/full_$(GRADE)
 	$(MAKE) --no-print-directory checks
 
+# The two-lane derivative: the lane to its views and its whole sign-off,
+# then the top on them. It is not part of make signoff while the top does
+# not route (run derivative-1).
+.PHONY: signoff-derivative
+signoff-derivative:
+	$(MAKE) --no-print-directory all LEVEL=lane
+	signoff run signoff/$(DESIGN)_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/so/full_lane
+	$(MAKE) --no-print-directory all LEVEL=top2l
+	signoff run signoff/$(DESIGN)_2l.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/so/full_2l
+
 # HAND-OFF MODEL PROBE
 # How far the hand-off model's arc to one output port lies from the
 # netlist's own arrival, in one session at one corner, with an optional
@@ -324,6 +345,15 @@ power-selftest: power-classes
 # Generated from the routed layout's picture; commit it with the figures.
 doc-images: $(BUILD)/images/final.png
 	convert $< -resize 540x -colors 128 doc/images/layout.png
+
+# The derivative's pictures: the routed lane, and the top as far as it
+# goes (its placement).
+.PHONY: doc-images-derivative
+doc-images-derivative:
+	$(MAKE) --no-print-directory $(LANE_BUILD)/images/final.png LEVEL=lane
+	$(MAKE) --no-print-directory build/$(DESIGN)_2l/images/place.png LEVEL=top2l
+	convert $(LANE_BUILD)/images/final.png -resize 540x -colors 128 doc/images/lane_layout.png
+	convert build/$(DESIGN)_2l/images/place.png -resize 540x -colors 128 doc/images/derivative_placement.png
 
 comma := ,
 

@@ -12,7 +12,7 @@ set lane_input_budget {
     {bcast_valid bcast_lane* bcast_index* bcast_word*} 0.45
     {rd_gnt}                   0.63
     {rd_valid rd_data*}        0.49
-    {lane_index*}              0.0
+    {lane_index*}              0.001
     {scan_en scan_in*}         0.50
 }
 # Every crossing into the lane but the tied index and the scan inputs is

@@ -21,6 +21,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # MODE
+# Functional mode: scan_en stays low, so every scan flop captures its D pin
+# and every clock gate follows its enable.
 set_case_analysis 0 [get_ports scan_en]
 
 # ENVIRONMENT

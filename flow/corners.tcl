@@ -21,7 +21,7 @@ if {$::lane_views ne ""} {
 set corners [expr {[info exists ::env(CORNER)] ? [list $::env(CORNER)] : {slow fast}}]
 define_corners {*}$corners
 foreach corner $corners {
-    set tag [dict get {slow SS fast FF} $corner]
+    set tag [dict get {slow SS fast FF typ TT} $corner]
     foreach vt {R L SL} {
         read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_AO_${vt}VT_${tag}_nldm_211120.lib.gz
         read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}VT_${tag}_nldm_220122.lib.gz

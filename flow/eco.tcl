@@ -1,5 +1,10 @@
 source flow/corners.tcl
-read_db $::env(RESULTS_DIR)/route.odb
+# An ECO pass takes the routed database (ECO_FROM, route by default) and
+# writes its own (ECO_TO, eco by default); the lane takes a second pass on
+# the first one's result for the last few paths.
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "route"}]
+set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "eco"}]
+read_db $::env(RESULTS_DIR)/$eco_from.odb
 source flow/design.tcl
 set ::clock_tree_built 1
 read_sdc $::func_sdc
@@ -18,9 +23,9 @@ set_global_routing_layer_adjustment M2-M7 0.25
 
 # ROUTED TIMING
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(RESULTS_DIR)/eco_start.spef
+write_spef $::env(RESULTS_DIR)/${eco_to}_start.spef
 foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/eco_start.spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/${eco_to}_start.spef
 }
 # Port budgets count from the registers' mean clock arrival, which the
 # constraints take when they are read. Read before the routed parasitics,
@@ -151,7 +156,7 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: wires of $touched nets taken up"
 global_route -end_incremental
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+detailed_route -output_drc $reports/${eco_to}_drc.rpt -verbose 1
 
 # THRESHOLD RECOVERY
 # Repair after the clock tree takes SLVT wherever it gains, and leaves the
@@ -230,14 +235,14 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
-write_db $::env(RESULTS_DIR)/eco.odb
-write_def $::env(RESULTS_DIR)/eco.def
+write_db $::env(RESULTS_DIR)/$eco_to.odb
+write_def $::env(RESULTS_DIR)/$eco_to.def
 
 # PARASITICS AND TIMING
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(RESULTS_DIR)/eco.spef
+write_spef $::env(RESULTS_DIR)/$eco_to.spef
 foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/eco.spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/$eco_to.spef
 }
 read_sdc $::func_sdc
 report_design_area
@@ -246,7 +251,7 @@ report_tns -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded \
-    -fields {slew capacitance fanout} -digits 1 > $reports/eco_setup_paths.txt
+    -fields {slew capacitance fanout} -digits 1 > $reports/${eco_to}_setup_paths.txt
 report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded \
-    -fields {slew capacitance fanout} -digits 1 > $reports/eco_hold_paths.txt
-with_scan_enable_free { report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_drv.txt }
+    -fields {slew capacitance fanout} -digits 1 > $reports/${eco_to}_hold_paths.txt
+with_scan_enable_free { report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${eco_to}_drv.txt }

@@ -1,5 +1,5 @@
 source flow/corners.tcl
-read_db $::env(RESULTS_DIR)/eco.odb
+read_db $::env(RESULTS_DIR)/[expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "eco"}].odb
 source flow/design.tcl
 set ::clock_tree_built 1
 read_sdc $::func_sdc

@@ -106,6 +106,22 @@ foreach inst [$block getInsts] {
         [[$inst getMaster] getName] [$inst getOrient] [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
 }
 
+lassign [dict get $lane_places g_lane\[0\].u_lane] lane_x lane_y
+set channel_south [expr {$lane_y + [lindex $lane_die 1]}]
+set channel_north [lindex [dict get $lane_places g_lane\[1\].u_lane] 1]
+
+# CHANNEL ENTRANCE
+# Every crossing turns into the channel between the lanes or onto the
+# lanes' west edges at the channel's west end, where global routing found
+# a third more horizontal wires than tracks. Cells there are held to a
+# third of the area, so that their own wires leave room. The blockage is
+# soft, so that the taps already there stay legal.
+set entrance [odb::dbBlockage_create $block \
+    [ord::microns_to_dbu [expr {$lane_x - 18.0}]] [ord::microns_to_dbu [expr {$channel_south - 12.0}]] \
+    [ord::microns_to_dbu [expr {$lane_x + 26.0}]] [ord::microns_to_dbu [expr {$channel_north + 12.0}]]]
+$entrance setMaxDensity 33.0
+$entrance setSoft
+
 # PINS
 # Input streams on the west edge. The output stream leaves on the east edge
 # where the channel between the lanes meets it, beside the packer. Registers,
@@ -114,9 +130,6 @@ foreach inst [$block getInsts] {
 proc port_names {patterns} {
     lmap port [get_ports $patterns] { get_full_name $port }
 }
-lassign [dict get $lane_places g_lane\[0\].u_lane] lane_x lane_y
-set channel_south [expr {$lane_y + [lindex $lane_die 1]}]
-set channel_north [lindex [dict get $lane_places g_lane\[1\].u_lane] 1]
 set_io_pin_constraint -region left:* -pin_names [port_names {s_smp_* s_par_*}]
 set_io_pin_constraint -region [format "right:%.2f-%.2f" [expr {$channel_south + 0.3}] [expr {$channel_north - 0.3}]] \
     -pin_names [port_names m_out_*]

@@ -142,6 +142,15 @@ foreach inst [$block getInsts] {
 }
 puts [format "Placed cells %d, SLVT %d (%.1f%%)" $placed $slvt [expr {100.0 * $slvt / $placed}]]
 
+# The derivative's soft placement blockage has served the placer, and a
+# DEF reader takes a placement blockage with either a soft mark or a
+# density, not both.
+if {$::design_level eq "top2l"} {
+    foreach blockage [$block getBlockages] {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
 global_connect
 write_db $::env(RESULTS_DIR)/place.odb
 write_def $::env(RESULTS_DIR)/place.def

@@ -33,7 +33,13 @@ report_worst_slack -min -digits 1
 
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
-with_scan_enable_free { repair_design }
+# The derivative's top skips the design-rule repair here: on the global
+# routes it read 12,647 long wires around the lanes and put in 30,683
+# buffers, after which the incremental route no longer fitted (run
+# derivative-1). The clock stage's repair on placement wires stands.
+if {$::design_level ne "top2l"} {
+    with_scan_enable_free { repair_design }
+}
 # Setup repair aims 5 ps past the target: with the spare slack given back
 # to power (the layout tool's settings), paths would otherwise end on the
 # target itself, with nothing left for the difference between our

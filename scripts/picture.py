@@ -37,15 +37,16 @@ def arguments():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=1080)
+    parser.add_argument("--lef", action="append", default=[], help="a hardened level's abstract")
     return parser.parse_args()
 
 
 # READING
-def read_layout(def_path):
+def read_layout(def_path, extra_lefs=()):
     options = db.LoadLayoutOptions()
     options.warn_level = 0
     config = options.lefdef_config
-    config.lef_files = kit_lef_paths()
+    config.lef_files = kit_lef_paths() + list(extra_lefs)
     config.read_lef_with_def = False
     for name in ("produce_routing", "produce_special_routing", "produce_pins", "produce_lef_pins",
                  "produce_obstructions", "produce_via_geometry", "produce_labels", "produce_lef_labels",
@@ -65,7 +66,7 @@ def group_of(name):
     raise CheckError(f"SRAM {name} belongs to no group")
 
 
-def collect(layout, masters):
+def collect(layout, masters, hardened=()):
     top = layout.top_cell()
     dbu = layout.dbu
     macros = []
@@ -75,6 +76,11 @@ def collect(layout, masters):
         if master is None:
             continue
         box = instance.trans * db.Box(0, 0, round(master.width / dbu), round(master.height / dbu))
+        if instance.cell.name in hardened:
+            # A hardened level's abstract is placed by the DEF's corner
+            # without regard to its size, so its box is moved back onto
+            # that corner.
+            box = box.moved(instance.trans.disp.x - box.left, instance.trans.disp.y - box.bottom)
         if master.kind == "BLOCK":
             macros.append((group_of(instance.property(1)), box))
         elif master.kind in ("CORE", "CORE TIEHIGH", "CORE TIELOW"):
@@ -178,9 +184,10 @@ def mark_generated(path, note):
 
 def main():
     args = arguments()
-    masters, _, _ = read_lef(kit_lef_paths())
-    source = read_layout(args.def_path)
-    die, macros, bands, cells = collect(source, masters)
+    masters, _, _ = read_lef(kit_lef_paths() + args.lef)
+    source = read_layout(args.def_path, args.lef)
+    hardened = set(read_lef(args.lef)[0]) if args.lef else set()
+    die, macros, bands, cells = collect(source, masters, hardened)
     density = density_map(die, source.dbu, cells)
 
     picture = Picture()
@@ -214,12 +221,20 @@ def main():
     picture.shapes(die_layer, die)
 
     # GROUP LABELS
+    present = sorted({member for member, _ in macros})
     for group, (label, _, _) in enumerate(GROUPS):
+        if group not in present:
+            continue
         outline = db.Box()
-        for member, box in macros:
-            if member == group:
-                outline += box
-        centre = outline.center().to_dtype(source.dbu)
+        members = [box for member, box in macros if member == group]
+        for box in members:
+            outline += box
+        centre = outline.center()
+        # A group in rows apart (the derivative's band store and lanes) takes
+        # its label on its northmost member, not in the gap between.
+        if not any(box.contains(centre) for box in members):
+            centre = max(members, key=lambda box: box.top).center()
+        centre = centre.to_dtype(source.dbu)
         text = picture.text(ink_layer, label, centre.x, centre.y, TEXT_HEIGHT)
         picture.shapes(plate_layer, text.enlarged(picture.um(1.2), picture.um(1.2)))
 
@@ -242,8 +257,9 @@ def main():
         return text.right * source.dbu + gap, boxes
 
     x = 0.0
-    for label, _, colour in GROUPS:
-        x, _ = key(x, row_one, [colour], f"{label} SRAM")
+    for group, (label, _, colour) in enumerate(GROUPS):
+        if group in present:
+            x, _ = key(x, row_one, [colour], label if label == "hardened lane" else f"{label} SRAM")
     x, (band_key,) = key(0.0, row_two, [tinted(DENSITY_LEVELS[-1][1])], "M7 band for the top level")
     inner = band_key.enlarged(-picture.um(swatch / 4), 0)
     key_edges = db.Region(inner.enlarged(picture.um(0.6), 0)) - db.Region(inner)

@@ -127,7 +127,7 @@ model = ["tb/models/fakeram7_128x64.sv"]
 name = "lfs_lane"
 lef = "$lane/views/lfs_lane.lef"
 gds = "$lane/final.gds"
-lib = { slow = "$lane/views/lfs_lane_slow.lib", fast = "$lane/views/lfs_lane_fast.lib" }
+lib = { slow = "$lane/views/lfs_lane_slow.lib", fast = "$lane/views/lfs_lane_fast.lib", typical = "$lane/views/lfs_lane_typ.lib" }
 
 # PORTS TIED BY THE INTERFACE
 [[allow]]

@@ -73,11 +73,12 @@ name = ["rd_valid", "rd_data*"]
 modes = ["func"]
 input_ns = [0.020202, 0.329966]
 
-# The top ties the lane index, so none of the period is spent outside.
+# The top ties the lane index, so it arrives at once; a thousandth of the
+# period keeps the budget above zero.
 [[timing.port]]
 name = "lane_index*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.0006734]
 
 [[timing.port]]
 name = ["scan_en", "scan_in*"]
