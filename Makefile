@@ -48,7 +48,7 @@ CFG_PKG := rtl/cfg/lfs_cfg_two_lanes.sv
 SYNTH_TOP := $(DESIGN)
 LANE_VIEWS := $(LANE_BUILD)/views
 SYNTH_BOX := lfs_lane $(LANE_VIEWS)/lfs_lane_slow.lib
-LEVEL_SDC := constraints/func.sdc constraints/shift.sdc
+LEVEL_SDC := constraints/derivative_func.sdc constraints/derivative_shift.sdc constraints/func.sdc constraints/shift.sdc
 FLOORPLAN_FILES := flow/floorplan_top.tcl flow/derivative.tcl flow/power_top.tcl
 POWER_SCOPE := cooktown_lfs_tb/dut
 else

@@ -93,7 +93,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/derivative_func.sdc"
     ]
   },
   "goal": {

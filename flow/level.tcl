@@ -17,8 +17,8 @@ switch $::design_level {
     }
     top2l {
         set ::design_top cooktown_lfs
-        set ::func_sdc constraints/func.sdc
-        set ::shift_sdc constraints/shift.sdc
+        set ::func_sdc constraints/derivative_func.sdc
+        set ::shift_sdc constraints/derivative_shift.sdc
     }
     default {
         error "LEVEL is block, lane or top2l, not $::design_level"

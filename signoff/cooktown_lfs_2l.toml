@@ -106,11 +106,11 @@ sources.VSS = [
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/derivative_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/derivative_shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"
