@@ -239,6 +239,25 @@ check-flat:
 	done; done; \
 	exit $$status
 
+# FLOORPLAN OF THE DERIVATIVE
+# Both frozen outlines, the lanes' places, each level's start within 70%
+# and the flat start, on the floorplans of both levels; the self-test
+# gives it a lane 0.27 um wider.
+DERIVATIVE_FLOORPLAN = PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/derivative_floorplan.py \
+  --lane-lef $(LANE_BUILD)/views/lfs_lane.lef --top-def build/$(DESIGN)_2l/floorplan_start.def
+.PHONY: check-floorplan-derivative derivative-floorplan-selftest
+check-floorplan-derivative:
+	$(DERIVATIVE_FLOORPLAN) --lane-def $(LANE_BUILD)/floorplan_start.def
+
+derivative-floorplan-selftest:
+	@mkdir -p $(FLAT_BUILD)
+	awk '/^DIEAREA/ { $$7 = $$7 + 270 } { print }' $(LANE_BUILD)/floorplan_start.def > $(FLAT_BUILD)/bad_lane.def
+	! grep -qx "$$(grep -m1 '^DIEAREA' $(LANE_BUILD)/floorplan_start.def)" $(FLAT_BUILD)/bad_lane.def
+	@if $(DERIVATIVE_FLOORPLAN) --lane-def $(FLAT_BUILD)/bad_lane.def > $(FLAT_BUILD)/bad_lane.log 2>&1; then \
+	  echo "DERIVATIVE FLOORPLAN SELFTEST FAIL: a taller lane passed"; exit 1; fi
+	grep -q 'CHECK lane_outline_um .* FAIL' $(FLAT_BUILD)/bad_lane.log
+	@echo "derivative floorplan self-test passed: $$(grep 'lane_outline_um' $(FLAT_BUILD)/bad_lane.log)"
+
 # PARTITION TRIAL
 # Both levels of the two-lane derivative synthesized apart, the top with
 # the lane as a black box without a timing model, then linked in one
@@ -382,13 +401,14 @@ ci:
 	$(call ci_step,9/9 two-lane layout,$(MAKE) --no-print-directory ci-derivative)
 
 # The derivative's lane goes to its views and the top through placement,
-# each with its early sign-off and floorplan check.
+# each with its early sign-off, then the floorplan check of both levels.
 .PHONY: ci-derivative
 ci-derivative:
 	$(MAKE) --no-print-directory final gds views LEVEL=lane
 	signoff run signoff/$(DESIGN)_lane.toml --early $(LANE_BUILD)/place.def --out build/so/ci-early-lane
 	$(MAKE) --no-print-directory place LEVEL=top2l
 	signoff run signoff/$(DESIGN)_2l.toml --early build/$(DESIGN)_2l/place.def --out build/so/ci-early-2l
+	$(MAKE) --no-print-directory check-floorplan-derivative derivative-floorplan-selftest
 
 # The faster grade stops at placement in CI: its floorplan check and its
 # early sign-off. Its routed closure is judged by make signoff.

@@ -599,8 +599,10 @@ layout and synthesis results by their record in ``runs/``.
        store splits into a south and a north row, and the parameter
        store, the scheduler, the broadcast and the arbiter stand between
        them, beside the channel between the lanes.
-     - floorplan check of both levels and the flat start (run
-       partition-1)
+     - ``make check-floorplan-derivative`` (outlines, lane places and
+       the start of each level and counted flat: 65.95%, 61.40% and
+       62.86%) with its self-test; runs partition-1 and derivative-1,
+       where the top does not route
    * - D3
      - ``lfs_lane`` defaults to ``PIXEL_UNITS`` = 2, ``SHARED_LAND`` = 0
        and ``LANE_BITS`` = 3. With its overrides removed and only the
@@ -622,5 +624,5 @@ layout and synthesis results by their record in ``runs/``.
      - minor
      - Both outlines are fixed at the derivative's RTL freeze from the
        trial netlists (``flow/derivative.tcl``).
-     - floorplan check of both levels (``make check-floorplan`` at each
-       level)
+     - ``make check-floorplan-derivative``, which compares both
+       outlines with ``flow/derivative.tcl``, and its self-test
