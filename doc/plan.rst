@@ -1203,7 +1203,10 @@ uncertainty and OCV of the constraints. A lane's budgets
 part of the 673.4 ps period as the input or output delay, and the lane
 keeps the rest. The trial split is the worst path of each group in the
 trial netlists of both levels, linked in one session, with ideal clocks
-and no wires (run partition-1).
+and no wires (run partition-1). Every crossing but the tied index and the
+scan inputs is launched by a register of the top, so the lane's inputs
+also carry a minimum arrival of 0.03 of the period (20.2 ps) in both
+modes, for hold.
 
 .. list-table::
    :header-rows: 1
@@ -1281,7 +1284,7 @@ and no wires (run partition-1).
    * - ``lane_index``
      - tie
      - lane record capture
-     - 0
+     - 0.001
      - 
 
 The trial's worst case is the read request: a lane's request reaches the
@@ -1325,9 +1328,11 @@ Supply and IR drop
 The lane has rails on M1 and M2, a mesh on M5 and M6, M7 straps in the
 gaps between the chip's M7 bands, and M8 straps that are its supply
 pins. The top's M9 straps cross the lanes and drop onto those pins. Of
-the 2.5% static drop per rail, the lane takes 0.5% from its pins to its
-cells and the top 2.0% from the bumps to the lane pins and its own
-cells.
+the 2.5% static drop per rail, the lane takes 1.0% from its pins to its
+cells and the top 1.5% from the bumps to the lane pins and its own
+cells. Fed ideally at its pins, the lane's first layout drops 0.76% on
+VDD and 0.97% on VSS (run lane-1), and the lane as committed 1.012% on
+VDD, just over its share (run lane-4).
 
 Outlines and arrangement
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1375,10 +1380,12 @@ The M7 bands of the chip cross the derivative's whole width: seven
 bands of 14.976 um, 33.3% of the core width. Five of them cross the
 lanes at the same offsets, and the lane's abstract shows them free.
 
-Pins of the lane: the read data and its valid on the west edge (M6 alone,
-since mirrored about x the M4 and M6 tracks cannot both land on the
-top's), the other crossings and the clock on the west half of the north
-edge, which faces the channel, and the results on its east half. The
+Pins of the lane: the crossings, the clock and read data bits 480 to 959
+on the west part of the north edge, which faces the channel; read data
+bits 0 to 479 and their valid on the 44 um of the west edge next to the
+channel, on M6 alone, since mirrored about x the M4 and M6 tracks cannot
+both land on the top's; and the results on the east part of the north
+edge, towards the packer. The
 top keeps the block's pin sides: input streams west, output stream east
 (within the channel's span), registers, clocks, resets and scan south.
 
@@ -1494,3 +1501,10 @@ block gives 14.00 cycles per job against the goal of 16, and against
   the block covers 59 of the 64 tile columns that the level allows; two
   lanes at the lane limit would give 16 (see Throughput and capacity).
   The 1.6335 GHz grade covers the worst tiling.
+
+The two-lane derivative (Two-lane derivative) changed the RTL after
+freeze by its sizing package, the lane index port and the split stall,
+with the released netlists unchanged. Its RTL and both outlines are
+frozen. Its function passes at two lanes with 11.47 cycles per job, and
+its lane is routed in its outline, but its top does not route (run
+derivative-1), so it is not signed off.

@@ -82,3 +82,23 @@ signoff-10 1633,whole sign-off,+9.2,0,+6.2,,0,111222,17602,same command and clon
 release-6 1485,release sign-off,+12.1,0,+9.3,,0,107857,17385,signoff run signoff/cooktown_lfs.toml --release -j 8 in the clone of signoff-10 after the record commit 64d967e (same build): SIGNOFF PASS with 29 checks passed; record 18 of 18; 1479 s
 release-6 1633,release sign-off,+9.2,0,+6.2,,0,111222,17602,signoff run signoff/cooktown_lfs_1633.toml --release -j 8 in the same clone: SIGNOFF PASS with 29 checks passed; record 18 of 18; 1464 s
 ci-17,CI,,,,,,,,.ci/run in a clean clone of 332ea1f with an empty HOME: exit 0 in 1435 s
+partition-1,synthesis of both derivative levels,-7.3,,,,,172121,41135,two-lane derivative trial: lane 75152 cells (12884 um2 with its two stores) and top 21817 (15367 um2) with the lanes as black boxes; flat link with ideal clocks and no wires: read grant -7.3 ps and read request +48.1 ps; one-lane netlists byte-identical to release 1.3 at both grades
+derivative-1 lane-a,ECO route,-30.2,-736.8,-5.2,,0,90373,15802,hardened lane; crossings on the west edge; first port budgets: 66 ends fail; 53 are read data and its valid into skid clock gates that clock 60 to 70 ps early
+derivative-1 lane-b,ECO route,-15.8,-59.8,+2.9,,0,90196,15698,budgets rebalanced from lane-a; 8 luma-to-direction paths with 51 ps of skew between gated branches
+derivative-1 lane-d,ECO route,+2.2,0,+8.4,,0,,,crossings and half the read data on the north edge and half on the west edge next to the channel; minimum arrival 0.03 of the period on register-launched inputs; sign-off lane-1 failed structure (out_index[24] constant) and shift-mode hold (minimum 0) and IR 0.757 / 0.973% over 0.5; stopped before DRC and mutants
+derivative-1 lane-f,ECO route,-1.2,-1.2,+8.2,,0,,,as lane-d with the stores 1.62 um east; sign-off lane-2 (slack electrical structure): 36 of 36 slack items passed
+derivative-1 top-a,global route,+17.4,0,,failed,,41169,,top placed on the lane's placement views with ideal clocks; lanes' crossings on their west edges; 1765 nets across the band store's upper pin channel against 1498 tracks
+derivative-1 top-b,global route,-72.4,-4521.2,-16.6,0.06,,,,band store split in two rows around the arbiter; first pass 6% of the die over 115%; after the repair on global routes 11% over and 441 gcell edges short (GRT-0232)
+derivative-1 top-c,global route,-94.8,-28099.7,,failed,,,,every crossing on the lanes' west edges with an 8.4 um corridor: 1456 nets against 1286 tracks beside the lower lane
+derivative-1 top-d,global route,-76.9,-14530.6,,failed,,,,as top-b with the corridor: 4 gcell edges short at the channel's west entrance (36 wires on 26 tracks)
+derivative-1 top-e,global route,-141.6,,,0,,,,as top-b with a soft blockage at the channel entrance; first pass no region over 115%; the design-rule repair on global routes put in 30683 buffers and setup fell to -2.6 ns; stopped
+derivative-1 top-f,detailed route,-148.7,-51156.7,-106.2,,798,,,as top-e without the design-rule repair on global routes; detailed routing ends with 798 violations and extraction refuses 168 shorts; no routed database
+two-lanes-2,testbench at two lanes,,,,,,,,make two-lanes on the RTL with sizing packages: 13 of 13 runs pass reading CONFIG: NUM_LANES 2; workload 11.47 cycles per job and latency 90; stall runs 1656 blocks and 2402 stalls each; the self-test refuses a changed sample and a one-lane build and the two-part skid
+fn-2l,function sign-off,,,,,,,,signoff run signoff/cooktown_lfs_2l.toml --only lock design bench then --only mutants coverage: all pass; 11.47 cycles per job against 12.89; latency 90; lines 98.97%; 30 of 30 mutants and 18 of 20 control mutants caught
+signoff-11 1485,whole sign-off,+12.1,0,+9.3,,0,107857,17385,make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=8 from a clean clone of efba09f (the derivative's RTL with the one-lane package; flow with levels): SIGNOFF PASS cooktown_lfs with 28 checks passed; every own check passes; the record is unchanged (159.29 mW; synthesized netlist and layout equal to signoff-10's)
+signoff-11 1633,whole sign-off,+9.2,0,+6.2,,0,111222,17601,same command and clone: SIGNOFF PASS cooktown_lfs_1633 with 28 checks passed; every own check passes; the record is unchanged (172.21 mW)
+verify-1485,ECO route,+12.1,0,+9.3,,0,107857,17385,make final GRADE=1485 from an empty build with the flow of 4ea9b2a: final DEF byte-identical to signoff-11's
+verify-1633,ECO route,+9.2,0,+6.2,,0,111222,17601,make final GRADE=1633 from an empty build with the flow of 976802f: final DEF byte-identical to signoff-11's
+lane-4,whole sign-off,+4.7,0,+7.2,,0,,14221,signoff run signoff/cooktown_lfs_lane.toml -j 4 on the lane of commit 4ea9b2a (lane-h): SIGNOFF FAIL with 26 checks passed; ir drop/VDD 1.0119% over the lane's 1.0% share at clkbuf_leaf_7_clk (112.968 31.59); record: no row (not recorded); 51.04 mW; DRC LVS equiv bench coverage mutants gatesim pass
+lane-2,sign-off (slack electrical structure),,,,,,,,lane-f: 36 of 36 slack items pass in both modes at SS and FF; electrical and structure pass
+lane-3,sign-off (slack),-4.4,-10.0,,,,,,lane-g (tied index budget 0.10 of the period): setup/func/SS -4.428 ps at 3 of 38865 ends (luma half sums)
