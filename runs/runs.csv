@@ -102,3 +102,4 @@ verify-1633,ECO route,+9.2,0,+6.2,,0,111222,17601,make final GRADE=1633 from an 
 lane-4,whole sign-off,+4.7,0,+7.2,,0,,14221,signoff run signoff/cooktown_lfs_lane.toml -j 4 on the lane of commit 4ea9b2a (lane-h): SIGNOFF FAIL with 26 checks passed; ir drop/VDD 1.0119% over the lane's 1.0% share at clkbuf_leaf_7_clk (112.968 31.59); record: no row (not recorded); 51.04 mW; DRC LVS equiv bench coverage mutants gatesim pass
 lane-2,sign-off (slack electrical structure),,,,,,,,lane-f: 36 of 36 slack items pass in both modes at SS and FF; electrical and structure pass
 lane-3,sign-off (slack),-4.4,-10.0,,,,,,lane-g (tied index budget 0.10 of the period): setup/func/SS -4.428 ps at 3 of 38865 ends (luma half sums)
+ci-18,CI,,,,,,,,.ci/run in a clean clone of 24583b2 with an empty HOME: exit 0 in 2490 s (the derivative's steps 8 and 9 take 141 s and 642 s); later commits change documents and run records only
