@@ -249,7 +249,33 @@ lane-4), which passed 26 checks and failed two:
 
 The drop peaks at a clock leaf buffer in the 12 um channel between the
 two deblock stores, where the rails reach the M5 straps only between the
-stores' halos. The lane keeps its 1.0% share of the specification, so
+stores' halos. Two other places for the stores were laid out and judged
+by sign-off's slack and IR groups, and both dropped more:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stores
+     - slack
+     - drop VDD / VSS
+   * - lane-4 (kept)
+     - pair 1.62 um east of the middle, 12 um channel
+     - 36 of 36
+     - 1.012% / under 1%
+   * - lane-5
+     - pair 8.1 um further east, the west store under an M7 band
+     - 36 of 36
+     - 1.182% / 1.094%, at that store
+   * - lane-6
+     - each store in the middle of an M7 gap, 24.4 um channel under a
+       band
+     - 36 of 36
+     - 1.081% / 1.144%, at a clock leaf buffer beside the east store
+
+A store under a band gets no M7 strap above it, and a store in a gap
+pushes the logic's clock leaves to the band's edge, so the lane keeps
+lane-4's places. The lane keeps its 1.0% share of the specification, so
 this stays open; the figures were not recorded, since the level is not
 signed off.
 

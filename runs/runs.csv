@@ -103,3 +103,5 @@ lane-4,whole sign-off,+4.7,0,+7.2,,0,,14221,signoff run signoff/cooktown_lfs_lan
 lane-2,sign-off (slack electrical structure),,,,,,,,lane-f: 36 of 36 slack items pass in both modes at SS and FF; electrical and structure pass
 lane-3,sign-off (slack),-4.4,-10.0,,,,,,lane-g (tied index budget 0.10 of the period): setup/func/SS -4.428 ps at 3 of 38865 ends (luma half sums)
 ci-18,CI,,,,,,,,.ci/run in a clean clone of 24583b2 with an empty HOME: exit 0 in 2490 s (the derivative's steps 8 and 9 take 141 s and 642 s); later commits change documents and run records only
+lane-5,sign-off (ir slack),+2.6,0,+8.4,,0,,,trial on lane-h: deblock stores 8.1 um further east (channel in an M7 gap and the west store under a band): slack 36 of 36 pass; ir VDD 1.1824% and VSS 1.0937% at u_dbs_0 under the band; not kept
+lane-6,sign-off (ir slack),+0.2,0,+8.0,,0,,,trial on lane-h: each store centred in an M7 gap with a 24.4 um channel under the band between them: slack 36 of 36 pass; ir VDD 1.081% and VSS 1.144% at clkbuf_leaf_36_clk (133.326 14.31); not kept
