@@ -262,7 +262,7 @@ by sign-off's slack and IR groups, and both dropped more:
    * - lane-4 (kept)
      - pair 1.62 um east of the middle, 12 um channel
      - 36 of 36
-     - 1.012% / under 1%
+     - 1.012% / 0.875%
    * - lane-5
      - pair 8.1 um further east, the west store under an M7 band
      - 36 of 36
