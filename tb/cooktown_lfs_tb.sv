@@ -16,7 +16,7 @@ module cooktown_lfs_tb;
   localparam int REOPEN_CYCLES = 6;
   localparam real LANE_CYCLES_LIMIT = 32.0;
   localparam int LATENCY_LIMIT = 128;
-  localparam int STALL_RUN_CYCLES = 50000;  // with two lanes or more, and twice that with one
+  localparam int STALL_RUN_CYCLES = 50000;  // the run must end under this, at every lane count
   localparam int QUIET_CYCLES = 5000;
   localparam int RUN_CYCLES = 2000000;
 
@@ -1352,7 +1352,6 @@ module cooktown_lfs_tb;
   endtask
 
   task automatic run_stalls();
-    int limit;
     ready_mode = READY_SWEEP;
     ready_low_percent = 40;
     starve_percent = 20;
@@ -1368,9 +1367,8 @@ module cooktown_lfs_tb;
     wait_output_done();
     check_counters(1, segments_in_frames(0, stop_frame));
     $display("stalls: %0d bursts, %0d passes over the vectors, %0d cycles", sweep_index, stop_frame / frame_count, cycle);
-    limit = lanes == 1 ? 2 * STALL_RUN_CYCLES : STALL_RUN_CYCLES;
-    if (cycle > limit) begin
-      fail($sformatf("stall run took %0d cycles, over %0d", cycle, limit));
+    if (cycle >= STALL_RUN_CYCLES) begin
+      fail($sformatf("stall run took %0d cycles, not under %0d", cycle, STALL_RUN_CYCLES));
     end
   endtask
 
