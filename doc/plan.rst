@@ -1443,6 +1443,23 @@ The bench reads the lane count from CONFIG, and the same runs pass with
 the block at two lanes, where they also cover the third skid part of the
 load stage (run two-lanes-1).
 
+A directed testbench in ``tests/directed`` drives the same ports through
+corners of the segment protocol and the registers, at one and at two
+lanes. Its generator makes the stimulus and the expected blocks from the
+model at run time, and every case starts from reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - checks
+   * - directed
+     - a W1C to STATUS with BVALID around the edge of a new error, a header
+       and first beat whose numbers differ, a clean segment just ahead of
+       a faulty beat (sent whole if both its streams were taken before the
+       fault), and irregular input without backpressure (every block within
+       2,000 cycles, STALLS 0)
+
 Sign-off runs the testbench on RTL and netlists, coverage and mutants,
 equivalence, timing, the layout checks and IR drop. The project's own
 scripts cover the targets that the sign-off command does not measure,
