@@ -48,23 +48,47 @@ source flow/macros.tcl
 source flow/pins.tcl
 
 # M7 RESERVATION
-# A third of the M7 tracks are left to the top level for the bus that
-# crosses the block north to south. Our own wires keep out of vertical
-# bands no wider than 15 um, spread evenly with equal gaps, and the supply
-# stacks stand in the gaps.
+# A third of the M7 tracks across the die are left to the top level for
+# the bus that crosses the block north to south. Our own wires keep out of
+# vertical bands no wider than 15 um, spread evenly over the core with
+# equal gaps, and the supply stacks stand in the gaps. The pin margins hold
+# M7 tracks but no band, so the bands are sized on the die's tracks, not on
+# the core width.
 set m7 [[ord::get_db_tech] findLayer M7]
-set m7_pitch 0.064
-set band_count [expr {int(ceil($core_width / 3.0 / 14.976))}]
-set band_width [expr {ceil($core_width / 3.0 / $band_count / $m7_pitch) * $m7_pitch}]
+set m7_grid [$block findTrackGrid $m7]
+set m7_tracks [$m7_grid getGridX]
+set m7_step [lindex [$m7_grid getGridPatternX 0] 2]
+set m7_pitch [ord::dbu_to_microns $m7_step]
+set m7_half_width [expr {[$m7 getWidth] / 2}]
+set tracks_wanted [expr {([llength $m7_tracks] + 2) / 3}]
+set band_tracks_max [expr {[ord::microns_to_dbu 15.0] / $m7_step}]
+set band_count [expr {($tracks_wanted + $band_tracks_max - 1) / $band_tracks_max}]
+set band_tracks [expr {($tracks_wanted + $band_count - 1) / $band_count}]
+set band_width [expr {$band_tracks * $m7_pitch}]
 set band_gap [expr {($core_width - $band_count * $band_width) / ($band_count + 1)}]
+
+set tracks_reserved 0
 for {set band 0} {$band < $band_count} {incr band} {
     set x [expr {$core_x + $band_gap + $band * ($band_gap + $band_width)}]
-    set x [expr {round($x / $m7_pitch) * $m7_pitch}]
-    odb::dbObstruction_create $block $m7 [ord::microns_to_dbu $x] 0 \
-        [ord::microns_to_dbu [expr {$x + $band_width}]] [ord::microns_to_dbu $die_height]
+    set x0 [expr {round($x / $m7_pitch) * $m7_step}]
+    set x1 [expr {$x0 + $band_tracks * $m7_step}]
+    odb::dbObstruction_create $block $m7 $x0 0 $x1 [ord::microns_to_dbu $die_height]
+    foreach track $m7_tracks {
+        if {$track - $m7_half_width >= $x0 && $track + $m7_half_width <= $x1} {
+            incr tracks_reserved
+        }
+    }
 }
-puts [format "M7 reserved: %d bands of %.3f um, %.1f%% of the core width" \
-    $band_count $band_width [expr {100.0 * $band_count * $band_width / $core_width}]]
+puts [format "M7 reserved: %d bands of %.3f um, %d of the die's %d tracks (%.1f%%)" \
+    $band_count $band_width $tracks_reserved [llength $m7_tracks] \
+    [expr {100.0 * $tracks_reserved / [llength $m7_tracks]}]]
+
+# Band edges stand on whole pitches from the die edge. A grid offset under
+# half a wire width would leave a track half inside every band, so the
+# floorplan stops unless the tracks counted on the grid reach a third.
+if {$tracks_reserved < $tracks_wanted} {
+    error "M7 bands hold $tracks_reserved tracks, $tracks_wanted wanted"
+}
 
 # TAPS
 # ASAP7 wants every cell within 30 um of a tap. Rows are cut 2 um clear of
