@@ -6,7 +6,8 @@ import os
 import re
 import sys
 
-from layout import CheckError, Report, core_box, kit_lef_paths, read_def, read_lef, read_text
+from layout import (CheckError, Report, core_box, kit_lef_paths, read_def, read_lef, read_text, routing_width,
+                    tracks_inside, vertical_tracks)
 
 PIN_SIDES = [
     (r"s_smp_|s_par_", "west"),
@@ -261,10 +262,11 @@ def check_layers(report, design, lef_vias, flow_dir):
 
 
 # M7 RESERVATION
-def check_m7(report, design, lef_vias, sites):
+# A third of the die's M7 tracks, pin margins included, must lie in the
+# bands.
+def check_m7(report, design, lef_vias, sites, m7_width):
     units = design.units
     core = core_box(design, sites)
-    core_width = (core[2] - core[0]) / units
     bands = []
     faults = []
     for layer, bx0, by0, bx1, by1 in design.blockages:
@@ -275,11 +277,17 @@ def check_m7(report, design, lef_vias, sites):
             faults.append(f"band at x {bx0 / units} does not span the core height")
     widths = [(x1 - x0) / units for x0, x1 in bands]
     widest = max(widths) if widths else 0.0
-    total = sum(widths)
     report.check("m7_band_widest_um", f"{widest:.3f}", "15", bool(bands) and widest <= 15.0 and not faults)
-    report.check("m7_band_total_um", f"{total:.3f}", f">={core_width / 3:.3f}", total >= core_width / 3)
     for fault in faults:
         report.note(fault)
+
+    die_x0, _, die_x1, _ = design.die
+    tracks = [x for x in vertical_tracks(design, "M7") if die_x0 <= x <= die_x1]
+    wanted = -(-len(tracks) // 3)
+    reserved = tracks_inside(tracks, bands, m7_width * units)
+    report.check("m7_reserved_tracks", reserved, f">={wanted}", reserved >= wanted)
+    report.note(f"{reserved} of the die's {len(tracks)} M7 tracks ({100.0 * reserved / len(tracks):.1f}%) in "
+                f"{len(bands)} bands, " + ", ".join(f"{width:.3f}" for width in sorted(set(widths))) + " um wide")
 
     vias = dict(lef_vias)
     vias.update(design.vias)
@@ -483,7 +491,7 @@ def main():
         check_macros(report, design, masters, sites, args.flow)
         check_pins(report, design)
         check_layers(report, design, lef_vias, args.flow)
-        check_m7(report, design, lef_vias, sites)
+        check_m7(report, design, lef_vias, sites, routing_width(kit_lef_paths(), "M7"))
         check_scan(report, design, masters, args.chains)
     except (CheckError, KeyError, ValueError, IndexError) as error:
         report.check("floorplan_input", "unreadable", "-", False)

@@ -109,6 +109,20 @@ def kit_lef_paths():
     return paths
 
 
+def routing_width(paths, layer):
+    for path in paths:
+        inside = False
+        for line in read_text(path).splitlines():
+            words = line.split()
+            if words == ["LAYER", layer]:
+                inside = True
+            elif inside and words[:1] == ["WIDTH"]:
+                return float(words[1])
+            elif inside and words[:2] == ["END", layer]:
+                inside = False
+    raise CheckError(f"no width of {layer} in the LEF")
+
+
 # DEF
 class Component:
     def __init__(self, name, master, x, y, orient, status, source):
@@ -136,6 +150,7 @@ class Design:
         self.units = 1000.0
         self.die = None
         self.rows = []
+        self.tracks = []
         self.components = {}
         self.pins = {}
         self.blockages = []
@@ -234,6 +249,9 @@ def read_def(path, nets=True):
                 count_x, count_y = int(words[7]), int(words[9])
                 step_x = int(words[12]) if len(words) > 12 else 0
                 design.rows.append((words[2], x, y, count_x, count_y, step_x))
+            elif head == "TRACKS":
+                layers = words[words.index("LAYER") + 1:]
+                design.tracks.append((words[1], int(words[2]), int(words[4]), int(words[6]), layers))
             continue
         if head != "-":
             continue
@@ -299,6 +317,24 @@ def read_def(path, nets=True):
     if design.die is None or not design.components:
         raise CheckError(f"{path} holds no die area or no components")
     return design
+
+
+# TRACKS
+# Vertical tracks are the DEF's X tracks. A track counts as inside a band
+# when a wire of the layer's width on it lies wholly within the band.
+def vertical_tracks(design, layer):
+    positions = set()
+    for axis, start, count, step, layers in design.tracks:
+        if axis == "X" and layer in layers:
+            positions.update(start + index * step for index in range(count))
+    if not positions:
+        raise CheckError(f"the DEF has no vertical tracks on {layer}")
+    return sorted(positions)
+
+
+def tracks_inside(positions, bands, width):
+    half = width / 2
+    return sum(1 for x in positions if any(x0 <= x - half and x + half <= x1 for x0, x1 in bands))
 
 
 def core_box(design, sites):

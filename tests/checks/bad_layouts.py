@@ -57,6 +57,15 @@ def main():
     wire = f"\n  + ROUTED M7 ( {middle} 20000 ) ( {middle} 40000 )"
     write(f"{args.out}/m7_wire.def", replace_once(layout, r"(^NETS \d+ ;\n\s*- \S+(?: \( \S+ \S+ \))+)", rf"\g<1>{wire}"))
 
+    # Every M7 band four tracks narrower, which leaves the bands under a
+    # third of the die's tracks.
+    step = int(re.search(r"^TRACKS X \d+ DO \d+ STEP (\d+) LAYER M7 ;", layout, re.M).group(1))
+    narrow, count = re.subn(r"(- LAYER M7 RECT \( \d+ 0 \) \( )(\d+)",
+                            lambda match: f"{match.group(1)}{int(match.group(2)) - 4 * step}", layout)
+    if count == 0:
+        raise SystemExit("no M7 band in the layout")
+    write(f"{args.out}/m7_share.def", narrow)
+
     # A die one tenth wider than 3:2.
     write(f"{args.out}/aspect.def", replace_once(
         layout, r"^DIEAREA \( 0 0 \) \( \d+ \d+ \) ;", f"DIEAREA ( 0 0 ) ( {width * 11 // 10} {height} ) ;"))
