@@ -171,6 +171,7 @@ checks-selftest: $(SCAN_CELL_MODELS)
 	$(call expect_fail,$(FLOORPLAN_CHECK) --def $(BUILD)/place.def --flow $(SELFTEST)/flow,layers,routing_layer_setting); \
 	$(call expect_fail,$(FLOORPLAN_CHECK) --def $(SELFTEST)/m7_band.def,m7_band,m7_band_widest_um); \
 	$(call expect_fail,$(FLOORPLAN_CHECK) --def $(SELFTEST)/m7_wire.def,m7_wire,m7_band_metal_pieces); \
+	$(call expect_fail,$(FLOORPLAN_CHECK) --def $(SELFTEST)/m7_share.def,m7_share,m7_reserved_tracks); \
 	$(call expect_fail,$(FLOORPLAN_CHECK) --def $(SELFTEST)/chain_cut.def,chain_cut,scan_chains); \
 	$(call expect_fail,$(CHECK_PYTHON) scripts/slvt.py final=$(SELFTEST)/slvt.def,slvt,slvt_final_pct); \
 	$(call expect_fail,CHECK_CORNER=slow CHECK_DB=$(SELFTEST)/skewed.odb CHECK_PROPAGATED=1 $(LAYOUT_CHECK) scripts/skew.tcl,skew,clk_skew_slow_ps); \
