@@ -20,22 +20,30 @@ set lane_places {
 }
 
 # M7 BANDS
-# A third of the M7 tracks across the derivative's whole core width is the
-# chip's, in bands of 14.976 um with equal gaps, as in the block. Both
-# lanes stand at the same x, so the bands cross them at the same offsets.
+# A third of the M7 tracks across the derivative's whole die is the
+# chip's, in bands of at most 15 um spread over its core with equal gaps,
+# as in the block. Each level lays the same M7 grid from its own lower left
+# corner and the lanes stand on whole pitches, so the derivative's tracks
+# follow from the grid of whichever level is open, and the bands cross both
+# lanes on the same tracks.
 proc derivative_m7_bands {} {
     global derivative_die derivative_margin
-    set core_x $derivative_margin
-    set core_width [expr {[lindex $derivative_die 0] - 2 * $derivative_margin}]
-    set m7_pitch 0.064
-    set band_count [expr {int(ceil($core_width / 3.0 / 14.976))}]
-    set band_width [expr {ceil($core_width / 3.0 / $band_count / $m7_pitch) * $m7_pitch}]
-    set band_gap [expr {($core_width - $band_count * $band_width) / ($band_count + 1)}]
+    set layer [[ord::get_db_tech] findLayer M7]
+    lassign [[[ord::get_db_block] findTrackGrid $layer] getGridPatternX 0] offset count step
+    set die_width [ord::microns_to_dbu [lindex $derivative_die 0]]
+    set core_x [ord::microns_to_dbu $derivative_margin]
+    set core_width [expr {$die_width - 2 * $core_x}]
+    set die_tracks [expr {($die_width - $offset) / $step + 1}]
+    set tracks_wanted [expr {($die_tracks + 2) / 3}]
+    set band_tracks_max [expr {[ord::microns_to_dbu 15.0] / $step}]
+    set band_count [expr {($tracks_wanted + $band_tracks_max - 1) / $band_tracks_max}]
+    set band_tracks [expr {($tracks_wanted + $band_count - 1) / $band_count}]
+    set band_width [expr {$band_tracks * $step}]
+    set band_gap [expr {double($core_width - $band_count * $band_width) / ($band_count + 1)}]
     set bands {}
     for {set band 0} {$band < $band_count} {incr band} {
-        set x [expr {$core_x + $band_gap + $band * ($band_gap + $band_width)}]
-        set x [expr {round($x / $m7_pitch) * $m7_pitch}]
-        lappend bands [list $x [expr {$x + $band_width}]]
+        set x [expr {round(($core_x + $band_gap + $band * ($band_gap + $band_width)) / $step) * $step}]
+        lappend bands [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr {$x + $band_width}]]]
     }
     return $bands
 }
@@ -55,4 +63,27 @@ proc lane_m7_bands {} {
         }
     }
     return $bands
+}
+
+# Tracks of the open level's M7 grid whose wires lie wholly in the bands,
+# and that level's whole count. Each level must reserve a third.
+proc m7_band_tracks {bands} {
+    set block [ord::get_db_block]
+    set layer [[ord::get_db_tech] findLayer M7]
+    set tracks [[$block findTrackGrid $layer] getGridX]
+    set half_width [expr {[$layer getWidth] / 2}]
+    set reserved 0
+    foreach track $tracks {
+        foreach band $bands {
+            lassign $band x0 x1
+            if {$track - $half_width >= [ord::microns_to_dbu $x0] && $track + $half_width <= [ord::microns_to_dbu $x1]} {
+                incr reserved
+                break
+            }
+        }
+    }
+    if {3 * $reserved < [llength $tracks]} {
+        error "M7 bands hold $reserved of the [llength $tracks] tracks, under a third"
+    }
+    return [list $reserved [llength $tracks]]
 }

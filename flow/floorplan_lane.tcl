@@ -99,11 +99,9 @@ foreach band $bands {
     odb::dbObstruction_create $block $m7 [ord::microns_to_dbu $x0] 0 \
         [ord::microns_to_dbu $x1] [ord::microns_to_dbu $die_height]
 }
-set band_total 0.0
-foreach band $bands {
-    set band_total [expr {$band_total + [lindex $band 1] - [lindex $band 0]}]
-}
-puts [format "M7 reserved: %d bands, %.1f%% of the lane width" [llength $bands] [expr {100.0 * $band_total / $die_width}]]
+lassign [m7_band_tracks $bands] tracks_reserved tracks_total
+puts [format "M7 reserved: %d bands, %d of the lane's %d tracks (%.1f%%)" [llength $bands] \
+    $tracks_reserved $tracks_total [expr {100.0 * $tracks_reserved / $tracks_total}]]
 
 # TAPS
 tapcell -distance 25 \

@@ -147,9 +147,10 @@ foreach band $bands {
     odb::dbObstruction_create $block $m7 [ord::microns_to_dbu $x0] 0 \
         [ord::microns_to_dbu $x1] [ord::microns_to_dbu $die_height]
 }
-puts [format "M7 reserved: %d bands of %.3f um, %.1f%% of the core width" [llength $bands] \
+lassign [m7_band_tracks $bands] tracks_reserved tracks_total
+puts [format "M7 reserved: %d bands of %.3f um, %d of the die's %d tracks (%.1f%%)" [llength $bands] \
     [expr {[lindex $bands 0 1] - [lindex $bands 0 0]}] \
-    [expr {100.0 * [llength $bands] * ([lindex $bands 0 1] - [lindex $bands 0 0]) / $core_width}]]
+    $tracks_reserved $tracks_total [expr {100.0 * $tracks_reserved / $tracks_total}]]
 
 # TAPS
 tapcell -distance 25 \
