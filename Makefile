@@ -240,23 +240,39 @@ check-flat:
 	exit $$status
 
 # FLOORPLAN OF THE DERIVATIVE
-# Both frozen outlines, the lanes' places, each level's start within 70%
-# and the flat start, on the floorplans of both levels; the self-test
-# gives it a lane 0.27 um wider.
+# Both frozen outlines, the lanes' places, each level's start within 70%,
+# the flat start and each level's M7 bands, on the floorplans of both
+# levels. The lane's abstract comes from LANE_VIEWS where that is given, so
+# that the early views of the placed lane serve before it is routed. The
+# self-test gives it a lane 0.27 um wider, a lane without one of its M7
+# bands and a top whose M7 bands are four tracks narrower.
+DERIVATIVE_LANE_LEF = $(or $(LANE_VIEWS),$(LANE_BUILD)/views)/lfs_lane.lef
+DERIVATIVE_TOP_DEF = build/$(DESIGN)_2l/floorplan_start.def
 DERIVATIVE_FLOORPLAN = PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/derivative_floorplan.py \
-  --lane-lef $(LANE_BUILD)/views/lfs_lane.lef --top-def build/$(DESIGN)_2l/floorplan_start.def
+  --lane-lef $(DERIVATIVE_LANE_LEF) --top-def $(DERIVATIVE_TOP_DEF)
 .PHONY: check-floorplan-derivative derivative-floorplan-selftest
 check-floorplan-derivative:
 	$(DERIVATIVE_FLOORPLAN) --lane-def $(LANE_BUILD)/floorplan_start.def
 
+derivative_must_fail = if $(DERIVATIVE_FLOORPLAN) $(2) > $(FLAT_BUILD)/$(1).log 2>&1; then \
+  echo "DERIVATIVE FLOORPLAN SELFTEST FAIL: $(1) passed"; exit 1; fi; \
+  grep '^CHECK $(3) .* FAIL$$' $(FLAT_BUILD)/$(1).log \
+  || { echo "DERIVATIVE FLOORPLAN SELFTEST FAIL: $(1) failed, but not on $(3)"; exit 1; }
+
 derivative-floorplan-selftest:
 	@mkdir -p $(FLAT_BUILD)
 	awk '/^DIEAREA/ { $$7 = $$7 + 270 } { print }' $(LANE_BUILD)/floorplan_start.def > $(FLAT_BUILD)/bad_lane.def
-	! grep -qx "$$(grep -m1 '^DIEAREA' $(LANE_BUILD)/floorplan_start.def)" $(FLAT_BUILD)/bad_lane.def
-	@if $(DERIVATIVE_FLOORPLAN) --lane-def $(FLAT_BUILD)/bad_lane.def > $(FLAT_BUILD)/bad_lane.log 2>&1; then \
-	  echo "DERIVATIVE FLOORPLAN SELFTEST FAIL: a taller lane passed"; exit 1; fi
-	grep -q 'CHECK lane_outline_um .* FAIL' $(FLAT_BUILD)/bad_lane.log
-	@echo "derivative floorplan self-test passed: $$(grep 'lane_outline_um' $(FLAT_BUILD)/bad_lane.log)"
+	awk '/- LAYER M7 RECT/ && !dropped { dropped = 1; next } { print }' $(LANE_BUILD)/floorplan_start.def \
+	  > $(FLAT_BUILD)/bad_lane_m7.def
+	awk '/^TRACKS X .* LAYER M7 ;/ { step = $$7 } /- LAYER M7 RECT/ { $$10 = $$10 - 4 * step } { print }' \
+	  $(DERIVATIVE_TOP_DEF) > $(FLAT_BUILD)/bad_top_m7.def
+	! cmp -s $(LANE_BUILD)/floorplan_start.def $(FLAT_BUILD)/bad_lane.def
+	! cmp -s $(LANE_BUILD)/floorplan_start.def $(FLAT_BUILD)/bad_lane_m7.def
+	! cmp -s $(DERIVATIVE_TOP_DEF) $(FLAT_BUILD)/bad_top_m7.def
+	@$(call derivative_must_fail,bad_lane,--lane-def $(FLAT_BUILD)/bad_lane.def,lane_outline_um)
+	@$(call derivative_must_fail,bad_lane_m7,--lane-def $(FLAT_BUILD)/bad_lane_m7.def,lane_m7_reserved_tracks)
+	@$(call derivative_must_fail,bad_top_m7,--lane-def $(LANE_BUILD)/floorplan_start.def --top-def $(FLAT_BUILD)/bad_top_m7.def,derivative_m7_reserved_tracks)
+	@echo "derivative floorplan self-test passed"
 
 # PARTITION TRIAL
 # Both levels of the two-lane derivative synthesized apart, the top with

@@ -3,7 +3,8 @@ import argparse
 import re
 import sys
 
-from layout import CheckError, Report, core_box, kit_lef_paths, read_def, read_lef, read_text
+from layout import (CheckError, Report, core_box, kit_lef_paths, read_def, read_lef, read_text, routing_width,
+                    tracks_inside, vertical_tracks)
 
 START_CEILING = 70.0
 SKIPPED_KINDS = ("WELLTAP", "SPACER", "ENDCAP")
@@ -42,6 +43,10 @@ def die_size(design):
     return (x1 - x0) / design.units, (y1 - y0) / design.units
 
 
+def m7_bands(design):
+    return sorted((x0, x1) for layer, x0, y0, x1, y1 in design.blockages if layer == "M7")
+
+
 def main():
     args = arguments()
     masters, _, sites = read_lef(kit_lef_paths() + [args.lane_lef])
@@ -71,6 +76,31 @@ def main():
         near = abs(component.x / top.units - float(x)) < 0.1 and abs(component.y / top.units - float(y)) < 0.1
         report.check(f"lane_{index}_place", f"{component.x / top.units:.3f},{component.y / top.units:.3f},{component.orient}",
                      f"{float(x):.3f},{float(y):.3f},{orient}", near and component.orient == orient)
+
+    # M7 BANDS
+    # Each level holds a third of its own die's M7 tracks in bands of at
+    # most 15 um, and the lane's bands are the top's, cut to its outline.
+    m7_width = routing_width(kit_lef_paths(), "M7")
+    for label, design in (("lane", lane), ("derivative", top)):
+        bands = m7_bands(design)
+        widths = [(x1 - x0) / design.units for x0, x1 in bands]
+        widest = max(widths, default=0.0)
+        report.check(f"{label}_m7_band_widest_um", f"{widest:.3f}", "15", bool(bands) and widest <= 15.0)
+        die_x0, _, die_x1, _ = design.die
+        tracks = [x for x in vertical_tracks(design, "M7") if die_x0 <= x <= die_x1]
+        wanted = -(-len(tracks) // 3)
+        reserved = tracks_inside(tracks, bands, m7_width * design.units)
+        report.check(f"{label}_m7_reserved_tracks", reserved, f">={wanted}", reserved >= wanted)
+        report.note(f"{reserved} of the {label}'s {len(tracks)} M7 tracks ({100.0 * reserved / len(tracks):.1f}%) in "
+                    f"{len(bands)} bands, the widest {widest:.3f} um")
+
+    if "0" not in places:
+        raise CheckError("the outlines place no lane 0")
+    lane_x = round(float(places["0"].split()[0]) * top.units)
+    lane_width = lane.die[2] - lane.die[0]
+    expected = [(max(x0 - lane_x, 0), min(x1 - lane_x, lane_width)) for x0, x1 in m7_bands(top)]
+    expected = [(x0, x1) for x0, x1 in expected if x1 > x0]
+    report.check("lane_m7_bands_as_top", len(m7_bands(lane)), len(expected), m7_bands(lane) == expected)
 
     # STARTS
     lane_core = core_box(lane, sites)
