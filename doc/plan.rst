@@ -948,9 +948,12 @@ Routing layers
 Signals route on M1 to M7, and M8 and M9 carry only power. A third of the
 M7 tracks are left to the top level for the bus that crosses the block
 north to south. M7 runs vertically, and we block it for our own wiring in
-vertical bands, each at most 15 um wide, together a third of the core
-width (249.642 / 3 = 83.2 um). At one lane that is 6 bands of 13.888 um,
-33.4% of the core width, with equal gaps. The LEF abstract shows the
+vertical bands, each at most 15 um wide, spread over the core with equal
+gaps. The bands must hold a third of the M7 tracks across the whole die
+width, the pin margins included. The kit's M7 grid (offset 0.016 um,
+pitch 0.064 um) has 3,968 tracks across the 253.962 um die, so the bands
+need 1,323. At one lane that is 6 bands of 14.144 um (221 tracks each),
+which hold 1,326 tracks, 33.4% of the die's. The LEF abstract shows the
 bands free of our metal.
 
 Power grid
@@ -1376,9 +1379,12 @@ address, enable and clock pins face that gap.
 Both outlines are fixed at the derivative's RTL freeze
 (``flow/derivative.tcl``) and held by the floorplan check of each level.
 
-The M7 bands of the chip cross the derivative's whole width: seven
-bands of 14.976 um, 33.3% of the core width. Five of them cross the
-lanes at the same offsets, and the lane's abstract shows them free.
+The M7 bands of the chip cross the derivative's whole width. They are
+sized as in the block, on the derivative's 4,974 M7 tracks, which needs
+eight bands of 13.312 um (208 tracks each) and gives 1,664 tracks, 33.5%
+of the die's. Six of them cross the lanes at the same offsets, the
+westmost over the lane's west 12.8 um only, and give each lane 1,240 of
+its own 3,375 tracks (36.7%). The lane's abstract shows them free.
 
 Pins of the lane: the crossings, the clock and read data bits 480 to 959
 on the west part of the north edge, which faces the channel; read data
@@ -1460,8 +1466,8 @@ and each fails on a miss:
    * - SLVT share
      - 28% of cells
    * - M7 reservation
-     - bands at most 15 um wide, together a third of the core width, free
-       of our metal
+     - bands at most 15 um wide, together holding a third of the die's M7
+       tracks, free of our metal
    * - pin sides
      - as in the pin table
    * - macro orientation
