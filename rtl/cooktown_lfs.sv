@@ -117,7 +117,7 @@ module cooktown_lfs
 
   logic                        first_valid;
   logic [15:0]                 first_number;
-  logic                        smp_in_segment;
+  logic                        smp_arriving;
   logic                        smp_error;
   logic                        smp_segment_error;
   logic                        smp_start;
@@ -132,7 +132,7 @@ module cooktown_lfs
   logic                        header_valid;
   logic [63:0]                 header;
   logic                        header_last;
-  logic                        par_in_segment;
+  logic                        par_arriving;
   logic                        par_error;
   logic                        par_segment_error;
   logic                        par_start;
@@ -193,7 +193,7 @@ module cooktown_lfs
     .drop              (smp_drop),
     .first_valid       (first_valid),
     .first_number      (first_number),
-    .in_segment        (smp_in_segment),
+    .arriving          (smp_arriving),
     .error             (smp_error),
     .segment_error     (smp_segment_error),
     .free_ptr          (free_ptr),
@@ -246,7 +246,7 @@ module cooktown_lfs
     .damping_minus_3    (damping_minus_3),
     .first_valid        (first_valid),
     .first_number       (first_number),
-    .smp_in_segment     (smp_in_segment),
+    .smp_arriving       (smp_arriving),
     .smp_error          (smp_error),
     .smp_segment_error  (smp_segment_error),
     .write_ptr          (write_ptr),
@@ -257,7 +257,7 @@ module cooktown_lfs
     .header_valid       (header_valid),
     .header             (header),
     .header_last        (header_last),
-    .par_in_segment     (par_in_segment),
+    .par_arriving       (par_arriving),
     .par_error          (par_error),
     .par_segment_error  (par_segment_error),
     .record_ready       (record_ready),
@@ -306,7 +306,7 @@ module cooktown_lfs
     .header_valid       (header_valid),
     .header             (header),
     .header_last        (header_last),
-    .in_segment         (par_in_segment),
+    .arriving           (par_arriving),
     .error              (par_error),
     .segment_error      (par_segment_error),
     .record_ready       (record_ready),

@@ -19,7 +19,7 @@ module lfs_ingest (
   input  logic         drop,
   output logic         first_valid,     // a first beat waits for a decision
   output logic [15:0]  first_number,
-  output logic         in_segment,
+  output logic         arriving,        // the started segment's last beat is not yet taken
   output logic         error,
   output logic         segment_error,   // the fault cut a started segment
 
@@ -44,6 +44,8 @@ module lfs_ingest (
     chroma = n - 64;
     return 120 * (chroma / 4) + 80 + 10 * (chroma % 4);
   endfunction
+
+  logic         in_segment;
 
   // INPUT STAGE
   logic         head_valid;
@@ -71,6 +73,21 @@ module lfs_ingest (
   assign head_tdata = head_data[255:0];
   assign head_tuser = head_data[256];
   assign head_tlast = head_data[257];
+
+  // ENDS IN THE INPUT STAGE
+  // A segment whose last beat has been taken at the port is no longer
+  // arriving, although its last beats may still wait here.
+  logic [1:0] held_ends;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_ends <= 2'd0;
+    end else begin
+      held_ends <= held_ends + 2'(s_smp_tvalid && s_smp_tready && s_smp_tlast) - 2'(head_pop && head_tlast);
+    end
+  end
+
+  assign arriving = in_segment && held_ends == 2'd0;
 
   assign first_valid  = head_valid && head_tuser && !in_segment;
   assign first_number = head_tdata[255:240];

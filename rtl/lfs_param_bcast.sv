@@ -24,7 +24,7 @@ module lfs_param_bcast #(
   output logic                 header_valid,     // a header waits for a decision
   output logic [63:0]          header,
   output logic                 header_last,
-  output logic                 in_segment,
+  output logic                 arriving,         // the started segment's last word is not yet taken
   output logic                 error,
   output logic                 segment_error,    // the fault cut a started segment
 
@@ -48,6 +48,8 @@ module lfs_param_bcast #(
 
   output logic                 busy
 );
+
+  logic        in_segment;
 
   // INPUT STAGE
   logic        head_valid;
@@ -75,6 +77,21 @@ module lfs_param_bcast #(
   assign head_tdata = head_data[63:0];
   assign head_tuser = head_data[64];
   assign head_tlast = head_data[65];
+
+  // ENDS IN THE INPUT STAGE
+  // A segment whose last word has been taken at the port is no longer
+  // arriving, although its last words may still wait here.
+  logic [1:0] held_ends;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_ends <= 2'd0;
+    end else begin
+      held_ends <= held_ends + 2'(s_par_tvalid && s_par_tready && s_par_tlast) - 2'(head_pop && head_tlast);
+    end
+  end
+
+  assign arriving = in_segment && held_ends == 2'd0;
 
   assign header_valid = head_valid && head_tuser && !in_segment;
   assign header       = head_tdata;

@@ -27,7 +27,7 @@ module lfs_scheduler #(
   // ingest
   input  logic                          first_valid,
   input  logic [15:0]                   first_number,
-  input  logic                          smp_in_segment,
+  input  logic                          smp_arriving,         // the started segment's last beat is not yet taken
   input  logic                          smp_error,
   input  logic                          smp_segment_error,
   input  logic [9:0]                    write_ptr,
@@ -40,7 +40,7 @@ module lfs_scheduler #(
   input  logic                          header_valid,
   input  logic [63:0]                   header,
   input  logic                          header_last,
-  input  logic                          par_in_segment,
+  input  logic                          par_arriving,
   input  logic                          par_error,
   input  logic                          par_segment_error,
   input  logic                          record_ready,
@@ -163,12 +163,10 @@ module lfs_scheduler #(
         if (match_equal_2q && match_ok_2q) begin
           smp_start = descriptor_space;
           par_start = descriptor_space;
-        end else if (match_equal_2q) begin
+        end else if (match_equal_2q || !resync) begin
           match_fault = 1'b1;
           smp_drop    = 1'b1;
           par_drop    = 1'b1;
-        end else if (!resync) begin
-          match_fault = 1'b1;
         end else if (match_behind_2q) begin
           par_drop = 1'b1;
         end else begin
@@ -196,15 +194,21 @@ module lfs_scheduler #(
   logic clear_sample_now;
   logic clear_param_now;
 
+  logic sample_error_new;   // set on the last edge
+  logic param_error_new;
+
   // The clear requests come from the AXI4-Lite domain and last two core
-  // cycles, so only their first cycle clears.
-  assign clear_sample_now = clear_sample_error && !clear_sample_seen;
-  assign clear_param_now  = clear_param_error && !clear_param_seen;
+  // cycles, so only their first cycle clears. That cycle follows the edge
+  // on which the write took effect, so an error set on that edge is kept.
+  assign clear_sample_now = clear_sample_error && !clear_sample_seen && !sample_error_new;
+  assign clear_param_now  = clear_param_error && !clear_param_seen && !param_error_new;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       clear_sample_seen <= 1'b0;
       clear_param_seen  <= 1'b0;
+      sample_error_new  <= 1'b0;
+      param_error_new   <= 1'b0;
       sample_error      <= 1'b0;
       param_error       <= 1'b0;
       resync            <= 1'b1;
@@ -214,6 +218,8 @@ module lfs_scheduler #(
     end else begin
       clear_sample_seen <= clear_sample_error;
       clear_param_seen  <= clear_param_error;
+      sample_error_new  <= smp_error;
+      param_error_new   <= par_error || match_fault;
       sample_error      <= (sample_error && !clear_sample_now) || smp_error;
       param_error       <= (param_error && !clear_param_now) || par_error || match_fault;
 
@@ -251,7 +257,7 @@ module lfs_scheduler #(
 
   assign segment_tail = segment_write - 2'd1;
   assign abort_segment = any_error && segment_count != 3'd0
-                 && (smp_segment_error || par_segment_error || smp_in_segment || par_in_segment);
+                 && (smp_segment_error || par_segment_error || smp_arriving || par_arriving);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -406,23 +412,28 @@ module lfs_scheduler #(
   assign window_ok   = !write_ahead[9];
 
   // LANE CHOICE
+  // The lanes take blocks in turn. A lane that took several blocks in a
+  // row would finish them after a younger block in the other lane, whose
+  // results would then wait in the packer until its skid filled and
+  // stalled both lanes, the one holding the head block included.
   logic [NUM_LANES-1:0][3:0] outstanding;   // window reads not yet granted
   logic [NUM_LANES-1:0]      lane_free;
-  logic                      any_lane_free;
+  logic [LANE_BITS-1:0]      turn;          // lane of the next issue
+  logic                      turn_free;
   logic [1:0]                spacing;
 
   for (genvar k = 0; k < NUM_LANES; k++) begin : g_free
     assign lane_free[k] = lane_ready[k] && outstanding[k] == 4'd0;
   end
 
-  assign any_lane_free = lane_free != '0;
+  assign turn_free = lane_free[turn];
 
   assign load_frame = head_loaded && !head_aborted && frame_pending && !issue_q_valid
                       && spacing == 2'd0 && lane_empty == '1;
 
   assign load_issue = head_loaded && !head_aborted && !head_done && !frame_pending
                       && !issue_q_valid && spacing == 2'd0 && window_ok && record_ready
-                      && any_lane_free;
+                      && turn_free;
 
   // ISSUE REGISTER
   // The head state of the issue is held, and the window is expanded from
@@ -487,22 +498,20 @@ module lfs_scheduler #(
   assign issue_low = issue_line_ptr - (issue_top_missing ? 10'd0 : 10'd4);
 
   if (NUM_LANES == 1) begin : g_one_lane
+    assign turn         = '0;
     assign issue_target = '0;
     assign target_ready = lane_ready[0];
   end else begin : g_lane_target
-    logic [LANE_BITS-1:0] free_lane;
-
-    always_comb begin
-      free_lane = '0;
-      for (int k = NUM_LANES - 1; k >= 0; k--) begin
-        if (lane_free[k]) begin
-          free_lane = LANE_BITS'(k);
-        end
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        turn <= '0;
+      end else if (issue_fire) begin
+        turn <= issue_target == LANE_BITS'(NUM_LANES - 1) ? '0 : issue_target + 1'b1;
       end
     end
 
     always_ff @(posedge issue_clk) begin
-      issue_target <= free_lane;
+      issue_target <= turn;
     end
 
     assign target_ready = lane_ready[issue_target];

@@ -17,7 +17,7 @@ module tb_lfs_ingest;
   logic         drop = 1'b0;
   logic         first_valid;
   logic [15:0]  first_number;
-  logic         in_segment;
+  logic         arriving;
   logic         error;
   logic         segment_error;
   logic [9:0]   free_ptr = '0;
@@ -46,7 +46,7 @@ module tb_lfs_ingest;
     .drop          (drop),
     .first_valid   (first_valid),
     .first_number  (first_number),
-    .in_segment    (in_segment),
+    .arriving      (arriving),
     .error         (error),
     .segment_error (segment_error),
     .free_ptr      (free_ptr),
@@ -218,7 +218,7 @@ module tb_lfs_ingest;
           resync = 1'b0;
         end
       end
-      if (in_segment && plan[decided - 1].kind == ABORTED && int'(dut.beat_count) == plan[decided - 1].fault_beat) begin
+      if (dut.in_segment && plan[decided - 1].kind == ABORTED && int'(dut.beat_count) == plan[decided - 1].fault_beat) begin
         abort_segment = 1'b1;
         resync = 1'b1;
       end

@@ -43,7 +43,7 @@ module tb_lfs_segments #(
   logic                       abort_segment;
   logic                       first_valid;
   logic [15:0]                first_number;
-  logic                       smp_in_segment;
+  logic                       smp_arriving;
   logic                       smp_error;
   logic                       smp_segment_error;
   logic                       smp_start;
@@ -57,7 +57,7 @@ module tb_lfs_segments #(
   logic                       header_valid;
   logic [63:0]                header;
   logic                       header_last;
-  logic                       par_in_segment;
+  logic                       par_arriving;
   logic                       par_error;
   logic                       par_segment_error;
   logic                       par_start;
@@ -95,7 +95,7 @@ module tb_lfs_segments #(
     .s_smp_tdata (s_smp_tdata), .s_smp_tuser (s_smp_tuser), .s_smp_tlast (s_smp_tlast),
     .s_smp_tvalid (s_smp_tvalid), .s_smp_tready (s_smp_tready),
     .resync (resync), .abort_segment (abort_segment), .start (smp_start), .start_lines (lines), .drop (smp_drop),
-    .first_valid (first_valid), .first_number (first_number), .in_segment (smp_in_segment),
+    .first_valid (first_valid), .first_number (first_number), .arriving (smp_arriving),
     .error (smp_error), .segment_error (smp_segment_error),
     .free_ptr (free_ptr), .write_ptr (write_ptr),
     .wr_req (wr_req), .wr_slot (wr_slot), .wr_data (wr_data), .busy (ingest_busy)
@@ -114,12 +114,12 @@ module tb_lfs_segments #(
     .clear_sample_error (clear_sample_error), .clear_param_error (clear_param_error),
     .sample_error (sample_error), .param_error (param_error), .resync (resync), .segments (segments),
     .sharpness (sharpness), .damping_minus_3 (damping_minus_3),
-    .first_valid (first_valid), .first_number (first_number), .smp_in_segment (smp_in_segment),
+    .first_valid (first_valid), .first_number (first_number), .smp_arriving (smp_arriving),
     .smp_error (smp_error), .smp_segment_error (smp_segment_error),
     .write_ptr (write_ptr), .smp_start (smp_start), .smp_drop (smp_drop),
     .lines (lines), .free_ptr (free_ptr),
     .header_valid (header_valid), .header (header), .header_last (header_last),
-    .par_in_segment (par_in_segment), .par_error (par_error), .par_segment_error (par_segment_error),
+    .par_arriving (par_arriving), .par_error (par_error), .par_segment_error (par_segment_error),
     .record_ready (record_ready), .record_ptr (record_ptr), .bcast_ready (bcast_ready),
     .par_start (par_start), .par_drop (par_drop), .stitch_lines (stitch_lines),
     .skip (skip), .skip_ptr (skip_ptr), .abort_segment (abort_segment),
@@ -136,7 +136,7 @@ module tb_lfs_segments #(
     .resync (resync), .abort_segment (abort_segment), .start (par_start),
     .start_stitch_lines (stitch_lines), .drop (par_drop),
     .header_valid (header_valid), .header (header), .header_last (header_last),
-    .in_segment (par_in_segment), .error (par_error), .segment_error (par_segment_error),
+    .arriving (par_arriving), .error (par_error), .segment_error (par_segment_error),
     .record_ready (record_ready), .record_ptr (record_ptr), .skip (skip), .skip_ptr (skip_ptr),
     .issue_pending (issue_pending), .issue_valid (issue_fire), .issue_lane (issue_lane),
     .issue_ready (bcast_ready),
