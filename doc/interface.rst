@@ -417,7 +417,11 @@ which the fault was seen (STATUS bit 0 for the sample stream, bit 1 for
 the parameter stream, bit 1 for a segment number that differs) and puts
 the block in resynchronisation. Stitch blocks of that segment that were
 already issued to a lane are sent; no further stitch block of the segment
-is issued.
+is issued. A segment still arriving on either stream when the fault is
+seen is dropped with it, apart from its stitch blocks already issued. A
+segment taken whole at both ports before the fault is sent whole. A
+header and a first sample beat whose numbers differ both belong to the
+faulty segment and are dropped.
 
 In resynchronisation the block drops input on both streams until both
 agree again:
@@ -428,7 +432,8 @@ agree again:
   holds it;
 * if the two segment numbers differ, the stream whose number is behind
   (in 16-bit serial-number order, ``(a - b) mod 65536 >= 32768`` means
-  ``a`` is behind ``b``) drops that whole segment and looks again;
+  ``a`` is behind ``b``) drops that whole segment and looks again. At a
+  distance of exactly 32,768 the parameter segment is the one dropped;
 * when the numbers are equal, work restarts with that segment.
 
 The two input streams must flow independently. The band store holds 64
@@ -445,10 +450,12 @@ Frame values
 ------------
 
 The sharpness, the CDEF damping and the frame size come from the FILTER
-and FRAME_SIZE registers. The core keeps its own copy and loads it when
-it is about to issue the first stitch block of a segment with
-``frame_start`` = 1, after every lane has finished all earlier stitch
-blocks. A register write therefore takes effect at the next frame start
+and FRAME_SIZE registers. The core keeps its own copy. It takes the frame
+size when the header and first sample beat of a segment with
+``frame_start`` = 1 agree, and checks that segment against it. It takes
+the sharpness and damping as soon as that segment is the next to issue
+and every lane has finished all earlier stitch blocks, whether or not its
+first window is in. A register write therefore takes effect at the next frame start
 after it, and never changes a frame in progress. ``axil_rst_n`` alone
 clears the registers but not the core's copy, so it changes nothing until
 the next frame start.
@@ -456,8 +463,8 @@ the next frame start.
 Registers
 ---------
 
-AXI4-Lite, 32-bit data, addresses in bytes. Unmapped addresses read 0
-and ignore writes. Every response is OKAY. ``wstrb`` is honoured on the
+AXI4-Lite, 32-bit data, addresses in bytes. Addresses whose bits 1:0 are
+not 0 are unmapped. Unmapped addresses read 0 and ignore writes. Every response is OKAY. ``wstrb`` is honoured on the
 RW fields byte by byte.
 
 .. list-table::
@@ -486,7 +493,7 @@ RW fields byte by byte.
    * - 0x00C
      - STATUS
      - W1C, RO
-     - 0
+     - 0x4
      - [0] sample stream error (W1C), [1] parameter stream error (W1C),
        [2] in resynchronisation (RO), [3] busy (RO)
    * - 0x010
@@ -503,7 +510,8 @@ RW fields byte by byte.
      - SEGMENTS
      - RO
      - 0
-     - segments accepted
+     - segments whose header and first sample beat agree and pass the
+       checks; a later length fault of the segment does not take it back
    * - 0x01C
      - CONFIG
      - RO
@@ -513,7 +521,9 @@ RW fields byte by byte.
 STATUS, BLOCKS, STALLS and SEGMENTS belong to the core clock domain and are
 reset by ``rst_n`` only. ID and CONFIG are constants. FRAME_SIZE and
 FILTER are reset by ``axil_rst_n`` only. Busy is 1 while any stitch block
-has been issued and not fully sent, or any accepted input is waiting.
+has been issued and not fully sent, or any beat or word taken at an input
+port is still held, a header or first beat held in resynchronisation
+included.
 
 Where requests meet
 -------------------
@@ -583,8 +593,8 @@ Performance
 -----------
 
 * A lane finishes one luma job or one chroma job (the two halves of a
-  stitch block) every 32 cycles or faster, under a sustained workload
-  with no backpressure.
+  stitch block) every 32 cycles or faster, under a sustained workload of
+  segments of any length, with no backpressure.
 * The last output beat of a stitch block leaves no more than 128 cycles
   after the later of its record's last word and the last beat of the
   last input block of its window, when a lane is idle and the output is

@@ -59,8 +59,9 @@ Units
    * - seam scheduler
      - ``lfs_scheduler``
      - segment headers, band slots, presence check, the core copy of the
-       frame values, and issue of a stitch block to a ready lane in the
-       cycle after its window and record are present
+       frame values, and issue of the stitch blocks to the lanes in turn,
+       each in the cycle after its window and record are present and its
+       lane is ready
    * - parameter broadcast
      - ``lfs_param_bcast``
      - writes records into the parameter store and broadcasts the record
