@@ -31,6 +31,7 @@ checks:
 	  $(MAKE) --no-print-directory check-$$check || status=1; \
 	done; \
 	$(MAKE) --no-print-directory sim-x || status=1; \
+	$(MAKE) --no-print-directory directed || status=1; \
 	exit $$status
 
 check-floorplan:
