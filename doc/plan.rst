@@ -997,7 +997,9 @@ data-path cells of every path with less than 8 ps of routed setup slack
 their SLVT twins, up to 27.5%, and then gives the SLVT cells with the
 most slack back to LVT, in steps of 250, until the share is 26% or the
 worst setup slack would fall under 10 ps. The clock tree keeps its
-cells. Release 1.2 ended at 20.0% at 1.485 GHz and 19.0% at 1.6335 GHz,
+cells, except that a clock gate whose enable still misses then takes its
+SLVT twin, with every copy of the same gate, because its setup is about
+20 ps shorter at SS. Release 1.2 ended at 20.0% at 1.485 GHz and 19.0% at 1.6335 GHz,
 and release 1.3, whose repairs give spare slack back for area and power,
 at 24.6% and 24.9% (run signoff-10).
 

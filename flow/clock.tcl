@@ -230,23 +230,31 @@ foreach entry $memory_pins {
     lassign [$pin getAvgXY] found pin_x pin_y
     set parent ""
     set best_distance 0
-    foreach inst [$block getInsts] {
-        if {![string match BUF* [[$inst getMaster] getName]]} continue
-        set net [[$inst findITerm Y] getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
-        set sinks 0
-        foreach load [$net getITerms] {
-            incr sinks [string match SDFH* [[[$load getInst] getMaster] getName]]
+    # With few ungated register leaves, the last SRAMs may find every
+    # parent taken twice, and then a third feed is allowed.
+    foreach feed_limit {2 3} {
+        foreach inst [$block getInsts] {
+            if {![string match BUF* [[$inst getMaster] getName]]} continue
+            set net [[$inst findITerm Y] getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+            set sinks 0
+            foreach load [$net getITerms] {
+                incr sinks [string match SDFH* [[[$load getInst] getMaster] getName]]
+            }
+            if {$sinks == 0} continue
+            lassign [$inst getLocation] x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$parent ne "" && $distance >= $best_distance} continue
+            set input [[$inst findITerm A] getNet]
+            if {[llength [lsearch -all -exact $fed_parents [$input getName]]] >= $feed_limit} continue
+            if {![ungated $input $root]} continue
+            set parent $input
+            set best_distance $distance
         }
-        if {$sinks == 0} continue
-        lassign [$inst getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$parent ne "" && $distance >= $best_distance} continue
-        set input [[$inst findITerm A] getNet]
-        if {[llength [lsearch -all -exact $fed_parents [$input getName]]] >= 2} continue
-        if {![ungated $input $root]} continue
-        set parent $input
-        set best_distance $distance
+        if {$parent ne ""} break
+    }
+    if {$parent eq ""} {
+        error "no ungated register leaf can feed SRAM [[$pin getInst] getName]"
     }
     lappend fed_parents [$parent getName]
     $pin connect $parent

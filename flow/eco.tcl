@@ -98,6 +98,36 @@ for {set round 1} {$round <= 8 && $slvt_count < $slvt_ceiling} {incr round} {
 }
 puts [format "Threshold upgrade: %d cells to SLVT, SLVT %d of %d cells" $upgraded $slvt_count $core_cells]
 
+# GATING CHECKS
+# The upgrade leaves clock gates alone, as they sit on the tree. A gate
+# whose enable still misses takes the SLVT twin of its size, whose setup
+# is about 20 ps shorter at SS, and so do its copies, so that the branches
+# of one register stay even. They then clock a few picoseconds earlier,
+# which the repairs below time again.
+set gate_families {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+    set inst [[lindex [[$path_end path] pins] 0] instance]
+    if {$inst eq "NULL"} continue
+    set db_inst [$block findInst [get_full_name $inst]]
+    if {$db_inst eq "NULL" || ![string match ICG* [[$db_inst getMaster] getName]]} continue
+    regsub {_copy_[0-9]+$} [$db_inst getName] {} family
+    if {$family ni $gate_families} {
+        lappend gate_families $family
+    }
+}
+set gates 0
+foreach db_inst [$block getInsts] {
+    regsub {_copy_[0-9]+$} [$db_inst getName] {} family
+    if {$family ni $gate_families} continue
+    if {![regexp {^(ICG.*_ASAP7_75t_)(R|L)$} [[$db_inst getMaster] getName] -> stem]} continue
+    set twin [[ord::get_db] findMaster ${stem}SL]
+    if {$twin eq "NULL"} continue
+    $db_inst swapMaster $twin
+    incr gates
+}
+puts [format "Gating checks: %d clock gates of %d families to SLVT, worst setup slack %.1f ps" \
+    $gates [llength $gate_families] [sta::worst_slack -max]]
+
 # REPAIR
 # Fillers leave the rows for the repair and come back after it. Only nets
 # whose cells changed or moved lose their wires, and the router takes up
