@@ -5,7 +5,9 @@
 # clock tree price power by it (tools/layout_settings.tcl), and
 # power-estimate gives a stage's cell power by class before sign-off
 # (scripts/power_classes.tcl with the hook tools/power_profile.tcl).
-POWER_VCD ?= $(BUILD)/ports.vcd
+# Set for each build, since the value is exported: a make of another level
+# started from this one must not take this level's dump.
+POWER_VCD := $(BUILD)/ports.vcd
 export POWER_VCD
 
 # sim.mk, which defines the bench's file list, is read after this file.
