@@ -758,9 +758,9 @@ is (interval 28 cycles, filter units 27 of 28, direction search 22 of 28):
        input reaches only the count register
      - 0
 
-The cuts add 132 flops. The synthesized instance area is 28,588 um2 at
-1.485 GHz (release 1.1: 28,589) and 28,708 um2 at 1.6335 GHz, a start of
-69.4% and 69.7% in the frozen outline against the 70% ceiling
+The cuts add 132 flops. The instance area at the start of the floorplan
+is 29,033 um2 at 1.485 GHz and 29,071 um2 at 1.6335 GHz, a start of
+70.5% and 70.6% in the frozen outline against the 71% ceiling
 (Floorplan). Each grade is synthesized and laid out at its own
 period, so the two layouts differ. Paths that are still short after
 routing get SLVT cells in the ECO stage, within the 28% limit
@@ -864,8 +864,9 @@ and the field copy (214) in the window load, two more places in the
 order queue and three more in the packer's skid. Nothing of that size
 could be taken out elsewhere without moving storage that the lane's rate
 needs (run closure-1), so the start in the frozen outline rises to 69.4%.
-It routes with no global-route overflow and no DRC marker, and the
-floorplan check's ceiling for a later netlist is now 70%.
+It routes with no global-route overflow and no DRC marker. The
+floorplan check's ceiling for a later netlist is 71%, above the densest
+start that has routed clean, 70.6% (run repair-1).
 
 The arithmetic of a lane (filter units, direction search, taps and pixel
 units) is 58% of its logic area at two pixel units, and the storage in

@@ -78,8 +78,8 @@ def check_outline(report, design, masters, sites, outline_path):
 
 # The 63% start sized the outline at RTL freeze. A later netlist in that
 # outline may start denser, up to the densest start that has routed clean
-# with margin: 69.4% routed with no global-route overflow and no DRC marker.
-FROZEN_START_CEILING = 70.0
+# with margin: 70.5% and 70.6% routed with no DRC marker at both grades.
+FROZEN_START_CEILING = 71.0
 
 
 def check_utilisation(report, design, masters, sites, frozen):
