@@ -20,7 +20,9 @@ and handoff-1), and O25 and O26 from the aims that release 1.3's first
 sign-off left missed (run area-1). D1 to D4 come from the review of the
 two-lane derivative's plan (specification section Two-lane derivative)
 against the requirements, the released specification, the two-lane
-bench run and the lane RTL, before the RTL changed. Tests are named by their testbench run, and
+bench run and the lane RTL, before the RTL changed. E1 to E5 were found
+by checking the released block against the requirements and the
+interface specification (run repair-1). Tests are named by their testbench run, and
 layout and synthesis results by their record in ``runs/``.
 
 .. list-table::
@@ -626,3 +628,45 @@ layout and synthesis results by their record in ``runs/``.
        trial netlists (``flow/derivative.tcl``).
      - ``make check-floorplan-derivative``, which compares both
        outlines with ``flow/derivative.tcl``, and its self-test
+   * - E1
+     - A W1C write to STATUS whose BVALID rises on the ``clk`` edge that
+       sets an error bit clears that bit, because the scheduler applies
+       the clear one edge after BVALID.
+     - serious
+     - The clear spares a bit that was set on the edge before it.
+     - ``make directed``, scenario ``w1c`` at one and two lanes
+   * - E2
+     - Outside resynchronisation, a header and a first sample beat whose
+       numbers differ are both kept. The beat is later paired with a
+       younger header, whose records are then applied to the faulty
+       segment's samples, and the frame starts between are dropped.
+     - serious
+     - Both belong to the faulty segment and are dropped.
+     - ``make directed``, scenario ``number``
+   * - E3
+     - A segment taken whole at both ports is aborted by the next
+       segment's fault while its last record words wait in the parameter
+       input stage.
+     - serious
+     - A segment is aborted only while its last beat or word is not yet
+       taken at a port. Ingest and the broadcast count the segment ends
+       held in their input stages.
+     - ``make directed``, scenario ``whole`` (a sweep of gaps and
+       record delays)
+   * - E4
+     - At two lanes, each block went to the lowest free lane. A younger
+       block finished in lane 1 while lane 0 held older ones, its
+       results filled the packer's skid and the stall froze both lanes
+       for good, without backpressure.
+     - serious
+     - The lanes take blocks in turn, so they finish them in issue order.
+     - ``make directed``, scenario ``starve`` (STALLS must stay 0)
+   * - E5
+     - The M7 bands held a third of the core width, 1,302 of the block's
+       3,968 M7 tracks (32.8%), short of a third of the tracks.
+     - serious
+     - The bands are sized and checked on the M7 tracks of the whole die
+       width: 1,326 tracks in six bands of 14.144 um. The derivative's
+       levels follow the same rule.
+     - ``make check-floorplan`` (``m7_reserved_tracks``) and
+       ``make check-floorplan-derivative``, each with its self-test

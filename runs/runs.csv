@@ -105,3 +105,13 @@ lane-3,sign-off (slack),-4.4,-10.0,,,,,,lane-g (tied index budget 0.10 of the pe
 ci-18,CI,,,,,,,,.ci/run in a clean clone of 24583b2 with an empty HOME: exit 0 in 2490 s (the derivative's steps 8 and 9 take 141 s and 642 s); later commits change documents and run records only
 lane-5,sign-off (ir slack),+2.6,0,+8.4,,0,,,trial on lane-h: deblock stores 8.1 um further east (channel in an M7 gap and the west store under a band): slack 36 of 36 pass; ir VDD 1.1824% and VSS 1.0937% at u_dbs_0 under the band; not kept
 lane-6,sign-off (ir slack),+0.2,0,+8.0,,0,,,trial on lane-h: each store centred in an M7 gap with a 24.4 um channel under the band between them: slack 36 of 36 pass; ir VDD 1.081% and VSS 1.144% at clkbuf_leaf_36_clk (133.326 14.31); not kept
+repair-1 trial-a 1485,ECO,+12.8,0,+9.1,,0,,,repaired RTL on the old M7 bands; router's own timing after the ECO
+repair-1 trial-a 1633,ECO,-10.8,,+8.8,,0,,,repaired RTL on the old M7 bands
+repair-1 trial-b 1485,ECO,+14.5,0,+8.9,,0,110852,17617,bands of 14.144 um (1326 of 3968 M7 tracks)
+repair-1 trial-b 1633,clock tree,,,,,,,,stopped: only six ungated register leaves could feed the 14 SRAMs two each; the parameter stores found no parent
+repair-1 trial-c 1633,ECO,-3.8,-17.1,+7.9,,0,,,a third SRAM feed allowed on a parent; worst ends the enables of u_packer.u_out_gate and its seven copies from m_out_tready
+repair-1 trial-d 1633,ECO,-3.8,-13.7,+7.9,,0,,,a second ECO pass on trial-c; sign-off slack -0.298 ps at 2 of 48626 ends (m_out_tready to u_icg_copy_3/ENA); not kept
+repair-1 trial-e 1633,ECO,+1.5,0,+8.1,,0,114718,17853,clock gates whose enable misses take their SLVT twins (8 gates of 1 family); sign-off slack +6.4 ps setup and +8.3 ps hold
+signoff-12 1485,whole sign-off,+18.1,0,+8.7,,0,111003,17617,make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=8 in a clean clone of e562b54: SIGNOFF PASS with 28 checks; own check utilisation_pct 70.50 over the 70% ceiling of that commit; every other own check passes
+signoff-12 1633,whole sign-off,+6.4,0,+8.3,,0,114868,17853,same clone: SIGNOFF PASS with 28 checks; own check utilisation_pct 70.59 over the 70% ceiling; every other own check passes
+lane-7,whole sign-off,+4.9,0,+8.1,,0,,14130,signoff run signoff/cooktown_lfs_lane.toml -j 4 on the lane with six M7 bands (1240 of 3375 tracks): 27 checks pass; ir VDD 0.897% and VSS 0.800% against 1.0%; fails record (not recorded)
