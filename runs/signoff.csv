@@ -31,3 +31,18 @@ cooktown_lfs_1633,setup_slack_ns,0.009239
 cooktown_lfs_1633,synth_cells,90364
 cooktown_lfs_1633,timed_endpoints,97878
 cooktown_lfs_1633,wire_length_um,812586
+cooktown_lfs_lane,bench_block_cycles_per_job,11.47
+cooktown_lfs_lane,bench_block_latency_cycles,90
+cooktown_lfs_lane,bench_lane_cycles_per_block,22.93
+cooktown_lfs_lane,cell_area_um2,14130.4
+cooktown_lfs_lane,core_area_um2,19399.6
+cooktown_lfs_lane,die_area_um2,20062.1
+cooktown_lfs_lane,excepted_endpoints,0
+cooktown_lfs_lane,exceptions,2
+cooktown_lfs_lane,hold_slack_ns,0.008127
+cooktown_lfs_lane,period_ns,0.6734
+cooktown_lfs_lane,power_mw,51.0484
+cooktown_lfs_lane,setup_slack_ns,0.004872
+cooktown_lfs_lane,synth_cells,74691
+cooktown_lfs_lane,timed_endpoints,77904
+cooktown_lfs_lane,wire_length_um,489521
