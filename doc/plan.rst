@@ -1337,9 +1337,8 @@ gaps between the chip's M7 bands, and M8 straps that are its supply
 pins. The top's M9 straps cross the lanes and drop onto those pins. Of
 the 2.5% static drop per rail, the lane takes 1.0% from its pins to its
 cells and the top 1.5% from the bumps to the lane pins and its own
-cells. Fed ideally at its pins, the lane's first layout drops 0.76% on
-VDD and 0.97% on VSS (run lane-1), and the lane as committed 1.012% on
-VDD, just over its share (run lane-4).
+cells. Fed ideally at its pins, the lane as committed drops 0.90% on VDD
+and 0.80% on VSS (run lane-7).
 
 Outlines and arrangement
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1530,8 +1529,12 @@ block gives 14.00 cycles per job against the goal of 16, and against
   The 1.6335 GHz grade covers the worst tiling.
 
 The two-lane derivative (Two-lane derivative) changed the RTL after
-freeze by its sizing package, the lane index port and the split stall,
-with the released netlists unchanged. Its RTL and both outlines are
-frozen. Its function passes at two lanes with 11.47 cycles per job, and
-its lane is routed in its outline, but its top does not route (run
-derivative-1), so it is not signed off.
+freeze by its sizing package, the lane index port and the split stall.
+Its RTL and both outlines are frozen. Its function passes at two lanes
+with 11.47 cycles per job, and its lane is signed off in its outline
+(run lane-8), but its top does not route (run derivative-1), so the
+derivative is not signed off.
+
+The protocol repairs (design review E1 to E4) changed the scheduler,
+ingest and the parameter broadcast after freeze, and both grades were
+laid out again (run repair-1).

@@ -175,7 +175,10 @@ Run signoff-12, ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=8``
 in a clean clone of e562b54, ended in SIGNOFF PASS on both
 configurations. Every own check passed but the start against the old
 ceiling of 70%. Run signoff-13 is the same command in a clean clone of
-dc6153c, with the ceiling at 71%.
+dc6153c, with the ceiling at 71%. It built final DEFs byte-identical to
+signoff-12's at both grades, ended in SIGNOFF PASS on both with the same
+figures, and every own check passed (216 ``CHECK`` lines, the directed
+testbench and the hand-off check among them; make exited 0).
 
 .. code-block:: text
 
@@ -189,9 +192,9 @@ dc6153c, with the ceiling at 71%.
 
    * - figure
      - 1.485 GHz, release 1.3
-     - 1.485 GHz, signoff-12
+     - 1.485 GHz, signoff-13
      - 1.6335 GHz, release 1.3
-     - 1.6335 GHz, signoff-12
+     - 1.6335 GHz, signoff-13
    * - setup and hold slack (sign-off)
      - +12.1, +9.3 ps
      - +18.1, +8.7 ps

@@ -212,7 +212,7 @@ module cooktown_lfs_directed_tb;
     return cycle - base_cycle;
   endfunction
 
-  // HELPERS
+  // COMMON TASKS
   task automatic fail_case(input string message);
     if (!case_failed) begin
       case_failed = 1;
