@@ -118,4 +118,4 @@ lane-7,whole sign-off,+4.9,0,+8.1,,0,,14130,signoff run signoff/cooktown_lfs_lan
 lane-8,whole sign-off,+4.9,0,+8.1,,0,,14130,signoff run signoff/cooktown_lfs_lane.toml -j 4 --record on the layout of lane-7: SIGNOFF PASS cooktown_lfs_lane with 27 checks (record not applicable on the recording run); figures recorded in runs/signoff.csv
 signoff-13 1485,whole sign-off,+18.1,0,+8.7,,0,111003,17617,make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=8 in a clean clone of dc6153c: SIGNOFF PASS cooktown_lfs with 28 checks; every own check passes (216 CHECK lines at both grades; make exit 0); power 159.87 mW (cell power 67.14 mW; -12.0%); IR 1.86 / 1.74%; SLVT 25.8%; skew own check 43.7 / 31.1 ps; hold buffers 4710; final DEF equal to signoff-12's
 signoff-13 1633,whole sign-off,+6.4,0,+8.3,,0,114868,17853,same command and clone: SIGNOFF PASS cooktown_lfs_1633 with 28 checks; every own check passes; power 172.61 mW (cell power 74.00 mW; -13.1%); IR 2.00 / 2.14%; SLVT 25.4%; skew own check 44.2 / 35.6 ps; hold buffers 5405; final DEF equal to signoff-12's
-ci-19,CI,,,,,,,,.ci/run with an empty HOME in a clean clone of 0f1b496: exit 0 in 2065 s (the directed testbench in steps 4 and 6); later commits change documents and run records only
+ci-19,CI,,,,,,,,.ci/run with an empty HOME in a clean clone of 0f1b496: exit 0 in 2065 s (the directed testbench in steps 4 and 6); later commits change documents, run records and one comment of the directed testbench
