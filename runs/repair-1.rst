@@ -178,7 +178,15 @@ ceiling of 70%. Run signoff-13 is the same command in a clean clone of
 dc6153c, with the ceiling at 71%. It built final DEFs byte-identical to
 signoff-12's at both grades, ended in SIGNOFF PASS on both with the same
 figures, and every own check passed (216 ``CHECK`` lines, the directed
-testbench and the hand-off check among them; make exited 0).
+testbench and the hand-off check among them; make exited 0). After the
+record was committed (3ccf7db), ``signoff run signoff/<config>.toml
+--release -j 8`` in the same clone passed on both configurations with 29
+checks and the record 18 of 18 (runs release-7).
+
+.. code-block:: text
+
+   SIGNOFF PASS cooktown_lfs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cooktown_lfs_1633: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 .. code-block:: text
 
@@ -252,6 +260,5 @@ levels (lane 1,240 of at least 1,125 tracks, top 1,664 of at least
 What was not run
 ----------------
 
-* The release bars (``--release``) on the new layouts.
 * The power-by-class table on the new layouts.
 * The derivative's top beyond placement.

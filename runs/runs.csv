@@ -119,3 +119,5 @@ lane-8,whole sign-off,+4.9,0,+8.1,,0,,14130,signoff run signoff/cooktown_lfs_lan
 signoff-13 1485,whole sign-off,+18.1,0,+8.7,,0,111003,17617,make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=8 in a clean clone of dc6153c: SIGNOFF PASS cooktown_lfs with 28 checks; every own check passes (216 CHECK lines at both grades; make exit 0); power 159.87 mW (cell power 67.14 mW; -12.0%); IR 1.86 / 1.74%; SLVT 25.8%; skew own check 43.7 / 31.1 ps; hold buffers 4710; final DEF equal to signoff-12's
 signoff-13 1633,whole sign-off,+6.4,0,+8.3,,0,114868,17853,same command and clone: SIGNOFF PASS cooktown_lfs_1633 with 28 checks; every own check passes; power 172.61 mW (cell power 74.00 mW; -13.1%); IR 2.00 / 2.14%; SLVT 25.4%; skew own check 44.2 / 35.6 ps; hold buffers 5405; final DEF equal to signoff-12's
 ci-19,CI,,,,,,,,.ci/run with an empty HOME in a clean clone of 0f1b496: exit 0 in 2065 s (the directed testbench in steps 4 and 6); later commits change documents, run records and one comment of the directed testbench
+release-7 1485,release sign-off,+18.1,0,+8.7,,0,111003,17617,signoff run signoff/cooktown_lfs.toml --release -j 8 in the clone of signoff-13 after the record commit 3ccf7db (same build): SIGNOFF PASS with 29 checks passed; record 18 of 18
+release-7 1633,release sign-off,+6.4,0,+8.3,,0,114868,17853,signoff run signoff/cooktown_lfs_1633.toml --release -j 8 in the same clone: SIGNOFF PASS with 29 checks passed; record 18 of 18
